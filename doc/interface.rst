@@ -1,0 +1,614 @@
+HARQ buffer manager interface
+=============================
+
+The HARQ buffer manager keeps the transport blocks of eight cells between a
+transmission and its HARQ outcome. The L2 buffer manager writes each transport
+block as a list of segment descriptors through the ingress port. The MAC
+scheduler then sends one event per process: a nack rebuilds the list and
+streams it to the downlink L1 DMA on the egress port, and an ack or a timeout
+frees the list and hands every payload reference back on the free-return port.
+Payload bytes never pass through the block.
+
+This note gives what is seen at the ports and registers of ``harq_top`` and
+``harq_slice``. It is written so that a testbench can be built from it alone.
+
+Conventions
+-----------
+
+* Every data port of ``harq_top`` is a valid/ready channel on ``clk_core``. A
+  transfer happens on a rising edge at which valid and ready are both high.
+  Valid, once high, stays high with stable data until the transfer. Ready may
+  rise and fall freely.
+* An id is {cell[2:0], process[8:0]}. Cell *c* is served by slice ``u_slice``\ *c*.
+* A slot is {bank[2:0], row[7:0]}. With ``NUM_BANKS`` = 4 a slice has 1,024
+  slots, banks 0 to 3.
+* Sizes, lengths and offsets are in bytes.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ref_clk``
+     - in
+     - 1
+     - 
+     - 100 MHz PLL reference
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of every domain and the PLL, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the AXI4-Lite slave alone, active low
+   * - ``axi_clk``
+     - out
+     - 1
+     - 
+     - 425 MHz AXI clock, forwarded to the AXI master
+   * - ``event_ack_valid``, ``event_ack_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - ack channel
+   * - ``event_ack_id``
+     - in
+     - 12
+     - ``clk_core``
+     - process acknowledged
+   * - ``event_nack_valid``, ``event_nack_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - nack channel
+   * - ``event_nack_id``
+     - in
+     - 12
+     - ``clk_core``
+     - process to retransmit
+   * - ``event_nack_size``
+     - in
+     - 18
+     - ``clk_core``
+     - size of the retransmission, 0 for the whole list
+   * - ``event_timeout_valid``, ``event_timeout_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - timeout channel
+   * - ``event_timeout_id``
+     - in
+     - 12
+     - ``clk_core``
+     - process timed out
+   * - ``ingress_valid``, ``ingress_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - segment ingress channel
+   * - ``ingress_data``
+     - in
+     - 140
+     - ``clk_core``
+     - {id, descriptor}
+   * - ``egress_valid``, ``egress_ready``
+     - out, in
+     - 1
+     - ``clk_core``
+     - egress channel to the L1 DMA
+   * - ``egress_data``
+     - out
+     - 140
+     - ``clk_core``
+     - {id, rebuilt descriptor}
+   * - ``egress_last``
+     - out
+     - 1
+     - ``clk_core``
+     - last descriptor of the retransmission
+   * - ``free_valid``, ``free_ready``
+     - out, in
+     - 1
+     - ``clk_core``
+     - free-return channel to the L2 buffer manager
+   * - ``free_data``
+     - out
+     - 64
+     - ``clk_core``
+     - returned reference
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - AXI4-Lite addresses
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wvalid``, ``s_axi_wready``,
+       ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_arready``,
+       ``s_axi_rvalid``, ``s_axi_rready``
+     - 
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``, ``s_axi_rdata``
+     - in, out
+     - 32
+     - ``axi_clk``
+     - AXI4-Lite data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - byte strobes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - always OKAY (0)
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - scan clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` for every register
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 shifts the chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - ``scan_clk``
+     - scan chains
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation. The AXI4-Lite slave
+has no ``s_axi_awprot`` or ``s_axi_arprot``, since the register file has one
+privilege level.
+
+Data formats
+------------
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Ingress
+     - Stored
+     - Egress
+   * - 127:96
+     - ``address``
+     - payload address
+     - as written, advanced by the cut for a remainder
+     - as stored
+   * - 95:80
+     - ``sequence``
+     - RLC sequence number
+     - as written
+     - as stored
+   * - 79:62
+     - ``offset``
+     - segment offset given by L2
+     - as written, advanced by the cut for a remainder
+     - byte offset within the rebuilt transport block
+   * - 61:44
+     - ``length``
+     - segment length
+     - as written, cut for a split
+     - emitted length
+   * - 43:14
+     - ``user``
+     - free for L2
+     - as written
+     - as stored
+   * - 13:12
+     - ``rv``
+     - ignored
+     - 0
+     - redundancy version of this retransmission
+   * - 11
+     - ``remainder``
+     - ignored
+     - 1 for a split remainder
+     - as stored
+   * - 10:0
+     - ``link``
+     - ignored
+     - next slot of the list
+     - slot the descriptor was read from
+
+``ingress_data`` and ``egress_data`` are {id[11:0], descriptor[127:0]}.
+
+Free-return word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``last``
+     - last reference of the list
+   * - 62
+     - ``timeout``
+     - 1 if a timeout freed the list, 0 for an ack
+   * - 61:60
+     - ``rv``
+     - redundancy version of the list when it was freed
+   * - 59:48
+     - ``id``
+     - cell and process
+   * - 47:32
+     - ``sequence``
+     - sequence number of the descriptor
+   * - 31:0
+     - ``address``
+     - payload address of the descriptor
+
+Process state
+-------------
+
+Each slice keeps, per process, a valid bit and an entry of head slot, tail
+slot, descriptor count, size (the sum of the stored lengths) and redundancy
+version. A process is empty while its valid bit is clear. Every reset that
+reaches the slice clears all valid bits, so every process is empty after it.
+The SRAMs are never cleared.
+
+Commands
+--------
+
+Append
+~~~~~~
+
+An ingress beat for process P stores its descriptor in a free slot of P's slice
+and links it at the tail of P's list.
+
+* P empty: a new list starts in the bank with the most free slots (lowest bank
+  number on a tie). The entry becomes {head = tail = slot, count 1, size =
+  length, rv 0} and P becomes valid.
+* P valid: the slot comes from the bank after the tail's bank (bank + 1 modulo
+  ``NUM_BANKS``), or, if that bank is full, from the next bank in the same
+  order that has a free slot. Within a bank the lowest free row is taken.
+  The old tail's ``link`` is set to the new slot, and tail, count and size
+  are updated.
+
+Nack
+~~~~
+
+A nack of P with size N rebuilds P's list on the egress port. Let S\ :sub:`i`
+be the sum of the stored lengths before descriptor *i* (its start) and
+L\ :sub:`i` its stored length.
+
+* The rv of P is incremented (modulo 4) and carried by every descriptor emitted.
+* N = 0, or N at or above P's size: every descriptor is emitted, and ``last``
+  is on the tail.
+* Otherwise descriptor *i* is emitted if S\ :sub:`i` < N. Its ``offset`` on
+  egress is S\ :sub:`i`. ``last`` is on the first descriptor with
+  S\ :sub:`i` + L\ :sub:`i` >= N, and no later descriptor is emitted.
+* If that descriptor ends after N (S\ :sub:`i` + L\ :sub:`i` > N) it is split.
+  It is emitted with length N - S\ :sub:`i` and ``last``. In memory it keeps the
+  first part, and a remainder with length S\ :sub:`i` + L\ :sub:`i` - N,
+  ``address`` and ``offset`` advanced by N - S\ :sub:`i` and ``remainder`` set is
+  linked after it in a free slot (the next bank after it, as for an append).
+  Count grows by one, size is unchanged, and if the split descriptor was the
+  tail the remainder becomes the tail.
+* If no slot is free for the remainder, the first part is still emitted with
+  ``last``, the list is left unchanged, and the ``split_dropped`` counter
+  counts it.
+* A nack of an empty process emits nothing and counts in ``empty_events``.
+
+A later nack walks the list as it is then, remainders included.
+
+Ack and timeout
+~~~~~~~~~~~~~~~
+
+An ack or a timeout of P walks P's list from the head, frees every slot, and
+returns one free-return word for each descriptor whose ``remainder`` bit is
+clear, in list order. ``last`` is set on the word for the last such
+descriptor. P becomes empty. An ack or timeout of an empty process returns
+nothing and counts in ``empty_events``. Every payload reference written on
+ingress is therefore returned exactly once.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where requests meet
+     - Outcome
+   * - Commands for one slice accepted in different cycles
+     - They reach the slice in acceptance order.
+   * - Commands for one slice accepted in the same cycle
+     - Ack first, then timeout, then nack, then ingress.
+   * - Commands on one process
+     - They take effect in the order in which they reach the slice. An
+       operation waits while an earlier one on the same process is in
+       flight, except that an append behind an append issues at once.
+   * - Commands on different processes of one slice
+     - The order is free. Outputs of one list never interleave with
+       another list's on the same port.
+   * - Ingress for a slice that is full for appends
+     - The beat waits at the ingress port, which takes no further beat for
+       any cell. Events accepted after it still go ahead, so an event for a
+       process must not be sent before that process's last segment has been
+       accepted.
+   * - Two rebuilt lists on egress
+     - A list leaves contiguously, from its first descriptor to the one
+       with ``last``. Between slices, the next list goes to the next slice
+       in round-robin order from the one just served.
+   * - Two freed lists on free-return
+     - Words of one list keep list order. Words of different lists, in
+       one slice or in different slices, may interleave in any order.
+   * - A slot freed in the cycle another command asks for a slot
+     - The freed slot is available from the next cycle.
+   * - Two walkers and an append on one bank in one cycle
+     - One access per bank per cycle, by fixed priority: release, rebuild,
+       append. The others retry the next cycle.
+   * - AXI read and write in the same cycle
+     - Both complete. A read of a register that is written in the same cycle
+       returns the old value.
+   * - AXI write of a self-clearing bit while it is still set
+     - The write has no further effect.
+
+Flow control between top and slice
+----------------------------------
+
+A slice takes at most one command per cycle from the top: an event or an
+ingress beat. The top holds eight credits per slice, one for each command FIFO
+entry, and spends one per command. The slice pulses ``credit`` when an entry
+leaves its FIFO. The slice raises ``ingress_full`` while its free slots, less
+the appends it holds and less nine, are zero or fewer. Eight of the nine
+cover appends that may already be on the way, and one is kept for split
+remainders. While ``ingress_full`` is high the top sends no ingress to that
+slice.
+
+Throughput and latency
+----------------------
+
+* The north port takes up to three events per cycle, one on each channel,
+  while they go to different slices with credits.
+* Egress sustains one descriptor per cycle, and free-return one word per
+  cycle, while two or more slices have work.
+* A nack reaches the egress port with its first rebuilt descriptor at most 12
+  cycles after the edge that accepted it, counted as the number of rising
+  edges from that edge to the first edge with ``egress_valid`` high, when no
+  other command is queued for that slice and egress is free.
+* One slice appends one segment per cycle for back-to-back segments of one
+  process.
+
+Registers
+---------
+
+The AXI4-Lite slave takes 32-bit accesses at word-aligned addresses. Every
+access completes with OKAY. Writes to read-only or unused addresses are
+ignored, and reads of unused addresses return zero. ``s_axi_wstrb`` is
+honoured per byte on writable fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4851_0001
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW, self-clearing
+     - 0
+     - bit 0 ``soft_reset``, bit 1 ``relock``
+   * - 0x008
+     - ``PLL_CONFIG``
+     - RW
+     - 0x0000_0111
+     - bits 5:0 ``fb_div``, bits 9:8 ``out_div``
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 ``pll_lock``, bit 1 ``soft_reset_active``, bit 2
+       ``relock_pending``, bits 15:8 ``ingress_full`` of slices 0 to 7
+   * - 0x100 + 0x20 *c* + 4 *k*
+     - slice *c* counter *k*
+     - RO
+     - 0
+     - see below
+
+Slice counters wrap at 2\ :sup:`32` and are cleared by any reset of the slice.
+A slice that is held in reset reads zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *k*
+     - Counter
+   * - 0
+     - ``acks``: acks taken
+   * - 1
+     - ``nacks``: nacks taken
+   * - 2
+     - ``timeouts``: timeouts taken
+   * - 3
+     - ``appends``: ingress beats stored
+   * - 4
+     - ``splits``: remainders stored
+   * - 5
+     - ``free_slots``: free slots now
+   * - 6
+     - ``empty_events``: events on an empty process
+   * - 7
+     - ``split_dropped``: splits with no free slot
+
+Clocks and modes
+----------------
+
+``clk_core`` (850 MHz) comes from the PLL. ``clk_axi`` is ``clk_core``
+divided by two and feeds the AXI4-Lite slave, and ``axi_clk`` forwards it to
+the master. ``ref_clk`` clocks the PLL controller. In scan shift
+(``scan_mode`` = 1) every register runs on ``scan_clk``.
+
+A write that reaches the register file acts exactly once: the AXI slave hands
+it over as a strobe of one ``clk_core`` cycle, in the cycle after the
+``clk_axi`` edge that took it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What survives
+   * - ``rst_n``
+     - everything, and holds the PLL in reset
+     - nothing
+   * - ``axi_rst_n``
+     - the AXI4-Lite slave; an access in progress is dropped without a
+       response
+     - registers, datapath, PLL
+   * - ``soft_reset`` bit
+     - dispatch, slices and arbiters for 16 ``clk_core`` cycles
+     - registers, AXI slave, PLL
+   * - loss of PLL lock (relock)
+     - dispatch, slices, arbiters and the AXI slave, until 16 ``clk_core``
+       cycles after lock returns
+     - registers (``PLL_CONFIG`` included)
+
+Everything that a reset clears is lost: the lists of every process,
+commands in flight, pending outputs and the slice counters. The lost payload
+references are not returned. While the logic behind a port is in reset, its
+ready and valid outputs are low. Ready and valid outputs of the top ports are
+also forced low while ``rst_n`` is low, before any clock edge.
+
+A soft reset is started by writing 1 to ``CONTROL.soft_reset``. While it lasts
+``STATUS.soft_reset_active`` is 1, the data ports take and offer nothing, and
+the registers stay accessible (slice counters read zero).
+
+Relock
+~~~~~~
+
+A new PLL setting is written to ``PLL_CONFIG`` and applied by writing 1 to
+``CONTROL.relock``. From that write the AXI slave accepts no new address. The
+relock starts once the write response has been taken, or at once if
+``axi_rst_n`` is asserted while it waits. The PLL controller drives the PLL
+``reset`` for 16 ``ref_clk`` cycles, then waits for ``lock``. The core and AXI
+domains are in reset from the start of the relock until 16 ``clk_core``
+cycles after lock returns. ``STATUS.relock_pending`` is 1 from the write until
+the relock starts.
+
+Slice ports
+-----------
+
+``harq_slice`` sees only its own cell, so ids become process numbers. Every
+input is registered at the pin and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``clk_core``, or ``scan_clk`` in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous to ``clk``
+   * - ``event_valid``
+     - in
+     - 1
+     - an event this cycle
+   * - ``event_kind``
+     - in
+     - 2
+     - 0 ack, 1 nack, 2 timeout
+   * - ``event_process``
+     - in
+     - 9
+     - process
+   * - ``event_size``
+     - in
+     - 18
+     - nack size
+   * - ``ingress_valid``
+     - in
+     - 1
+     - an ingress beat this cycle, never with ``event_valid``
+   * - ``ingress_data``
+     - in
+     - 137
+     - {process[8:0], descriptor[127:0]}
+   * - ``credit``
+     - out
+     - 1
+     - one command FIFO entry freed
+   * - ``ingress_full``
+     - out
+     - 1
+     - full for appends
+   * - ``egress_valid``, ``egress_ready``
+     - out, in
+     - 1
+     - egress channel
+   * - ``egress_data``
+     - out
+     - 137
+     - {process, rebuilt descriptor}
+   * - ``egress_last``
+     - out
+     - 1
+     - last descriptor of the list
+   * - ``free_valid``, ``free_ready``
+     - out, in
+     - 1
+     - free-return channel
+   * - ``free_data``
+     - out
+     - 61
+     - {last, timeout, rv, process, sequence, address}
+   * - ``reg_addr``
+     - in
+     - 3
+     - counter *k*
+   * - ``reg_rdata``
+     - out
+     - 32
+     - counter *k* of the ``reg_addr`` of the cycle before
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - scan chains
+
+An ack and a timeout behave alike at the slice but for the ``timeout`` bit of
+their free-return words and their counters.
