@@ -341,7 +341,14 @@ Ordering and collisions
    * - Commands on one process
      - They take effect in the order in which they reach the slice. An
        operation waits while an earlier one on the same process is in
-       flight, except that an append behind an append issues at once.
+       flight or held. The one exception is an append whose process has
+       only appends in flight and nothing held: it issues at once and
+       links behind them.
+   * - A nack and a later ack or timeout of the same process
+     - Every egress beat of the nack is accepted at the top egress port
+       before the first free-return word of the ack or timeout is
+       offered, so no reference is returned while a descriptor that
+       names it is still on its way to the DMA.
    * - Commands on different processes of one slice
      - The order is free. Outputs of one list never interleave with
        another list's on the same port.
@@ -378,7 +385,14 @@ leaves its FIFO. The slice raises ``ingress_full`` while its free slots, less
 the appends it holds and less nine, are zero or fewer. Eight of the nine
 cover appends that may already be on the way, and one is kept for split
 remainders. While ``ingress_full`` is high the top sends no ingress to that
-slice.
+slice. Every append that reaches a slice therefore finds a slot, and a slice
+never withholds a credit because it is full, so events keep flowing to a
+full slice.
+
+The top pulses ``egress_done`` to a slice when the ``last`` beat of one of
+that slice's lists has been accepted at the top egress port. Lists of one
+slice leave in order, so the slice retires its nacks in the order of these
+pulses, and a nack stays in flight for the interlock until then.
 
 Throughput and latency
 ----------------------
@@ -508,13 +522,18 @@ A soft reset is started by writing 1 to ``CONTROL.soft_reset``. While it lasts
 ``STATUS.soft_reset_active`` is 1, the data ports take and offer nothing, and
 the registers stay accessible (slice counters read zero).
 
+While ``scan_mode`` is 1, every domain reset follows ``rst_n`` alone: PLL
+lock, the hold counter after lock and the soft reset are bypassed, so that a
+capture cycle after a shift sees the functional logic.
+
 Relock
 ~~~~~~
 
 A new PLL setting is written to ``PLL_CONFIG`` and applied by writing 1 to
 ``CONTROL.relock``. From that write the AXI slave accepts no new address. The
-relock starts once the write response has been taken, or at once if
-``axi_rst_n`` is asserted while it waits. The PLL controller drives the PLL
+relock starts once the responses of that write and of every read and write
+accepted before it have been taken, or at once if ``axi_rst_n`` is asserted
+while it waits. The PLL controller drives the PLL
 ``reset`` for 16 ``ref_clk`` cycles, then waits for ``lock``. The core and AXI
 domains are in reset from the start of the relock until 16 ``clk_core``
 cycles after lock returns. ``STATUS.relock_pending`` is 1 from the write until
@@ -585,6 +604,11 @@ input is registered at the pin and every output comes from a register.
      - out
      - 1
      - last descriptor of the list
+   * - ``egress_done``
+     - in
+     - 1
+     - the ``last`` beat of this slice's oldest list still on its way has
+       been accepted at the top egress port
    * - ``free_valid``, ``free_ready``
      - out, in
      - 1
