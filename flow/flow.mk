@@ -1,0 +1,154 @@
+# LAYOUT
+# LAYOUT_TOOL is set with the other tools. A stage reruns only when the
+# content of one of its inputs changes: each stage depends on a stamp that
+# holds the hash of its inputs and is rewritten only when that hash differs.
+LAYOUT_THREADS ?= 8
+FLOW_CHECKS ?= fail
+LAYOUT_DIR ?= build/layout
+SYNTH_DIR ?= build/synth
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEVELS := harq_slice harq_top
+
+harq_slice_NETLIST := $(SYNTH_DIR)/harq_slice/harq_slice.v
+harq_slice_SDC := constraints/harq_slice.func.sdc
+harq_slice_BLOCK_LEFS :=
+harq_slice_BLOCK_LIBS :=
+
+harq_top_NETLIST := $(SYNTH_DIR)/harq_top/harq_top.v
+harq_top_SDC := constraints/harq_top.func.sdc
+harq_top_BLOCK_LEFS := pll/core_pll.lef $(LAYOUT_DIR)/harq_slice/harq_slice.lef
+harq_top_BLOCK_LIBS := $(foreach corner,ss ff,pll/core_pll_$(corner).lib $(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib)
+harq_top_BLOCK_GDS := $(LAYOUT_DIR)/harq_slice/final.gds
+
+# Repair behind the clock tree sees setup at SS and hold at FF in one session.
+REPAIR_CORNERS := ss ff
+
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $^ | sed 's| .*||' > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# stage script: the level's own where the levels differ, and the parts that
+# both levels share in flow/STAGE_*.tcl
+stage_script = $(firstword $(wildcard flow/$(1)_$(2).tcl) flow/$(2).tcl)
+
+# $(1) level, $(2) stage, $(3) number, $(4) input, $(5) more environment
+define layout_stage
+$(LAYOUT_DIR)/$(1)/$(3)_$(2).inputs: $(4) $(call stage_script,$(1),$(2)) $(wildcard flow/$(2)_*.tcl) flow/load.tcl \
+    flow/$(1)_settings.tcl $$($(1)_SDC) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) $(LAYOUT_HOOKS)
+	$$(content_stamp)
+
+$(LAYOUT_DIR)/$(1)/$(3)_$(2).odb: $(LAYOUT_DIR)/$(1)/$(3)_$(2).inputs
+	@mkdir -p $(LAYOUT_DIR)/$(1)/logs $(LAYOUT_DIR)/$(1)/reports
+	DESIGN=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ $(5) \
+	  SDC=$$($(1)_SDC) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
+	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_CHECKS=$(FLOW_CHECKS) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) RESULTS_DIR=$(LAYOUT_DIR)/$(1) REPORTS_DIR=$(LAYOUT_DIR)/$(1)/reports \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) $(call stage_script,$(1),$(2)) \
+	  > $(LAYOUT_DIR)/$(1)/logs/$(3)_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/$(3)_$(2).log; exit 1; }
+	@test -s $$@
+endef
+
+# $(1) level
+define layout_level
+$(call layout_stage,$(1),floorplan,1,$$($(1)_NETLIST))
+$(call layout_stage,$(1),scan_swap,2,$(LAYOUT_DIR)/$(1)/1_floorplan.odb)
+$(call layout_stage,$(1),taps,3,$(LAYOUT_DIR)/$(1)/2_scan_swap.odb)
+$(call layout_stage,$(1),grid,4,$(LAYOUT_DIR)/$(1)/3_taps.odb)
+$(call layout_stage,$(1),global_place,5,$(LAYOUT_DIR)/$(1)/4_grid.odb)
+$(call layout_stage,$(1),scan_stitch,6,$(LAYOUT_DIR)/$(1)/5_global_place.odb)
+$(call layout_stage,$(1),place,7,$(LAYOUT_DIR)/$(1)/6_scan_stitch.odb)
+$(call layout_stage,$(1),cts,8,$(LAYOUT_DIR)/$(1)/7_place.odb,CORNERS="$(REPAIR_CORNERS)")
+$(call layout_stage,$(1),route,9,$(LAYOUT_DIR)/$(1)/8_cts.odb,CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1)
+$(call layout_stage,$(1),eco,10,$(LAYOUT_DIR)/$(1)/9_route.odb,CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1)
+
+# The ECO stage writes the final database's DEF, netlist, SDC and SPEF.
+$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/10_eco.odb
+	cp $$< $$@
+
+$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.sdc \
+    $(LAYOUT_DIR)/$(1)/final.spef: $(LAYOUT_DIR)/$(1)/10_eco.odb
+	@test -s $$@
+
+# GDS
+# The router's DEF with the kit's cell layouts, and the blocks' own, kept as
+# instances. SRAMs have no layout in the kit and keep their abstract.
+$(LAYOUT_DIR)/$(1)/gds.inputs: $(LAYOUT_DIR)/$(1)/final.def flow/merge_gds.py $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_GDS)
+	$$(content_stamp)
+
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.inputs
+	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd design=$(LAYOUT_DIR)/$(1)/final.def \
+	  -rd lefs="$$($(1)_BLOCK_LEFS)" -rd layouts="$$($(1)_BLOCK_GDS)" -rd output=$$@ \
+	  > $(LAYOUT_DIR)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/gds.log; exit 1; }
+
+.PHONY: $(1)_place $(1)_floorplan $(1)_route $(1)_final $(1)_gds
+$(1)_floorplan: $(LAYOUT_DIR)/$(1)/1_floorplan.odb
+$(1)_place: $(LAYOUT_DIR)/$(1)/7_place.odb
+$(1)_route: $(LAYOUT_DIR)/$(1)/9_route.odb
+$(1)_final: $(LAYOUT_DIR)/$(1)/final.odb $(LAYOUT_DIR)/$(1)/final.def
+$(1)_gds: $(LAYOUT_DIR)/$(1)/final.gds $(LAYOUT_DIR)/$(1)/final.png
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# SLICE VIEWS FOR THE TOP
+# From the routed slice and its extracted wires, one corner a session, from an
+# SDC without the driving cells.
+LAYOUT_CORNERS := ss tt ff
+
+$(LAYOUT_DIR)/harq_slice/views.sdc: $(harq_slice_SDC)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+
+$(LAYOUT_DIR)/harq_slice/views_%.inputs: $(LAYOUT_DIR)/harq_slice/final.odb $(LAYOUT_DIR)/harq_slice/final.spef \
+    $(LAYOUT_DIR)/harq_slice/views.sdc flow/harq_slice_views.tcl flow/load.tcl flow/harq_slice_settings.tcl \
+    $(LAYOUT_HOOKS)
+	$(content_stamp)
+
+$(LAYOUT_DIR)/harq_slice/harq_slice_%.lib: $(LAYOUT_DIR)/harq_slice/views_%.inputs
+	DESIGN=harq_slice STAGE_INPUT=$(LAYOUT_DIR)/harq_slice/final.odb CORNER=$* CLOCK_TREE_BUILT=1 \
+	  SDC=$(LAYOUT_DIR)/harq_slice/views.sdc BLOCK_LEFS= BLOCK_LIBS= LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  RESULTS_DIR=$(LAYOUT_DIR)/harq_slice REPORTS_DIR=$(LAYOUT_DIR)/harq_slice/reports \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) flow/harq_slice_views.tcl \
+	  > $(LAYOUT_DIR)/harq_slice/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/harq_slice/logs/views_$*.log; exit 1; }
+
+$(LAYOUT_DIR)/harq_slice/harq_slice.lef: $(LAYOUT_DIR)/harq_slice/harq_slice_ss.lib
+
+.SECONDARY: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/harq_slice/views_$(corner).inputs)
+
+.PHONY: harq_slice_views
+harq_slice_views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib) \
+    $(LAYOUT_DIR)/harq_slice/harq_slice.lef $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_slice/final.spef
+
+# BOTH LEVELS TO GDS
+# The slice first, since the top reads its views and its GDS.
+.PHONY: gds
+gds: harq_slice_gds harq_top_gds
+
+# FLOORPLAN CHECK AND PICTURE
+# Both run in OpenROAD on the placed DEF.
+$(LAYOUT_DIR)/%/7_place.def: $(LAYOUT_DIR)/%/7_place.odb
+	@test -s $@
+
+define layout_views
+.PHONY: $(1)_check_floorplan
+$(1)_check_floorplan: $(LAYOUT_DIR)/$(1)/7_place.def
+	DESIGN=$(1) DEF=$$< SETTINGS=flow/$(1)_settings.tcl \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+
+$(LAYOUT_DIR)/$(1)/%.png: $(LAYOUT_DIR)/$(1)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE=$$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
+	  openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/picture.tcl \
+	  > $(LAYOUT_DIR)/$(1)/logs/picture.log 2>&1
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_views,$(level))))
+
+.DELETE_ON_ERROR:

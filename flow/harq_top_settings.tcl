@@ -1,0 +1,44 @@
+# FLOORPLAN
+set west_column 68.0           ;# PLL ring and the lane east of it
+set pll_ring 8.0
+set slice_channel 12.0         ;# between slice columns, at most
+set strip 12.0                 ;# north and south port strips, at most
+set spine 56.0                 ;# PLL and its ring
+set core_margin 1.08
+set macro_halo 1.0
+set lane_patterns {*u_clock_reset?u_*_clock_mux?* *u_clock_reset?u_divider}
+
+# ROUTING
+# Over a slice only M7 is free, and it runs north to south.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers {M4 M5}
+set route_layer_adjustment {M2 0.15 M3 0.1 M4 0.1 M5 0.05 M6 0.05 M7 0.0}
+set route_top_layer M7
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# DFT
+set scan_chains 16
+set core_clock_root *u_core_clock_mux?u_output
+set free_ports scan_en
+set scan_excluded {
+  *u_clock_reset?u_divider "its output is the divided clock, which the AXI clock mux bypasses in shift"
+  *_reset_sync?u_*_stage "asynchronous reset flops, which have no scan twin and which test mode bypasses"
+}
+
+# PLACEMENT
+set place_density 0.55
+
+# CLOCK TREE
+# The core clock runs from the lane along the middle of the spine to the die
+# centre, with a repeater about every 90 um, and fans out from there.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_step 90.0      ;# um
+set clock_wire_layer M5
+set clock_max_skew 40          ;# ps
+
+# REPAIR
+set setup_margin 20            ;# ps
+set hold_margin 15             ;# ps
