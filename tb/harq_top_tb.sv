@@ -1,0 +1,1654 @@
+`timescale 1ns/1ps
+
+module harq_top_tb;
+  import harq_model_pkg::*;
+
+  // DUT PORTS
+  logic         ref_clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+  wire          axi_clk;
+
+  logic         event_ack_valid;
+  wire          event_ack_ready;
+  logic [11:0]  event_ack_id;
+  logic         event_nack_valid;
+  wire          event_nack_ready;
+  logic [11:0]  event_nack_id;
+  logic [17:0]  event_nack_size;
+  logic         event_timeout_valid;
+  wire          event_timeout_ready;
+  logic [11:0]  event_timeout_id;
+
+  logic         ingress_valid;
+  wire          ingress_ready;
+  logic [139:0] ingress_data;
+
+  wire          egress_valid;
+  logic         egress_ready;
+  wire  [139:0] egress_data;
+  wire          egress_last;
+  wire          free_valid;
+  logic         free_ready;
+  wire  [63:0]  free_data;
+
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  wire  [1:0]   s_axi_bresp;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+
+  logic         scan_clk;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  harq_top dut (
+    .ref_clk             (ref_clk),
+    .rst_n               (rst_n),
+    .axi_rst_n           (axi_rst_n),
+    .axi_clk             (axi_clk),
+    .event_ack_valid     (event_ack_valid),
+    .event_ack_ready     (event_ack_ready),
+    .event_ack_id        (event_ack_id),
+    .event_nack_valid    (event_nack_valid),
+    .event_nack_ready    (event_nack_ready),
+    .event_nack_id       (event_nack_id),
+    .event_nack_size     (event_nack_size),
+    .event_timeout_valid (event_timeout_valid),
+    .event_timeout_ready (event_timeout_ready),
+    .event_timeout_id    (event_timeout_id),
+    .ingress_valid       (ingress_valid),
+    .ingress_ready       (ingress_ready),
+    .ingress_data        (ingress_data),
+    .egress_valid        (egress_valid),
+    .egress_ready        (egress_ready),
+    .egress_data         (egress_data),
+    .egress_last         (egress_last),
+    .free_valid          (free_valid),
+    .free_ready          (free_ready),
+    .free_data           (free_data),
+    .s_axi_awaddr        (s_axi_awaddr),
+    .s_axi_awvalid       (s_axi_awvalid),
+    .s_axi_awready       (s_axi_awready),
+    .s_axi_wdata         (s_axi_wdata),
+    .s_axi_wstrb         (s_axi_wstrb),
+    .s_axi_wvalid        (s_axi_wvalid),
+    .s_axi_wready        (s_axi_wready),
+    .s_axi_bresp         (s_axi_bresp),
+    .s_axi_bvalid        (s_axi_bvalid),
+    .s_axi_bready        (s_axi_bready),
+    .s_axi_araddr        (s_axi_araddr),
+    .s_axi_arvalid       (s_axi_arvalid),
+    .s_axi_arready       (s_axi_arready),
+    .s_axi_rdata         (s_axi_rdata),
+    .s_axi_rresp         (s_axi_rresp),
+    .s_axi_rvalid        (s_axi_rvalid),
+    .s_axi_rready        (s_axi_rready),
+    .scan_clk            (scan_clk),
+    .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // CONSTANTS
+  localparam real DRIVE_DELAY = 0.1;          // after each clk_core edge
+  localparam real CLOCK_STOP_NS = 3.0;        // no axi_clk edge for this long means clk_core stopped
+  localparam real WATCHDOG_NS = 40000.0;
+  localparam real LOCK_NS = 200.0;            // PLL model: lock 20 reference cycles after its reset falls
+  localparam real RELOCK_START_NS = 200.0;    // response taken or axi_rst_n to the PLL clock stopping
+  localparam int SOFT_RESET_CYCLES = 16;
+  localparam int LATENCY_BOUND = 12;
+  localparam int AXI_LIMIT = 3000;            // clk_core cycles for one access, a relock included
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_PLL_CONFIG = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [31:0] ID_VALUE = 32'h4851_0001;
+  localparam logic [31:0] PLL_CONFIG_RESET = 32'h0000_0111;
+
+  localparam int ACK = 0;                     // channel numbers, in same-cycle order
+  localparam int TIMEOUT = 1;
+  localparam int NACK = 2;
+  localparam int INGRESS = 3;
+
+  // BENCH STATE
+  harq_top_model model;
+  string test_name;
+  int failures;
+  longint cycle;
+  realtime last_core_edge_time;
+  realtime release_time;
+  event core_edge;
+  event cycle_done;
+  bit clock_running;
+  int clock_stops;
+
+  typedef struct {
+    logic [11:0]  id;
+    int           size;                       // -1 picks a nack size when driven
+    logic [139:0] data;
+    int           after_channel;              // driven once that channel has taken after_count commands
+    int           after_count;
+  } command_t;
+
+  command_t command_queue[4][$];
+  command_t current_command[4];
+  bit       channel_valid[4];
+  bit       channel_hold[4];
+  bit       ready_sampled[4];
+  longint   accept_cycle[4];
+  int       accept_count[4];
+
+  logic         egress_valid_sampled;
+  logic [139:0] egress_data_sampled;
+  logic         egress_last_sampled;
+  logic         free_valid_sampled;
+  logic [63:0]  free_data_sampled;
+  int           egress_ready_percent;
+  int           free_ready_percent;
+  int           egress_beats;
+  int           free_words;
+  bit           skip_stability;
+
+  // references written and returned, by payload address
+  int reference_state[logic [31:0]];
+  logic [31:0] next_address;
+  logic [15:0] next_sequence;
+
+  // figure windows
+  bit     egress_window_enabled;
+  bit     egress_window_open;
+  bit     egress_window_started;
+  bit     egress_window_done;
+  longint egress_window_cycles;
+  longint egress_window_beats;
+  bit     free_window_enabled;
+  bit     free_window_open;
+  bit     free_window_started;
+  bit     free_window_done;
+  longint free_window_cycles;
+  longint free_window_words;
+
+  // AXI master
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    longint      not_before;
+  } axi_request_t;
+
+  axi_request_t aw_queue[$];
+  axi_request_t w_queue[$];
+  axi_request_t ar_queue[$];
+  logic [1:0]   b_log[$];
+  logic [33:0]  r_log[$];
+  int           writes_issued;
+  int           reads_issued;
+  int           axi_epoch;
+  bit           axi_bready_hold;
+  bit           axi_drive_on_falling;
+  logic         awready_sampled;
+  logic         wready_sampled;
+  logic         arready_sampled;
+  logic         bvalid_sampled;
+  logic [1:0]   bresp_sampled;
+  logic         rvalid_sampled;
+  logic [31:0]  rdata_sampled;
+  logic [1:0]   rresp_sampled;
+  longint       aw_accept_count;
+  bit           b_waiting;                    // response offered and not yet taken
+  bit           r_waiting;
+  logic [1:0]   b_waiting_response;
+  logic [33:0]  r_waiting_response;
+
+  // REPORTING
+  function automatic void fail(string message);
+    failures++;
+    $display("ERROR %0t ns cycle %0d [%s]: %s", $realtime, cycle, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    int errors;
+    errors = failures + model.error_count();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // CLOCKS
+  initial begin
+    real period_ns;
+    period_ns = 10.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
+    ref_clk = 0;
+    forever #(period_ns / 2.0) ref_clk = ~ref_clk;
+  end
+
+  // Every edge of the forwarded axi_clk stands for a clk_core rising edge.
+  always @(posedge axi_clk or negedge axi_clk) begin
+    cycle++;
+    last_core_edge_time = $realtime;
+    clock_running = 1;
+    -> core_edge;
+  end
+
+  // OUTPUT CHECKS WHILE THE CLOCK IS STOPPED
+  function automatic bit handshake_outputs_low();
+    return event_ack_ready === 1'b0 && event_nack_ready === 1'b0 && event_timeout_ready === 1'b0 &&
+           ingress_ready === 1'b0 && egress_valid === 1'b0 && free_valid === 1'b0 &&
+           s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0 &&
+           s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0;
+  endfunction
+
+  function automatic bit datapath_closed();
+    return event_ack_ready === 1'b0 && event_nack_ready === 1'b0 && event_timeout_ready === 1'b0 &&
+           ingress_ready === 1'b0 && egress_valid === 1'b0 && free_valid === 1'b0;
+  endfunction
+
+  function automatic string handshake_text();
+    return $sformatf("ready ack %b nack %b timeout %b ingress %b, valid egress %b free %b, axi awready %b wready %b arready %b bvalid %b rvalid %b",
+                     event_ack_ready, event_nack_ready, event_timeout_ready, ingress_ready, egress_valid, free_valid,
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid);
+  endfunction
+
+  // The PLL gives no edges while in reset, so a stopped clock means that every domain behind the
+  // ports is in reset and every ready and valid must already be low.
+  initial begin
+    #2;
+    forever begin
+      #2;
+      if ($realtime - last_core_edge_time > CLOCK_STOP_NS) begin
+        if (clock_running) begin
+          clock_running = 0;
+          clock_stops++;
+          model.reset_all();
+          reference_state.delete();
+          resample_outputs();
+          b_waiting = 0;
+          r_waiting = 0;
+        end
+        if (!handshake_outputs_low()) fail({"clock stopped with a port out of reset: ", handshake_text()});
+      end
+    end
+  end
+
+  // SAMPLING
+  function automatic void resample_outputs();
+    ready_sampled[ACK] = event_ack_ready;
+    ready_sampled[TIMEOUT] = event_timeout_ready;
+    ready_sampled[NACK] = event_nack_ready;
+    ready_sampled[INGRESS] = ingress_ready;
+    egress_valid_sampled = egress_valid;
+    egress_data_sampled = egress_data;
+    egress_last_sampled = egress_last;
+    free_valid_sampled = free_valid;
+    free_data_sampled = free_data;
+    awready_sampled = s_axi_awready;
+    wready_sampled = s_axi_wready;
+    arready_sampled = s_axi_arready;
+    bvalid_sampled = s_axi_bvalid;
+    bresp_sampled = s_axi_bresp;
+    rvalid_sampled = s_axi_rvalid;
+    rdata_sampled = s_axi_rdata;
+    rresp_sampled = s_axi_rresp;
+    skip_stability = 1;
+  endfunction
+
+  function automatic void sample_outputs();
+    logic [139:0] held_egress_data;
+    logic         held_egress_last;
+    logic [63:0]  held_free_data;
+    bit egress_held;
+    bit free_held;
+    egress_held = egress_valid_sampled === 1'b1 && egress_ready !== 1'b1 && !skip_stability;
+    free_held = free_valid_sampled === 1'b1 && free_ready !== 1'b1 && !skip_stability;
+    held_egress_data = egress_data_sampled;
+    held_egress_last = egress_last_sampled;
+    held_free_data = free_data_sampled;
+    resample_outputs();
+    skip_stability = 0;
+
+    if ($isunknown({event_ack_ready, event_nack_ready, event_timeout_ready, ingress_ready, egress_valid, free_valid}))
+      fail({"unknown handshake output: ", handshake_text()});
+    if (egress_valid === 1'b1 && $isunknown({egress_data, egress_last})) fail("unknown egress data while valid");
+    if (free_valid === 1'b1 && $isunknown(free_data)) fail("unknown free-return data while valid");
+    // a reset of the datapath may take back an offer, and then closes every port at once
+    if (egress_held && !datapath_closed() &&
+        (egress_valid !== 1'b1 || egress_data !== held_egress_data || egress_last !== held_egress_last))
+      fail("egress valid or data changed before the transfer");
+    if (free_held && !datapath_closed() && (free_valid !== 1'b1 || free_data !== held_free_data))
+      fail("free-return valid or data changed before the transfer");
+  endfunction
+
+  // TRANSFERS AT THE EDGE JUST PASSED
+  function automatic void account_transfers();
+    for (int channel = 0; channel < 4; channel++) begin
+      if (channel_valid[channel] && ready_sampled[channel] === 1'b1) begin
+        command_t command;
+        command = current_command[channel];
+        case (channel)
+          ACK: model.ack(command.id);
+          TIMEOUT: model.timeout(command.id);
+          NACK: model.nack(command.id, command.size);
+          default: begin
+            model.append_data(command.data);
+            if (reference_state.exists(command.data[127:96])) fail($sformatf("bench reused address %h", command.data[127:96]));
+            reference_state[command.data[127:96]] = 1;
+          end
+        endcase
+        accept_cycle[channel] = cycle;
+        accept_count[channel]++;
+        channel_valid[channel] = 0;
+      end
+    end
+
+    if (egress_window_open) egress_window_cycles++;
+    if (free_window_open) free_window_cycles++;
+
+    if (egress_valid_sampled === 1'b1 && egress_ready === 1'b1 && !$isunknown(egress_data_sampled[139:137])) begin
+      void'(model.check_egress(egress_data_sampled, egress_last_sampled));
+      egress_beats++;
+      if (egress_window_open) egress_window_beats++;
+    end
+    if (free_valid_sampled === 1'b1 && free_ready === 1'b1 && !$isunknown(free_data_sampled[59:57])) begin
+      logic [31:0] address;
+      address = free_data_sampled[31:0];
+      void'(model.check_free(free_data_sampled));
+      free_words++;
+      if (free_window_open) free_window_words++;
+      if (!reference_state.exists(address)) fail($sformatf("reference %h returned but not held", address));
+      else if (reference_state[address] != 1) fail($sformatf("reference %h returned twice", address));
+      else reference_state[address] = 2;
+    end
+
+    if (axi_clk === 1'b1) account_axi();
+  endfunction
+
+  function automatic void account_axi();
+    if (s_axi_awvalid && awready_sampled === 1'b1) begin
+      void'(aw_queue.pop_front());
+      aw_accept_count++;
+    end
+    if (s_axi_wvalid && wready_sampled === 1'b1) void'(w_queue.pop_front());
+    if (s_axi_arvalid && arready_sampled === 1'b1) void'(ar_queue.pop_front());
+    if (b_waiting && (bvalid_sampled !== 1'b1 || bresp_sampled !== b_waiting_response))
+      fail("write response changed before it was taken");
+    if (r_waiting && (rvalid_sampled !== 1'b1 || {rresp_sampled, rdata_sampled} !== r_waiting_response))
+      fail("read response changed before it was taken");
+    if (bvalid_sampled === 1'b1 && s_axi_bready) begin
+      if (b_log.size() >= writes_issued) fail("write response with no write outstanding");
+      else b_log.push_back(bresp_sampled);
+    end
+    if (rvalid_sampled === 1'b1 && s_axi_rready) begin
+      if (r_log.size() >= reads_issued) fail("read response with no read outstanding");
+      else r_log.push_back({rresp_sampled, rdata_sampled});
+    end
+    b_waiting = bvalid_sampled === 1'b1 && !s_axi_bready;
+    r_waiting = rvalid_sampled === 1'b1 && !s_axi_rready;
+    b_waiting_response = bresp_sampled;
+    r_waiting_response = {rresp_sampled, rdata_sampled};
+  endfunction
+
+  // FIGURE WINDOWS
+  function automatic int cells_with_egress();
+    int busy = 0;
+    for (int c = 0; c < NUM_CELLS; c++) if (model.slices[c].pending_egress() > 0) busy++;
+    return busy;
+  endfunction
+
+  function automatic int cells_with_free();
+    int busy = 0;
+    for (int c = 0; c < NUM_CELLS; c++) if (model.slices[c].pending_free() > 0) busy++;
+    return busy;
+  endfunction
+
+  // A window opens at the first transfer after it is enabled and closes for good once fewer than
+  // two slices have outputs left to give, so pipeline fill and the single-slice tail stay out.
+  function automatic void update_windows();
+    if (egress_window_enabled && !egress_window_done) begin
+      if (!egress_window_started && egress_window_beats == 0 && egress_valid === 1'b1 && cells_with_egress() >= 2)
+        egress_window_started = 1;
+      if (egress_window_started && cells_with_egress() < 2) begin
+        egress_window_done = 1;
+        egress_window_started = 0;
+      end
+      egress_window_open = egress_window_started;
+    end else begin
+      egress_window_open = 0;
+    end
+    if (free_window_enabled && !free_window_done) begin
+      if (!free_window_started && free_window_words == 0 && free_valid === 1'b1 && cells_with_free() >= 2)
+        free_window_started = 1;
+      if (free_window_started && cells_with_free() < 2) begin
+        free_window_done = 1;
+        free_window_started = 0;
+      end
+      free_window_open = free_window_started;
+    end else begin
+      free_window_open = 0;
+    end
+  endfunction
+
+  // DRIVING
+  function automatic void drive_inputs();
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!channel_valid[channel] && !channel_hold[channel] && command_queue[channel].size() > 0 &&
+          (command_queue[channel][0].after_channel < 0 ||
+           accept_count[command_queue[channel][0].after_channel] >= command_queue[channel][0].after_count)) begin
+        current_command[channel] = command_queue[channel].pop_front();
+        if (channel == NACK && current_command[channel].size < 0)
+          current_command[channel].size = pick_nack_size(current_command[channel].id);
+        channel_valid[channel] = 1;
+      end
+    end
+    event_ack_valid = channel_valid[ACK];
+    event_ack_id = current_command[ACK].id;
+    event_timeout_valid = channel_valid[TIMEOUT];
+    event_timeout_id = current_command[TIMEOUT].id;
+    event_nack_valid = channel_valid[NACK];
+    event_nack_id = current_command[NACK].id;
+    event_nack_size = current_command[NACK].size[17:0];
+    ingress_valid = channel_valid[INGRESS];
+    ingress_data = current_command[INGRESS].data;
+
+    egress_ready = ($urandom_range(99) < egress_ready_percent);
+    free_ready = ($urandom_range(99) < free_ready_percent);
+
+    if (axi_clk === (axi_drive_on_falling ? 1'b0 : 1'b1)) drive_axi();
+  endfunction
+
+  function automatic void drive_axi();
+    s_axi_awvalid = aw_queue.size() > 0 && aw_queue[0].not_before <= cycle;
+    if (aw_queue.size() > 0) s_axi_awaddr = aw_queue[0].address;
+    s_axi_wvalid = w_queue.size() > 0 && w_queue[0].not_before <= cycle;
+    if (w_queue.size() > 0) begin
+      s_axi_wdata = w_queue[0].data;
+      s_axi_wstrb = w_queue[0].strobe;
+    end
+    s_axi_arvalid = ar_queue.size() > 0 && ar_queue[0].not_before <= cycle;
+    if (ar_queue.size() > 0) s_axi_araddr = ar_queue[0].address;
+    s_axi_bready = !axi_bready_hold;
+    s_axi_rready = 1;
+  endfunction
+
+  // CYCLE LOOP
+  initial begin
+    forever begin
+      @(core_edge);
+      #(DRIVE_DELAY);
+      account_transfers();
+      sample_outputs();
+      update_windows();
+      drive_inputs();
+      -> cycle_done;
+    end
+  end
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic bit inputs_idle();
+    for (int channel = 0; channel < 4; channel++)
+      if (channel_valid[channel] || command_queue[channel].size() > 0) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit = 6000, int settle = 40);
+    int waited = 0;
+    while (!(inputs_idle() && model.pending_egress() == 0 && model.pending_free() == 0)) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not quiet after %0d cycles: inputs idle %0d, egress beats pending %0d, free words pending %0d",
+                       limit, inputs_idle(), model.pending_egress(), model.pending_free()));
+        for (int c = 0; c < NUM_CELLS; c++)
+          if (model.slices[c].pending_egress() + model.slices[c].pending_free() > 0)
+            $display("  cell %0d: egress %0d free %0d", c, model.slices[c].pending_egress(), model.slices[c].pending_free());
+        finish_run();
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_for_readys(real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (!(event_ack_ready === 1'b1 && event_nack_ready === 1'b1 && event_timeout_ready === 1'b1 && ingress_ready === 1'b1)) begin
+      #1;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("north readys still low %0.1f ns after the reset: %s", limit_ns, handshake_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // COMMANDS
+  function automatic logic [11:0] make_process_id(int cell_index, int process_number);
+    return {cell_index[2:0], process_number[8:0]};
+  endfunction
+
+  function automatic command_t new_command(logic [11:0] id, int size = 0);
+    command_t command;
+    command.id = id;
+    command.size = size;
+    command.data = '0;
+    command.after_channel = -1;
+    command.after_count = 0;
+    return command;
+  endfunction
+
+  function automatic void send_ack(logic [11:0] id);
+    command_queue[ACK].push_back(new_command(id));
+  endfunction
+
+  function automatic void send_timeout(logic [11:0] id);
+    command_queue[TIMEOUT].push_back(new_command(id));
+  endfunction
+
+  function automatic void send_nack(logic [11:0] id, int size);
+    command_queue[NACK].push_back(new_command(id, size));
+  endfunction
+
+  // Ingress rv, remainder and link are filled with noise, since the slice must ignore them.
+  function automatic logic [139:0] new_segment(logic [11:0] id, int length);
+    descriptor_t descriptor;
+    descriptor.address = next_address;
+    descriptor.sequence_number = next_sequence;
+    descriptor.offset = $urandom_range(18'h3ffff);
+    descriptor.length = length[17:0];
+    descriptor.user = {$urandom(), $urandom()};
+    descriptor.rv = $urandom_range(3);
+    descriptor.remainder = $urandom_range(1);
+    descriptor.link = $urandom_range(11'h7ff);
+    next_address = next_address + 32'h0001_0000;
+    next_sequence = next_sequence + 1;
+    return {id, descriptor};
+  endfunction
+
+  function automatic void send_segment(logic [11:0] id, int length, int after_channel = -1, int after_count = 0);
+    command_t command;
+    command = new_command(id);
+    command.data = new_segment(id, length);
+    command.after_channel = after_channel;
+    command.after_count = after_count;
+    command_queue[INGRESS].push_back(command);
+  endfunction
+
+  function automatic void send_list(logic [11:0] id, int count, int shortest = 64, int longest = 1500);
+    for (int i = 0; i < count; i++) send_segment(id, $urandom_range(longest, shortest));
+  endfunction
+
+  // Without retract a command already offered stays valid until it is taken.
+  function automatic void drop_commands(bit retract);
+    for (int channel = 0; channel < 4; channel++) begin
+      command_queue[channel].delete();
+      if (retract) channel_valid[channel] = 0;
+    end
+  endfunction
+
+  // A nack size from each case of the rebuild rules: whole list, at or above the total,
+  // on a descriptor boundary, inside a descriptor, and inside the first descriptor.
+  function automatic int pick_nack_size(logic [11:0] id);
+    int total;
+    int count;
+    int boundary;
+    int choice;
+    total = model.slices[id[11:9]].list_size(id[8:0]);
+    count = model.slices[id[11:9]].list_count(id[8:0]);
+    if (total == 0) return $urandom_range(2000);
+    choice = $urandom_range(5);
+    boundary = 0;
+    if (count > 1) begin
+      int stop = $urandom_range(count - 1, 1);
+      for (int i = 0; i < stop; i++) boundary += model.slices[id[11:9]].stored_descriptor(id[8:0], i).length;
+    end
+    case (choice)
+      0: return 0;
+      1: return total;
+      2: return total + $urandom_range(500, 1);
+      3: return (boundary > 0) ? boundary : total;
+      4: return $urandom_range(total - 1, 1);
+      default: return (total > 1) ? $urandom_range(model.slices[id[11:9]].stored_descriptor(id[8:0], 0).length, 1) : 0;
+    endcase
+  endfunction
+
+  // AXI MASTER
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hf,
+                           input int w_delay = 0, input bit expect_response = 1);
+    axi_request_t request;
+    int index;
+    int epoch;
+    epoch = axi_epoch;
+    index = writes_issued;
+    writes_issued++;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.not_before = cycle;
+    aw_queue.push_back(request);
+    request.not_before = cycle + 2 * w_delay;
+    w_queue.push_back(request);
+    if (!expect_response) return;
+    while (b_log.size() <= index) begin
+      @(cycle_done);
+      if (axi_epoch != epoch) return;
+      if (cycle > request.not_before + AXI_LIMIT) begin
+        fail($sformatf("no response to the write of %h", address));
+        finish_run();
+      end
+    end
+    if (b_log[index] !== 2'b00) fail($sformatf("write of %h answered %b", address, b_log[index]));
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_request_t request;
+    int index;
+    int epoch;
+    epoch = axi_epoch;
+    index = reads_issued;
+    reads_issued++;
+    request.address = address;
+    request.data = 0;
+    request.strobe = 0;
+    request.not_before = cycle;
+    ar_queue.push_back(request);
+    data = 'x;
+    while (r_log.size() <= index) begin
+      @(cycle_done);
+      if (axi_epoch != epoch) return;
+      if (cycle > request.not_before + AXI_LIMIT) begin
+        fail($sformatf("no response to the read of %h", address));
+        finish_run();
+      end
+    end
+    data = r_log[index][31:0];
+    if (r_log[index][33:32] !== 2'b00) fail($sformatf("read of %h answered %b", address, r_log[index][33:32]));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h read %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // Drops the requests of an access cut off by axi_rst_n, as the master resets with the slave.
+  function automatic void axi_master_reset();
+    aw_queue.delete();
+    w_queue.delete();
+    ar_queue.delete();
+    while (b_log.size() < writes_issued) b_log.push_back(2'bxx);
+    while (r_log.size() < reads_issued) r_log.push_back('x);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    b_waiting = 0;
+    r_waiting = 0;
+    axi_epoch++;
+  endfunction
+
+  function automatic logic [11:0] counter_address(int cell_index, int k);
+    return 12'h100 + 12'(32 * cell_index + 4 * k);
+  endfunction
+
+  task automatic check_counters(int cell_index);
+    for (int k = 0; k < NUM_COUNTERS; k++)
+      expect_register(counter_address(cell_index, k), model.slices[cell_index].counter(k));
+  endtask
+
+  task automatic check_all_counters();
+    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+  endtask
+
+  // Every reference written must have come back once, unless a reset dropped it.
+  function automatic void check_references_returned();
+    int missing = 0;
+    foreach (reference_state[address]) if (reference_state[address] != 2) missing++;
+    if (missing > 0) fail($sformatf("%0d references never returned", missing));
+  endfunction
+
+  // POWER-UP
+  function automatic void drive_idle();
+    event_ack_valid = 0;
+    event_ack_id = 0;
+    event_nack_valid = 0;
+    event_nack_id = 0;
+    event_nack_size = 0;
+    event_timeout_valid = 0;
+    event_timeout_id = 0;
+    ingress_valid = 0;
+    ingress_data = 0;
+    egress_ready = 1;
+    free_ready = 1;
+    s_axi_awaddr = 0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 1;
+    s_axi_araddr = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 1;
+    scan_clk = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+  endfunction
+
+  // Checks the forced-low outputs with no clock at all, then waits for the ports to open. The
+  // ports cannot open before the PLL has locked, at least LOCK_NS after the reset ends.
+  task automatic power_up();
+    rst_n = 0;
+    axi_rst_n = 0;
+    drive_idle();
+    #1;
+    if (!handshake_outputs_low()) fail({"outputs not forced low by rst_n before any clock edge: ", handshake_text()});
+    #99;
+    if (!handshake_outputs_low()) fail({"outputs not low while rst_n is low: ", handshake_text()});
+    rst_n = 1;
+    axi_rst_n = 1;
+    release_time = $realtime;
+    wait_for_readys(5000.0);
+    if ($realtime - release_time < LOCK_NS)
+      fail($sformatf("ports opened %0.1f ns after rst_n, before the PLL can lock", $realtime - release_time));
+    @(cycle_done);
+    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+  endtask
+
+  // WORKLOAD
+  function automatic void open_windows(bit egress, bit free_return);
+    egress_window_enabled = egress;
+    egress_window_started = 0;
+    egress_window_done = 0;
+    egress_window_cycles = 0;
+    egress_window_beats = 0;
+    free_window_enabled = free_return;
+    free_window_started = 0;
+    free_window_done = 0;
+    free_window_cycles = 0;
+    free_window_words = 0;
+  endfunction
+
+  function automatic void send_nack_rounds(int rounds);
+    for (int round = 0; round < rounds; round++)
+      for (int c = 0; c < NUM_CELLS; c++) send_nack(make_process_id(c, (round * 5 + c) % 16), -1);
+  endfunction
+
+  task automatic run_workload();
+    int processes_per_cell;
+    longint alone_beats;
+    longint alone_cycles;
+    processes_per_cell = 24;
+
+    // fill every slice
+    for (int p = 0; p < processes_per_cell; p++)
+      for (int c = 0; c < NUM_CELLS; c++)
+        send_list(make_process_id(c, p), $urandom_range(12, 4));
+    wait_quiet();
+
+    // nacks alone, for comparison with the mixed load below
+    open_windows(1, 0);
+    send_nack_rounds(20);
+    wait_quiet(12000);
+    alone_beats = egress_window_beats;
+    alone_cycles = egress_window_cycles;
+    $display("egress with nacks alone: %0d beats in %0d cycles", alone_beats, alone_cycles);
+    if (alone_cycles < 200) fail($sformatf("egress window with nacks alone only %0d cycles", alone_cycles));
+    if (alone_beats < alone_cycles) fail("egress does not sustain one descriptor per cycle with nacks alone");
+
+    // sustained nacks on processes 0 to 15 while 16 to 23 are released and refilled
+    open_windows(1, 1);
+    send_nack_rounds(40);
+    for (int p = 16; p < processes_per_cell; p++)
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        if ((p + c) % 2 == 0) send_ack(make_process_id(c, p));
+        else send_timeout(make_process_id(c, p));
+      end
+    for (int p = 16; p < processes_per_cell; p++)
+      for (int c = 0; c < NUM_CELLS; c++)
+        send_list(make_process_id(c, p), $urandom_range(10, 4));
+    wait_quiet(12000);
+
+    // release everything
+    egress_window_enabled = 0;
+    free_window_enabled = 0;
+    for (int p = 0; p < processes_per_cell; p++)
+      for (int c = 0; c < NUM_CELLS; c++) send_ack(make_process_id(c, p));
+    wait_quiet(12000);
+    check_references_returned();
+    check_all_counters();
+
+    if (egress_window_cycles < 200) fail($sformatf("egress window only %0d cycles", egress_window_cycles));
+    if (free_window_cycles < 200) fail($sformatf("free-return window only %0d cycles", free_window_cycles));
+    $display("mixed load: egress %0d beats in %0d cycles, free-return %0d words in %0d cycles",
+             egress_window_beats, egress_window_cycles, free_window_words, free_window_cycles);
+    $display("FIGURE egress_per_cycle %0.3f", real'(egress_window_beats) / real'(egress_window_cycles > 0 ? egress_window_cycles : 1));
+    $display("FIGURE free_per_cycle %0.3f", real'(free_window_words) / real'(free_window_cycles > 0 ? free_window_cycles : 1));
+    if (egress_window_beats < egress_window_cycles) fail("egress does not sustain one descriptor per cycle");
+    if (free_window_words < free_window_cycles) fail("free-return does not sustain one word per cycle");
+  endtask
+
+  // NACK LATENCY
+  task automatic measure_nack(logic [11:0] id, int size, output int latency);
+    longint accepted;
+    send_nack(id, size);
+    while (accept_count[NACK] == 0 || command_queue[NACK].size() > 0 || channel_valid[NACK]) @(cycle_done);
+    accepted = accept_cycle[NACK];
+    latency = -1;
+    while (latency < 0) begin
+      if (egress_valid === 1'b1) latency = int'(cycle - accepted);
+      else if (cycle - accepted > 100) latency = 100;
+      else @(cycle_done);
+    end
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    int latency;
+    worst = 0;
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      send_list(make_process_id(c, 3 + c), 3);
+      send_list(make_process_id(c, 100 + c), 1);
+    end
+    wait_quiet();
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      int sizes[3];
+      sizes[0] = 0;
+      sizes[1] = pick_nack_size(make_process_id(c, 3 + c));
+      sizes[2] = 1;
+      for (int i = 0; i < 3; i++) begin
+        logic [11:0] id;
+        id = (i == 2) ? make_process_id(c, 100 + c) : make_process_id(c, 3 + c);
+        accept_count[NACK] = 0;
+        measure_nack(id, sizes[i], latency);
+        $display("nack of %h size %0d: %0d cycles", id, sizes[i], latency);
+        if (latency > worst) worst = latency;
+        wait_quiet();
+      end
+    end
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      send_ack(make_process_id(c, 3 + c));
+      send_timeout(make_process_id(c, 100 + c));
+    end
+    wait_quiet();
+    check_references_returned();
+    check_counters(0);
+    check_counters(7);
+    $display("FIGURE nack_latency_cycles %0d", worst);
+    if (worst > LATENCY_BOUND) fail($sformatf("nack latency %0d cycles, bound %0d", worst, LATENCY_BOUND));
+  endtask
+
+  // EVENT BURST
+  task automatic run_burst();
+    int window;
+    int accepted_before;
+    int accepted_after;
+    longint start_cycle;
+    longint end_cycle;
+    window = 400;
+
+    // one-descriptor lists, so outputs stay below one per cycle per port
+    for (int c = 0; c < NUM_CELLS; c++)
+      for (int p = 0; p < 32; p++) send_list(make_process_id(c, p), 1, 64, 256);
+    wait_quiet();
+
+    for (int i = 0; i < window + 40; i++) begin
+      int process_number = 200 + (i % 100);
+      send_ack(make_process_id(i % 8, (i % 4 == 0) ? (i / 32) % 32 : process_number));
+      send_timeout(make_process_id((i + 3) % 8, (i % 4 == 2) ? 16 + (i / 32) % 16 : process_number + 100));
+      send_nack(make_process_id((i + 6) % 8, (i % 2 == 0) ? (i / 16) % 16 : process_number), 0);
+    end
+
+    // measure over cycles in which all three channels offer an event
+    while (!(channel_valid[ACK] && channel_valid[TIMEOUT] && channel_valid[NACK])) @(cycle_done);
+    wait_cycles(20);
+    accepted_before = accept_count[ACK] + accept_count[TIMEOUT] + accept_count[NACK];
+    start_cycle = cycle;
+    for (int i = 0; i < window; i++) begin
+      @(cycle_done);
+      if (!(channel_valid[ACK] || command_queue[ACK].size() > 0) ||
+          !(channel_valid[TIMEOUT] || command_queue[TIMEOUT].size() > 0) ||
+          !(channel_valid[NACK] || command_queue[NACK].size() > 0)) begin
+        fail("burst ran out of events inside the window");
+        break;
+      end
+    end
+    accepted_after = accept_count[ACK] + accept_count[TIMEOUT] + accept_count[NACK];
+    end_cycle = cycle;
+    wait_quiet();
+    check_all_counters();
+    for (int c = 0; c < NUM_CELLS; c++)
+      for (int p = 0; p < 32; p++) send_ack(make_process_id(c, p));
+    wait_quiet();
+    check_references_returned();
+    $display("burst: %0d events in %0d cycles", accepted_after - accepted_before, end_cycle - start_cycle);
+    $display("FIGURE events_per_cycle %0.3f", real'(accepted_after - accepted_before) / real'(end_cycle - start_cycle));
+  endtask
+
+  // ORDER OF ACK AND NEW SEGMENT
+  // The segment is offered in the cycle after the ack is taken.
+  task automatic ack_then_segment(logic [11:0] id, output longint ack_at, output longint segment_at);
+    int acks_before;
+    int segments_before;
+    acks_before = accept_count[ACK] + command_queue[ACK].size() + channel_valid[ACK];
+    segments_before = accept_count[INGRESS] + command_queue[INGRESS].size() + channel_valid[INGRESS];
+    send_ack(id);
+    send_segment(id, 700, ACK, acks_before + 1);
+    while (accept_count[INGRESS] <= segments_before) @(cycle_done);
+    ack_at = accept_cycle[ACK];
+    segment_at = accept_cycle[INGRESS];
+  endtask
+
+  task automatic run_order();
+    logic [11:0] target;
+    longint ack_at;
+    longint segment_at;
+
+    // idle slice: ack at t, new segment at t + 1
+    target = make_process_id(2, 7);
+    send_list(target, 3);
+    wait_quiet();
+    ack_then_segment(target, ack_at, segment_at);
+    $display("idle slice: ack accepted at %0d, segment at %0d", ack_at, segment_at);
+    if (segment_at != ack_at + 1) fail("segment not accepted one cycle after the ack");
+    wait_quiet();
+    send_nack(target, 0);
+    wait_quiet();
+    send_ack(target);
+    wait_quiet();
+
+    // same cycle: the ack goes first
+    send_list(target, 2);
+    wait_quiet();
+    channel_hold[ACK] = 1;
+    channel_hold[INGRESS] = 1;
+    send_ack(target);
+    send_segment(target, 300);
+    @(cycle_done);
+    channel_hold[ACK] = 0;
+    channel_hold[INGRESS] = 0;
+    wait_quiet();
+    if (accept_cycle[ACK] != accept_cycle[INGRESS]) fail("ack and segment not accepted in the same cycle");
+    send_nack(target, 0);
+    send_timeout(target);
+    wait_quiet();
+
+    // full command queue: egress blocked behind a long walk, nacks queued until the port stalls
+    send_list(make_process_id(2, 1), 30, 100, 400);
+    for (int q = 0; q < 40; q++) send_list(make_process_id(2, 40 + q), 2);
+    send_list(target, 3);
+    wait_quiet();
+    egress_ready_percent = 0;
+    send_nack(make_process_id(2, 1), 0);
+    for (int q = 0; q < 40; q++) send_nack(make_process_id(2, 40 + q), 0);
+    begin
+      int stalled;
+      stalled = 0;
+      while (stalled < 20 && (channel_valid[NACK] || command_queue[NACK].size() > 0)) begin
+        @(cycle_done);
+        stalled = (channel_valid[NACK] && ready_sampled[NACK] !== 1'b1) ? stalled + 1 : 0;
+      end
+      if (stalled < 20) fail("the slice took 41 nacks with egress blocked, so its queue never filled");
+      else $display("queue full: %0d nacks taken, %0d waiting", accept_count[NACK], command_queue[NACK].size() + 1);
+    end
+    fork
+      ack_then_segment(target, ack_at, segment_at);
+      begin
+        wait_cycles(200);
+        egress_ready_percent = 100;
+      end
+    join
+    $display("full queue: ack accepted at %0d, segment at %0d", ack_at, segment_at);
+    if (segment_at <= ack_at) fail("segment accepted before the ack");
+    egress_ready_percent = 100;
+    wait_quiet();
+    send_nack(target, 0);
+    wait_quiet();
+
+    // the same with random backpressure and several processes
+    egress_ready_percent = 60;
+    free_ready_percent = 70;
+    for (int q = 0; q < 8; q++) begin
+      logic [11:0] id;
+      id = make_process_id(q, 20 + q);
+      send_list(id, 4);
+    end
+    wait_quiet();
+    for (int q = 0; q < 8; q++) begin
+      logic [11:0] id;
+      id = make_process_id(q, 20 + q);
+      send_nack(id, 0);
+      ack_then_segment(id, ack_at, segment_at);
+      send_nack(id, 0);
+    end
+    wait_quiet();
+    egress_ready_percent = 100;
+    free_ready_percent = 100;
+
+    for (int q = 0; q < 8; q++) send_ack(make_process_id(q, 20 + q));
+    send_ack(target);
+    send_ack(make_process_id(2, 1));
+    for (int q = 0; q < 40; q++) send_timeout(make_process_id(2, 40 + q));
+    wait_quiet();
+    check_references_returned();
+    check_all_counters();
+  endtask
+
+  // RESETS
+  // Builds lists in every slice and leaves rebuilds and releases in flight behind slow output ports.
+  task automatic start_traffic(int base);
+    for (int c = 0; c < NUM_CELLS; c++)
+      for (int p = 0; p < 6; p++) send_list(make_process_id(c, base + p), $urandom_range(8, 3));
+    wait_quiet();
+    egress_ready_percent = 30;
+    free_ready_percent = 30;
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      send_nack(make_process_id(c, base), 0);
+      send_nack(make_process_id(c, base + 1), pick_nack_size(make_process_id(c, base + 1)));
+      send_ack(make_process_id(c, base + 2));
+      send_timeout(make_process_id(c, base + 3));
+    end
+    wait_cycles(30);
+  endtask
+
+  // After a reset that cleared the slices: an ack, a nack and an append on processes that held
+  // lists are offered before the ports open, so they are taken in the first cycle.
+  function automatic void first_commands_after_reset(int base);
+    for (int c = 0; c < NUM_CELLS; c += 3) begin
+      send_ack(make_process_id(c, base + 4));
+      send_nack(make_process_id(c, base + 5), 0);
+      send_segment(make_process_id(c, base + 2), 500);
+    end
+  endfunction
+
+  // Waits for the point at which the north readys are high again. The first commands must be
+  // offered by then, so they are taken on the first edge after the reset.
+  task automatic wait_ports_open(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!(ready_sampled[ACK] === 1'b1 && ready_sampled[NACK] === 1'b1 && ready_sampled[TIMEOUT] === 1'b1 &&
+             ready_sampled[INGRESS] === 1'b1)) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail("ports did not open after the reset");
+        finish_run();
+      end
+    end
+    if (!(channel_valid[ACK] && channel_valid[NACK] && channel_valid[INGRESS]))
+      fail("first commands were not offered when the ports opened");
+  endtask
+
+  // Stale entries would show up here as old descriptors, freed slots or wrong counters.
+  task automatic check_after_reset(int base);
+    wait_quiet();
+    for (int c = 0; c < NUM_CELLS; c += 3) begin
+      send_list(make_process_id(c, base + 6), 5);
+      send_nack(make_process_id(c, base + 2), 0);
+      send_ack(make_process_id(c, base + 4));
+      send_nack(make_process_id(c, base + 6), 0);
+      send_timeout(make_process_id(c, base + 5));
+    end
+    wait_quiet();
+    check_counters(0);
+    check_counters(3);
+    for (int c = 0; c < NUM_CELLS; c += 3) begin
+      send_ack(make_process_id(c, base + 2));
+      send_ack(make_process_id(c, base + 6));
+    end
+    wait_quiet();
+    check_references_returned();
+  endtask
+
+  function automatic void forget_traffic();
+    model.reset_all();
+    reference_state.delete();
+    egress_ready_percent = 100;
+    free_ready_percent = 100;
+  endfunction
+
+  task automatic reset_by_rst_n(int base);
+    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0113);
+    start_traffic(base);
+    @(cycle_done);
+    rst_n = 0;
+    #0.05;
+    if (!handshake_outputs_low()) fail({"rst_n did not force the outputs low at once: ", handshake_text()});
+    forget_traffic();
+    drop_commands(1);
+    axi_master_reset();
+    resample_outputs();
+    #200;
+    if (!handshake_outputs_low()) fail({"outputs not low while rst_n is low: ", handshake_text()});
+    first_commands_after_reset(base);
+    fork
+      expect_register(ADDRESS_ID, ID_VALUE);
+      begin
+        rst_n = 1;
+        release_time = $realtime;
+        wait_ports_open();
+        if ($realtime - release_time < LOCK_NS)
+          fail($sformatf("ports opened %0.1f ns after rst_n, before the PLL can lock", $realtime - release_time));
+      end
+    join
+    check_after_reset(base);
+    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+  endtask
+
+  function automatic bit axi_outputs_low();
+    return s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0 &&
+           s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0;
+  endfunction
+
+  task automatic reset_by_axi_rst_n(int base);
+    logic [31:0] data;
+    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0113);
+    start_traffic(base);
+
+    // a write whose response waits and a read just offered are dropped without a response
+    axi_bready_hold = 1;
+    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0112, 4'hf, 0, 0);
+    while (bvalid_sampled !== 1'b1) @(cycle_done);
+    fork
+      axi_read(ADDRESS_ID, data);
+    join_none
+    @(cycle_done);
+    axi_rst_n = 0;
+    #0.05;
+    if (!axi_outputs_low()) fail({"axi_rst_n did not force the AXI outputs low at once: ", handshake_text()});
+    axi_master_reset();
+    axi_bready_hold = 0;
+    resample_outputs();
+    repeat (20) begin
+      @(cycle_done);
+      if (!axi_outputs_low()) fail({"AXI outputs not low while axi_rst_n is low: ", handshake_text()});
+    end
+
+    // a read offered before the release is taken in the first cycle after it
+    fork
+      expect_register(ADDRESS_ID, ID_VALUE);
+      begin
+        @(cycle_done);
+        axi_rst_n = 1;
+      end
+    join
+
+    // the datapath went on, so the model is not reset
+    egress_ready_percent = 100;
+    free_ready_percent = 100;
+    wait_quiet();
+    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0112);
+    axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    check_all_counters();
+    for (int c = 0; c < NUM_CELLS; c++)
+      for (int p = 0; p < 6; p++) send_ack(make_process_id(c, base + p));
+    wait_quiet();
+    check_references_returned();
+  endtask
+
+  // Finds a soft reset at the ports: every north ready and both south valids low together.
+  task automatic wait_datapath_closed(output longint closed_at, input int limit);
+    closed_at = -1;
+    for (int i = 0; i < limit && closed_at < 0; i++) begin
+      @(cycle_done);
+      if (datapath_closed()) closed_at = cycle;
+    end
+  endtask
+
+  task automatic count_closed_cycles(output int closed_cycles);
+    closed_cycles = 1;
+    while (datapath_closed() && closed_cycles < 1000) begin
+      @(cycle_done);
+      if (datapath_closed()) closed_cycles++;
+    end
+  endtask
+
+  task automatic reset_by_soft_reset(int base);
+    longint closed_at;
+    int closed_cycles;
+    logic [31:0] status;
+    logic [31:0] counter_value;
+    logic [31:0] identifier;
+    start_traffic(base);
+    drop_commands(0);
+    fork
+      axi_write(ADDRESS_CONTROL, 32'h0000_0001);
+      begin
+        // register reads while the datapath is in reset
+        wait_cycles(4);
+        axi_read(ADDRESS_STATUS, status);
+        axi_read(counter_address(1, COUNTER_NACKS), counter_value);
+        axi_read(ADDRESS_ID, identifier);
+      end
+      begin
+        wait_datapath_closed(closed_at, 200);
+        if (closed_at < 0) begin
+          fail("soft reset never closed the ports");
+          finish_run();
+        end
+        forget_traffic();
+        first_commands_after_reset(base);
+        count_closed_cycles(closed_cycles);
+        wait_ports_open();
+      end
+    join
+    $display("soft reset: ports closed for %0d cycles from cycle %0d", closed_cycles, closed_at);
+    if (closed_cycles < SOFT_RESET_CYCLES || closed_cycles > SOFT_RESET_CYCLES + 6)
+      fail($sformatf("soft reset closed the ports for %0d cycles", closed_cycles));
+    if (status[1] !== 1'b1) fail($sformatf("STATUS read during the soft reset gave %h", status));
+    if (counter_value !== 32'h0) fail($sformatf("slice counter read %h during the soft reset", counter_value));
+    if (identifier !== ID_VALUE) fail($sformatf("ID read %h during the soft reset", identifier));
+    check_after_reset(base);
+    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+  endtask
+
+  task automatic run_resets();
+    reset_by_soft_reset(0);
+    reset_by_axi_rst_n(20);
+    reset_by_rst_n(40);
+    check_all_counters();
+  endtask
+
+  // RELOCK
+  task automatic wait_clock_stop(int stops_before, real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (clock_stops == stops_before) begin
+      #1;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("clk_core did not stop within %0.1f ns", limit_ns));
+        return;
+      end
+    end
+    $display("clk_core stopped %0.1f ns after the relock was due", $realtime - start);
+  endtask
+
+  task automatic relock_once(bit on_falling);
+    int stops;
+    stops = clock_stops;
+    axi_drive_on_falling = on_falling;
+    axi_write(ADDRESS_CONTROL, 32'h0000_0002);
+    axi_drive_on_falling = 0;
+    wait_clock_stop(stops, RELOCK_START_NS);
+    wait_for_readys(5000.0);
+    wait_cycles(400);
+    if (clock_stops != stops + 1) fail($sformatf("one relock command stopped the clock %0d times", clock_stops - stops));
+    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+  endtask
+
+  // A strobe seen on two clk_core edges, or on none, shows as a second window or no window.
+  task automatic soft_reset_once(bit on_falling, int w_delay);
+    longint closed_at;
+    longint second_at;
+    int closed_cycles;
+    axi_drive_on_falling = on_falling;
+    fork
+      axi_write(ADDRESS_CONTROL, 32'h0000_0001, 4'hf, w_delay);
+      begin
+        wait_datapath_closed(closed_at, 200);
+        if (closed_at < 0) begin
+          fail($sformatf("soft reset written on the %s phase never closed the ports", on_falling ? "falling" : "rising"));
+        end else begin
+          count_closed_cycles(closed_cycles);
+          if (closed_cycles < SOFT_RESET_CYCLES || closed_cycles > SOFT_RESET_CYCLES + 6)
+            fail($sformatf("soft reset written on the %s phase closed the ports for %0d cycles",
+                           on_falling ? "falling" : "rising", closed_cycles));
+        end
+      end
+    join
+    axi_drive_on_falling = 0;
+    wait_datapath_closed(second_at, 60);
+    if (second_at >= 0) fail("one soft reset write closed the ports twice");
+    forget_traffic();
+  endtask
+
+  task automatic run_relock();
+    int stops;
+    int writes_before;
+    int waited;
+
+    // command writes on both clk_axi phases, with write data together and a cycle late
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_drive_on_falling = phase[0];
+      axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0015, 4'h1);
+      axi_drive_on_falling = 0;
+      expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0115);
+      axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+      soft_reset_once(phase[0], 0);
+      soft_reset_once(phase[0], 1);
+      relock_once(phase[0]);
+    end
+
+    // relock with BREADY held low and a second write pending, in mid-traffic
+    start_traffic(0);
+    stops = clock_stops;
+    axi_bready_hold = 1;
+    writes_before = writes_issued;
+    axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'hf, 0, 0);
+    while (bvalid_sampled !== 1'b1) @(cycle_done);
+    axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET, 4'hf, 0, 0);
+    begin
+      longint accepted_before;
+      accepted_before = aw_accept_count;
+      repeat (300) begin
+        @(cycle_done);
+        if (s_axi_bvalid !== 1'b1) fail("BVALID of the relock write dropped before it was taken");
+        if (clock_stops != stops) fail("relock started before its write response was taken");
+      end
+      if (aw_accept_count != accepted_before) fail("AXI slave took an address while a relock was pending");
+    end
+    axi_bready_hold = 0;
+    waited = 0;
+    while (b_log.size() == writes_before && waited < 20) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (b_log.size() != writes_before + 1) fail("relock write response not taken exactly once");
+    wait_clock_stop(stops, RELOCK_START_NS);
+    first_commands_after_reset(0);
+    wait_ports_open();
+    waited = 0;
+    while (b_log.size() < writes_issued && waited < 2000) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (b_log.size() < writes_issued) fail("write pending across the relock never answered");
+    else if (b_log[writes_issued - 1] !== 2'b00) fail("write pending across the relock not answered OKAY");
+    egress_ready_percent = 100;
+    free_ready_percent = 100;
+    check_after_reset(0);
+    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+
+    // axi_rst_n while the relock waits for its response
+    start_traffic(20);
+    stops = clock_stops;
+    axi_bready_hold = 1;
+    axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'hf, 0, 0);
+    while (bvalid_sampled !== 1'b1) @(cycle_done);
+    wait_cycles(20);
+    if (clock_stops != stops) fail("relock started before its write response was taken");
+    axi_rst_n = 0;
+    #0.05;
+    if (s_axi_bvalid !== 1'b0) fail("axi_rst_n did not drop BVALID");
+    axi_master_reset();
+    axi_bready_hold = 0;
+    wait_clock_stop(stops, RELOCK_START_NS);
+    #100;
+    fork
+      expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+      begin
+        axi_rst_n = 1;
+        first_commands_after_reset(20);
+        wait_ports_open();
+      end
+    join
+    egress_ready_percent = 100;
+    free_ready_percent = 100;
+    check_after_reset(20);
+    check_all_counters();
+  endtask
+
+  // REGISTER MAP
+  task automatic run_registers();
+    logic [31:0] data;
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_CONTROL, 32'h0);
+    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    expect_register(ADDRESS_STATUS, 32'h0000_0001);
+    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+
+    // unused addresses and read-only registers
+    for (int a = 12'h010; a < 12'h100; a += 12'h04C) expect_register(12'(a), 32'h0);
+    expect_register(12'h200, 32'h0);
+    expect_register(12'hffc, 32'h0);
+    axi_write(ADDRESS_ID, 32'hffff_ffff);
+    axi_write(ADDRESS_STATUS, 32'hffff_ffff);
+    axi_write(counter_address(2, COUNTER_FREE_SLOTS), 32'h0);
+    axi_write(12'h040, 32'h1234_5678);
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_STATUS, 32'h0000_0001);
+    expect_register(counter_address(2, COUNTER_FREE_SLOTS), NUM_SLOTS);
+    expect_register(12'h040, 32'h0);
+
+    // byte strobes on PLL_CONFIG
+    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0214, 4'h2);
+    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0211);
+    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0117, 4'h1);
+    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0217);
+    axi_write(ADDRESS_PLL_CONFIG, 32'hffff_ffff, 4'h0);
+    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0217);
+    axi_write(ADDRESS_PLL_CONFIG, 32'hffff_ffff);
+    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_033f);
+
+    // a command write with no byte enabled does nothing
+    begin
+      longint closed_at;
+      int stops;
+      stops = clock_stops;
+      axi_write(ADDRESS_CONTROL, 32'h0000_0003, 4'h0);
+      wait_datapath_closed(closed_at, 100);
+      if (closed_at >= 0 || clock_stops != stops) fail("CONTROL write with no byte strobe acted");
+      expect_register(ADDRESS_CONTROL, 32'h0);
+    end
+
+    // a read and a write of one register taken together: the read gives the old value
+    fork
+      axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+      axi_read(ADDRESS_PLL_CONFIG, data);
+    join
+    if (data !== 32'h0000_033f && data !== PLL_CONFIG_RESET) fail($sformatf("read beside a write gave %h", data));
+    if (data !== 32'h0000_033f) $display("note: the read was not taken in the write's cycle");
+    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    fork
+      axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET, 4'hf, 1);
+      expect_register(ADDRESS_ID, ID_VALUE);
+      expect_register(ADDRESS_STATUS, 32'h0000_0001);
+    join
+
+    // counters after traffic in every slice, with every kind of event and empty events
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      send_list(make_process_id(c, 5), 4 + c);
+      send_list(make_process_id(c, 6), 2);
+      send_list(make_process_id(c, 7), 1);
+    end
+    wait_quiet();
+    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      send_nack(make_process_id(c, 5), pick_nack_size(make_process_id(c, 5)));
+      send_nack(make_process_id(c, 6), 1);
+      send_nack(make_process_id(c, 300), 0);
+      send_ack(make_process_id(c, 7));
+      send_ack(make_process_id(c, 301));
+      if (c % 2 == 0) send_timeout(make_process_id(c, 6));
+      send_timeout(make_process_id(c, 302));
+    end
+    wait_quiet();
+    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    for (int c = 0; c < NUM_CELLS; c++) begin
+      send_ack(make_process_id(c, 5));
+      if (c % 2 == 1) send_ack(make_process_id(c, 6));
+    end
+    wait_quiet();
+    check_references_returned();
+    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+  endtask
+
+  // FULL SLICE
+  task automatic run_full();
+    int full_cell;
+    int process_number;
+    int stalled;
+    logic [31:0] status;
+    logic [31:0] free_count;
+    full_cell = 3;
+
+    // fill one slice through the port until ingress stalls for good
+    process_number = 0;
+    while (command_queue[INGRESS].size() < 2048) begin
+      send_list(make_process_id(full_cell, process_number), 16, 32, 200);
+      process_number++;
+    end
+    stalled = 0;
+    while (stalled < 300) begin
+      @(cycle_done);
+      if (channel_valid[INGRESS] && ready_sampled[INGRESS] !== 1'b1) stalled++;
+      else stalled = 0;
+      if (command_queue[INGRESS].size() == 0) begin
+        fail("ingress never stalled");
+        finish_run();
+      end
+    end
+
+    // Beats already taken may still wait in the top, so the model can be up to two slots behind.
+    // An append never takes the slot kept for remainders.
+    axi_read(ADDRESS_STATUS, status);
+    axi_read(counter_address(full_cell, COUNTER_FREE_SLOTS), free_count);
+    $display("ingress stalled: free_slots reads %0d, %0d in the model, STATUS %h",
+             free_count, model.slices[full_cell].free_slots(), status);
+    if (status[8 + full_cell] !== 1'b1) fail($sformatf("STATUS %h does not show slice %0d full", status, full_cell));
+    if (status[15:8] != (8'd1 << full_cell)) fail($sformatf("STATUS %h shows other slices full", status));
+    if (free_count < 1 || free_count > 9) fail($sformatf("ingress stalled with %0d free slots", free_count));
+    if (free_count < model.slices[full_cell].free_slots() || free_count > model.slices[full_cell].free_slots() + 2)
+      fail($sformatf("free_slots reads %0d with %0d in the model", free_count, model.slices[full_cell].free_slots()));
+
+    // events go ahead of the stalled beat, and other cells wait behind it
+    command_queue[INGRESS].delete();
+    send_list(make_process_id(5, 9), 2);
+    send_nack(make_process_id(full_cell, 0), 0);
+    send_nack(make_process_id(full_cell, 1), pick_nack_size(make_process_id(full_cell, 1)));
+    send_nack(make_process_id(0, 9), 0);
+    begin
+      int beats_before;
+      int taken_before;
+      beats_before = egress_beats;
+      taken_before = accept_count[INGRESS];
+      wait_cycles(200);
+      if (egress_beats == beats_before) fail("no egress while ingress was stalled");
+      if (accept_count[INGRESS] != taken_before) fail("ingress took a beat with the slice still full");
+    end
+
+    // an ack frees a list and the waiting beats go on
+    send_ack(make_process_id(full_cell, 2));
+    send_ack(make_process_id(full_cell, 3));
+    wait_quiet(12000);
+    check_counters(full_cell);
+    check_counters(5);
+
+    // splits near the full mark
+    for (int p = 4; p < 12; p++) send_nack(make_process_id(full_cell, p), 1 + p * 7);
+    wait_quiet();
+    check_counters(full_cell);
+    axi_read(ADDRESS_STATUS, status);
+    $display("after splits: %0d free slots, %0d splits, %0d split_dropped, STATUS %h", model.slices[full_cell].free_slots(),
+             model.slices[full_cell].counter(COUNTER_SPLITS), model.slices[full_cell].counter(COUNTER_SPLIT_DROPPED), status);
+
+    // drain
+    for (int p = 0; p < process_number; p++)
+      if (model.slices[full_cell].is_valid(p)) send_ack(make_process_id(full_cell, p));
+    send_ack(make_process_id(5, 9));
+    wait_quiet(12000);
+    check_references_returned();
+    check_counters(full_cell);
+    check_counters(5);
+    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_ff07);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    model = new();
+    failures = 0;
+    cycle = 0;
+    clock_running = 0;
+    clock_stops = 0;
+    last_core_edge_time = 0;
+    next_address = 32'h1000_0000;
+    next_sequence = 0;
+    egress_ready_percent = 100;
+    free_ready_percent = 100;
+    writes_issued = 0;
+    reads_issued = 0;
+    axi_epoch = 0;
+    axi_bready_hold = 0;
+    axi_drive_on_falling = 0;
+    aw_accept_count = 0;
+    egress_beats = 0;
+    free_words = 0;
+    skip_stability = 1;
+    b_waiting = 0;
+    r_waiting = 0;
+    egress_window_enabled = 0;
+    egress_window_open = 0;
+    egress_window_started = 0;
+    egress_window_done = 0;
+    egress_window_cycles = 0;
+    egress_window_beats = 0;
+    free_window_enabled = 0;
+    free_window_open = 0;
+    free_window_started = 0;
+    free_window_done = 0;
+    free_window_cycles = 0;
+    free_window_words = 0;
+    egress_valid_sampled = 0;
+    free_valid_sampled = 0;
+    bvalid_sampled = 0;
+    rvalid_sampled = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      channel_valid[channel] = 0;
+      channel_hold[channel] = 0;
+      ready_sampled[channel] = 0;
+      accept_cycle[channel] = -1;
+      accept_count[channel] = 0;
+      current_command[channel] = new_command(12'h0);
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    power_up();
+    clock_stops = 0;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "burst": run_burst();
+      "order": run_order();
+      "resets": run_resets();
+      "relock": run_relock();
+      "registers": run_registers();
+      "full": run_full();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
