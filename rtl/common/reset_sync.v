@@ -29,6 +29,21 @@ module reset_sync (
     );
 
     // BYPASS IN TEST
-    assign rst_n_out = test_mode ? rst_n : synchronized_n;
+    // Built from kit cells, so that synthesis cannot fold the raw reset into a
+    // covering term that reaches the output in functional mode.
+    wire test_mode_n;
+
+    INVx1_ASAP7_75t_R u_test_mode_inverter (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (rst_n),
+        .A2 (test_mode),
+        .B1 (synchronized_n),
+        .B2 (test_mode_n),
+        .Y  (rst_n_out)
+    );
 
 endmodule
