@@ -1,0 +1,98 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# FOLDERS
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF ?= signoff
+
+# SOURCES
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call design_files,designs/harq_slice.json)
+TOP_RTL := $(call design_files,design.json)
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+# SYNTHESIS
+# A stage reruns when the content of an input changes. Its stamp holds the hashes of the
+# inputs and is rewritten only when they differ.
+.PHONY: synth
+synth: $(SYNTH_DIR)/harq_slice/harq_slice.v $(SYNTH_DIR)/harq_top/harq_top.v
+
+$(SYNTH_DIR)/harq_slice/inputs: $(SLICE_RTL) designs/harq_slice.json constraints/harq_slice.func.sdc \
+    tools/synth.tcl $(SYNTH_DIR)/tool.version
+	$(content_stamp)
+
+$(SYNTH_DIR)/harq_slice/harq_slice.v: $(SYNTH_DIR)/harq_slice/inputs
+	$(call synthesize,harq_slice,$(@D),constraints/harq_slice.func.sdc,$(SLICE_RTL))
+
+$(SYNTH_DIR)/harq_top/inputs: $(TOP_RTL) design.json constraints/harq_top.func.sdc \
+    pll/core_pll_ss.lib pll/core_pll.lef tools/synth.tcl $(SYNTH_DIR)/tool.version
+	$(content_stamp)
+
+$(SYNTH_DIR)/harq_top/harq_top.v: $(SYNTH_DIR)/harq_top/inputs
+	$(call synthesize,harq_top,$(@D),constraints/harq_top.func.sdc,$(TOP_RTL))
+
+# LAYOUT
+.PHONY: layout
+layout: harq_slice_place harq_top_place
+
+# EQUIVALENCE
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/harq_slice/equivalent
+
+# HAND-OFF VIEWS
+# The GDS, netlist, parasitics and constraints of both levels, and the slice's abstract and timing views.
+HANDOFF_FILES := final.gds final.v final.spef final.sdc
+.PHONY: views
+views: harq_slice_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,$(HANDOFF_FILES)))
+
+# CONTINUOUS INTEGRATION
+# The bench on the RTL of both levels, the slice placed with the flow's own checks, the placed
+# netlist against the RTL, each level's constraints on its placed or synthesized design, and
+# the floorplan targets. Each step runs on its own, so one failure does not hide another.
+CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci_bench_slice:
+	$(SIGNOFF) run signoff/harq_slice.toml --only lock,design,bench
+
+ci_bench_top:
+	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench
+
+ci_place: harq_slice_place
+
+ci_equiv: equiv
+
+ci_early_slice: $(LAYOUT_DIR)/harq_slice/7_place.def
+	$(SIGNOFF) run signoff/harq_slice.toml --early $(LAYOUT_DIR)/harq_slice/7_place.def
+
+ci_early_top: $(SYNTH_DIR)/harq_top/harq_top.v
+	$(SIGNOFF) run signoff/harq_top.toml --early $(SYNTH_DIR)/harq_top/harq_top.v
+
+ci_floorplan: harq_slice_check_floorplan
+
+# SIGN-OFF
+# Every level from its sources to GDS, the slice first because the top reads its views.
+.PHONY: signoff
+signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds
+	status=0; \
+	$(SIGNOFF) run signoff/harq_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/harq_top.toml || status=1; \
+	exit $$status

@@ -1,0 +1,107 @@
+# REFERENCE CLOCK
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+
+# CORE CLOCK
+# The core clock starts at the PLL output, which the clock mux passes in functional operation.
+create_clock -name clk_core -period 1176.47 [get_pins u_pll/clk_out]
+
+# AXI CLOCKS
+# The divided clock is created on the mux after the divider register, because a generated
+# clock on the register's own output crashes the tree builder.
+create_generated_clock -name clk_axi -source [get_pins u_pll/clk_out] -divide_by 2 \
+    [get_pins u_clock_reset.u_axi_clock_mux.u_output/Y]
+create_generated_clock -name axi_clk -source [get_pins u_clock_reset.u_axi_clock_mux.u_output/Y] \
+    -divide_by 1 [get_ports axi_clk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# TEST CONTROL
+# Functional operation holds the clock muxes on the functional clocks and the chains still.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# EVENT PORTS
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set event_inputs [get_ports -filter "direction == input" event_*]
+set event_outputs [get_ports -filter "direction == output" event_*]
+set_input_delay {*}$core_edge -max 765 $event_inputs
+set_input_delay {*}$core_edge -min 0 $event_inputs
+set_output_delay {*}$core_edge -max 765 $event_outputs
+set_output_delay {*}$core_edge -min 0 $event_outputs
+
+# SEGMENT INGRESS AND EGRESS
+set stream_inputs [get_ports -filter "direction == input" {ingress_* egress_*}]
+set stream_outputs [get_ports -filter "direction == output" {ingress_* egress_*}]
+set_input_delay {*}$core_edge -max 530 $stream_inputs
+set_input_delay {*}$core_edge -min 0 $stream_inputs
+set_output_delay {*}$core_edge -max 530 $stream_outputs
+set_output_delay {*}$core_edge -min 0 $stream_outputs
+
+# FREE-RETURN
+set free_inputs [get_ports -filter "direction == input" free_*]
+set free_outputs [get_ports -filter "direction == output" free_*]
+set_input_delay {*}$core_edge -max 590 $free_inputs
+set_input_delay {*}$core_edge -min 0 $free_inputs
+set_output_delay {*}$core_edge -max 590 $free_outputs
+set_output_delay {*}$core_edge -min 0 $free_outputs
+
+# SCAN PORTS
+# The chains carry no data in functional operation, but the ports still get half of the period.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_edge -max 588 $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max 588 $scan_outputs
+set_output_delay {*}$core_edge -min 0 $scan_outputs
+
+# PORT FORCING
+# The core handshake outputs are forced low by the core reset synchronizer. When that reset
+# rises, the registers behind the ports stay in reset for 16 more cycles, so the rise cannot
+# reach a port within one cycle. Two cycles are allowed, and hold stays on the launching edge.
+set forced_outputs [get_ports {event_ack_ready event_nack_ready event_timeout_ready ingress_ready egress_valid free_valid}]
+set core_reset [get_cells u_clock_reset.u_core_reset_sync.u_second_stage]
+set_multicycle_path 2 -setup -from $core_reset -to $forced_outputs
+set_multicycle_path 1 -hold -from $core_reset -to $forced_outputs
+
+# AXI4-LITE
+# The AXI ports count from the forwarded clock at its own pin.
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay -clock axi_clk -max 940 $axi_inputs
+set_input_delay -clock axi_clk -min 0 $axi_inputs
+set_output_delay -clock axi_clk -max 940 $axi_outputs
+set_output_delay -clock axi_clk -min 0 $axi_outputs
+
+# ASYNCHRONOUS RESETS
+# rst_n and axi_rst_n come from the board without a clock. They meet only the reset
+# synchronizers, whose asynchronous set also forces the port handshakes low. The bound keeps
+# those wires short, and hold is dropped because the synchronizers take the release.
+set board_resets [get_ports {rst_n axi_rst_n}]
+set_max_delay 2000 -ignore_clock_latency -from $board_resets
+set_false_path -hold -from $board_resets
+
+# REFERENCE AND CORE CROSSINGS
+# The reference and core clocks are unrelated. Every crossing goes through a two-flop
+# synchronizer or a handshake with held data, so one core period bounds the path and hold is dropped.
+set core_clocks [get_clocks {clk_core clk_axi}]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ref_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks ref_clk] -to $core_clocks
+set_max_delay 1176 -ignore_clock_latency -from $core_clocks -to [get_clocks ref_clk]
+set_false_path -hold -from $core_clocks -to [get_clocks ref_clk]
+
+# The reference domain also asserts the core and AXI resets, which force the port handshakes
+# low at once through the asynchronous set of the reset synchronizers. The release is
+# synchronized, so these paths get the bound of the board resets and no hold check.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks ref_clk] -to [all_outputs]
+set_false_path -hold -from [get_clocks ref_clk] -to [all_outputs]
