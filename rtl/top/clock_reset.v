@@ -94,14 +94,14 @@ module clock_reset (
 
     reset_sync u_core_reset_sync (
         .clk       (clk_core),
-        .rst_n     (rst_n & domains_released),
+        .rst_n     (rst_n & (domains_released | scan_mode)),
         .test_mode (scan_mode),
         .rst_n_out (core_async_rst_n)
     );
 
     reset_sync u_axi_reset_sync (
         .clk       (clk_axi),
-        .rst_n     (rst_n & axi_rst_n & domains_released),
+        .rst_n     (rst_n & axi_rst_n & (domains_released | scan_mode)),
         .test_mode (scan_mode),
         .rst_n_out (axi_async_rst_n)
     );
@@ -231,8 +231,11 @@ module clock_reset (
         end
     end
 
-    assign datapath_rst_n = datapath_q;
-    assign slice_rst_n = slice_reset_q;
+    // In scan mode the domain resets follow the reset pins alone, so that a
+    // capture cycle sees the logic and not the lock, hold or soft reset state
+    // that the shift left behind.
+    assign datapath_rst_n = scan_mode ? core_async_rst_n : datapath_q;
+    assign slice_rst_n = scan_mode ? {8{core_async_rst_n}} : slice_reset_q;
     assign datapath_in_reset = ~datapath_q | soft_reset_active;
 
     // AXI DOMAIN RESET
@@ -245,7 +248,7 @@ module clock_reset (
             axi_run <= core_run;
     end
 
-    assign axi_domain_rst_n = axi_run;
+    assign axi_domain_rst_n = scan_mode ? axi_async_rst_n : axi_run;
 
     // STATUS INTO THE CORE DOMAIN
     sync_2ff u_ack_sync (
