@@ -309,9 +309,11 @@ L\ :sub:`i` its stored length.
   linked after it in a free slot (the next bank after it, as for an append).
   Count grows by one, size is unchanged, and if the split descriptor was the
   tail the remainder becomes the tail.
-* If no slot is free for the remainder, the first part is still emitted with
-  ``last``, the list is left unchanged, and the ``split_dropped`` counter
-  counts it.
+* A remainder takes a slot only while the free slots, less the appends that
+  the slice holds and less eight, are above zero, so that it never takes a
+  slot that an append already on its way will need. Otherwise the first part
+  is still emitted with ``last``, the list is left unchanged, and the
+  ``split_dropped`` counter counts it. The rebuild never waits for a slot.
 * A nack of an empty process emits nothing and counts in ``empty_events``.
 
 A later nack walks the list as it is then, remainders included.
@@ -367,8 +369,10 @@ Ordering and collisions
    * - A slot freed in the cycle another command asks for a slot
      - The freed slot is available from the next cycle.
    * - Two walkers and an append on one bank in one cycle
-     - One access per bank per cycle, by fixed priority: release, rebuild,
-       append. The others retry the next cycle.
+     - One access per bank per cycle, by fixed priority: rebuild, release,
+       append. The others retry the next cycle. The rebuild walker goes
+       first because a list must leave egress without a gap, while
+       free-return words of different lists may interleave.
    * - AXI read and write in the same cycle
      - Both complete. A read of a register that is written in the same cycle
        returns the old value.
@@ -385,9 +389,15 @@ leaves its FIFO. The slice raises ``ingress_full`` while its free slots, less
 the appends it holds and less nine, are zero or fewer. Eight of the nine
 cover appends that may already be on the way, and one is kept for split
 remainders. While ``ingress_full`` is high the top sends no ingress to that
-slice. Every append that reaches a slice therefore finds a slot, and a slice
+slice. Since a remainder also leaves eight slots to the appends on their way,
+every append that reaches a slice finds a slot, and a slice
 never withholds a credit because it is full, so events keep flowing to a
 full slice.
+
+A slice holds up to 16 acks and timeouts that wait for the release walker,
+so that a burst of releases waiting for the shared free-return port does not
+stop the nacks queued behind it. Beyond that, later commands to that slice
+wait for credits.
 
 The top pulses ``egress_done`` to a slice when the ``last`` beat of one of
 that slice's lists has been accepted at the top egress port. Lists of one
