@@ -1,0 +1,140 @@
+HARQ buffer manager design review
+=================================
+
+The plan was reviewed against the requirements before design work started.
+Each row below is a fault that was shown with a concrete case, together with
+the fix now in the design and the bench run or check that covers it. Bench runs
+are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ack(P) waits in dispatch behind other events for its slice, and the
+       first segment of P's next transport block, accepted a cycle later,
+       reaches the slice first. The ack then frees the new segment.
+     - serious
+     - One command per slice per cycle in acceptance order, same-cycle ties
+       ack, timeout, nack, ingress. One credit pool per slice and equal stages
+       on the event and ingress buses.
+     - ``harq_top_tb +test=order``
+   * - R2
+     - An append retires with a table write while another append to the same
+       SRAM issues with a read, and one access is lost. Appends to one process
+       wait for each write-back and run at 0.25 to 0.5 per cycle.
+     - serious
+     - Appends forwarded from the scoreboard, held tail in the append unit,
+       reads before writes with a write buffer and bypass, SRAM chosen by
+       process[0]. The access budget is derived in the plan.
+     - ``harq_slice_tb +test=append_burst``
+   * - R3
+     - A list of three 1,000-byte descriptors is split by a nack of size
+       1,500, then acked. The release returns the split descriptor's
+       reference twice.
+     - serious
+     - A remainder flag in the descriptor. Release frees its slot and returns
+       no reference for it.
+     - ``harq_slice_tb +test=split``
+   * - R4
+     - After a reset the bitmap reads all free, but an ack in the first cycle
+       reads P's old entry and frees slots that may be in use.
+     - serious
+     - A 512-bit process valid vector in flip-flops, cleared by every reset.
+       An entry is read only while its bit is set.
+     - ``harq_slice_tb +test=reset``, ``harq_top_tb +test=resets``
+   * - R5
+     - Allocation waits on a full bank while others have space. With the slice
+       full, a splitting nack waits for a slot and blocks the ack that would
+       free one.
+     - serious
+     - Fall back to any bank with a free slot, start lists in the emptiest
+       bank, keep one slot for remainders, and queue issued operations per
+       engine.
+     - ``harq_slice_tb +test=full``, ``harq_top_tb +test=full``
+   * - R6
+     - Two nacks in the same cycle interleave on egress under a per-beat round
+       robin, and the DMA sees ``egress_last`` inside the other list.
+     - serious
+     - The egress arbiter holds its grant from a list's first beat to its
+       ``last`` and picks the next slice during the ``last`` beat.
+     - ``harq_top_tb +test=workload`` (contiguity check)
+   * - R7
+     - A second write is pending after the relock write, with BREADY low, and
+       the lock-loss reset drops BVALID. Or ``axi_rst_n`` comes before the
+       relock response is taken, and the controller waits forever.
+     - serious
+     - From the relock write the slave accepts no new transaction. The relock
+       starts once the response is taken, or at once on ``axi_rst_n``.
+     - ``harq_top_tb +test=relock``
+   * - R8
+     - The PLL gives no edges before lock, so registers behind ready and
+       valid outputs keep their power-up values during reset.
+     - serious
+     - Top port ready and valid forced low by the asynchronously asserted
+       domain reset. The domain stays in reset 16 cycles after lock.
+     - four-state simulation, ``harq_top_tb +test=resets``,
+       ``harq_top_tb +test=relock``
+   * - R9
+     - A 56 um ring in a 56 um column cuts the west column in two. Wires
+       between its halves detour about 570 um, and scan from the ref tree into
+       the core tree needs about 0.8 ns of hold delay.
+     - serious
+     - A 68 um column with a 12 um lane east of the ring for the clock muxes,
+       divider, root buffer and north-south wires. Lock-up latches between
+       tree branches.
+     - floorplan and scan target check, hold in ``shift`` at the fast corner,
+       scan shift simulation
+   * - R10
+     - The PLL draws 5.7 mA per rail. A mesh at 1.5% at the tap and five
+       squares of M9 strap give 3.1% at the PLL pins.
+     - serious
+     - Drop shared as 0.5% in a slice and 2.5% at the top. Mesh held to 1.5%
+       at the PLL tap and straps to 0.5% (0.6 ohm). Feed points spread as
+       bumps.
+     - IR check of each level, PLL supply drop script
+   * - R11
+     - Only 4 banks give 48 SRAMs, and hold buffers at the SRAM inputs add
+       about 3,500 cells per slice as placed.
+     - moderate
+     - Keep 4 banks unless synthesis is far off, and count cells again on the
+       placed design.
+     - size check of each level, cell counts in the run records
+   * - R12
+     - With one input register and a credit loop of four to six cycles a slice
+       takes one event every four to six cycles.
+     - moderate
+     - An 8-entry command FIFO per slice.
+     - ``harq_top_tb +test=burst`` (``events_per_cycle``)
+   * - R13
+     - Flops on ``scan_clk`` drive PLL pins whose arcs refer to the raw
+       reference, so these pins are untimed in ``shift``.
+     - moderate
+     - The PLL reference pin takes the ref-domain clock mux, so the pins are
+       ``scan_clk`` paths in ``shift``.
+     - ``signoff run --early``, timing in ``shift``
+   * - R14
+     - A strobe held for one ``clk_axi`` cycle spans two ``clk_core`` edges,
+       so a self-clearing command acts twice.
+     - moderate
+     - Strobes qualified by the divider phase.
+     - ``harq_top_tb +test=relock`` (command writes on both phases)
+   * - R15
+     - A soft reset that also holds the register file and the register bus
+       leaves the bus without an answer while it lasts.
+     - moderate
+     - A self-clearing bit, with the register file and the bus outside the
+       soft reset, and reads of zero for a slice in reset.
+     - ``harq_top_tb +test=resets`` (reads during the soft reset)
+   * - R16
+     - A size at or above the list total, on a descriptor boundary, or zero
+       gives no ``last`` or a zero-length piece.
+     - moderate
+     - Split only strictly inside a descriptor, ``last`` on the descriptor
+       that reaches the size or on the tail, size zero emits the whole list.
+     - ``harq_slice_tb +test=split``
