@@ -123,7 +123,10 @@ are named by their plusargs.
        so a self-clearing command acts twice.
      - moderate
      - Strobes qualified by the divider phase.
-     - ``harq_top_tb +test=relock`` (command writes on both phases)
+     - ``harq_top_tb +test=relock`` (command writes on both phases). With
+       this register map a second strobe has no effect at the ports, so a
+       planted fault that drops the phase qualification passed every run.
+       The qualification is held by reading the RTL only.
    * - R15
      - A soft reset that also holds the register file and the register bus
        leaves the bus without an answer while it lasts.
@@ -138,3 +141,93 @@ are named by their plusargs.
      - Split only strictly inside a descriptor, ``last`` on the descriptor
        that reaches the size or on the tail, size zero emits the whole list.
      - ``harq_slice_tb +test=split``
+
+A second review of the plan, again from the requirements and the plan alone,
+found six more cases. The model checking of the interlock found three. They
+are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A slice with one free slot stops its ingress credits. A segment for it
+       waits in dispatch, and an ack for another process of the slice,
+       accepted later, waits behind the segment in acceptance order. Neither
+       moves, and ingress stops for every cell.
+     - serious
+     - Slots are counted apart from credits. ``ingress_full`` leaves room for
+       every append that may be on its way, and an ingress beat waiting for a
+       full slice does not hold back later events.
+     - ``harq_top_tb +test=full`` (an ack behind the waiting beat frees the
+       slice), ``harq_slice_tb +test=full``
+   * - S2
+     - A nack's only descriptor waits in the egress path while the arbiter
+       serves a long list elsewhere. A timeout of the same process then
+       returns the reference on the idle free-return port, and L2 reuses the
+       buffer before the DMA reads it.
+     - serious
+     - The top pulses ``egress_done`` when a list's last beat leaves the
+       egress port, and the slice keeps the nack in flight until then.
+     - ``harq_slice_tb +test=collide`` (``egress_done`` held back, release
+       behind it), ``harq_top_tb +test=workload``
+   * - S3
+     - An ack is held behind an append in flight. A second append, the first
+       segment of the next transport block, chains behind the first one,
+       joins the old list and is freed with it.
+     - serious
+     - An append goes ahead of a held operation never. It chains only when
+       its process has appends alone in flight and nothing held.
+     - ``harq_slice_tb +test=collide``, ``harq_top_tb +test=order``
+   * - S4
+     - A scan shift through the PLL controller drops lock, so the core and
+       AXI domains sit in reset during capture and every register loads its
+       reset value.
+     - serious
+     - With ``scan_mode`` set, every domain reset follows the reset pins
+       alone.
+     - Not yet covered: the scan shift simulation with a capture cycle is
+       still to be written.
+   * - S5
+     - A process holds all slots but one. A nack splits and takes the last
+       slot, and a second nack that also splits waits for a slot that only
+       an ack of the same process could free, while egress stays locked to
+       the slice.
+     - serious
+     - The rebuild never waits for a slot. Without one, the first part is
+       emitted with ``last`` and the list stays unchanged.
+     - ``harq_slice_tb +test=full``
+   * - S6
+     - The master holds ``s_axi_rready`` low on an accepted read and writes
+       the relock command. The relock stops the AXI clock before the read
+       response is taken, and the master waits forever.
+     - moderate
+     - The relock starts once the responses of every accepted read and write
+       have been taken, or at once on ``axi_rst_n``.
+     - ``harq_top_tb +test=relock`` (a read held with ``s_axi_rready`` low
+       across the relock write)
+   * - M1
+     - Two nacks split while segments already accepted still wait for slots,
+       and the segments find none.
+     - serious
+     - A remainder takes a slot only while eight stay free for appends on
+       their way.
+     - Murphi model of the messages, ``harq_slice_tb +test=full``. The slice
+       RTL still reserves only for appends that it holds.
+   * - M2
+     - Segments of P, then Q, then P again: forwarding from the scoreboard
+       links the second P segment into Q's list.
+     - serious
+     - An append chains only behind the last append issued for its process.
+     - Murphi model of the interlock, ``harq_slice_tb +test=collide``
+   * - M3
+     - An append's table write waits while a nack of the same process reads
+       the entry.
+     - moderate
+     - The write buffer's bypass serves the read.
+     - Murphi model of the interlock, ``harq_slice_tb +test=collide``
