@@ -57,22 +57,14 @@ set_output_delay {*}$core_edge -max 590 $free_outputs
 set_output_delay {*}$core_edge -min 0 $free_outputs
 
 # SCAN PORTS
-# The chains carry no data in functional operation, but the ports still get half of the period.
+# The chains carry no data in functional operation, so the ports take no outside delay there.
+# They stay constrained to one core period, and shift mode gives them their real budget.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_edge -max 588 $scan_inputs
+set_input_delay {*}$core_edge -max 0 $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 588 $scan_outputs
+set_output_delay {*}$core_edge -max 0 $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
-
-# PORT FORCING
-# The core handshake outputs are forced low by the core reset synchronizer. When that reset
-# rises, the registers behind the ports stay in reset for 16 more cycles, so the rise cannot
-# reach a port within one cycle. Two cycles are allowed, and hold stays on the launching edge.
-set forced_outputs [get_ports {event_ack_ready event_nack_ready event_timeout_ready ingress_ready egress_valid free_valid}]
-set core_reset [get_cells u_clock_reset.u_core_reset_sync.u_second_stage]
-set_multicycle_path 2 -setup -from $core_reset -to $forced_outputs
-set_multicycle_path 1 -hold -from $core_reset -to $forced_outputs
 
 # AXI4-LITE
 # The AXI ports count from the forwarded clock at its own pin.

@@ -20,12 +20,13 @@ name = "shift"
 sdc = ["constraints/harq_top.shift.sdc"]
 
 # PORT BUDGETS
-# The scan ports take half of the period in either mode, like the spine's registers.
+# The scan ports carry no data in functional operation and take no outside delay there. In
+# shift every port has half of the scan clock's period outside.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]

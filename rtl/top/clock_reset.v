@@ -18,7 +18,7 @@ module clock_reset (
     output wire       axi_phase,
 
     output wire       config_rst_n,
-    output wire       core_async_rst_n,
+    output wire       core_reset_source_n,
     output wire       datapath_rst_n,
     output wire [7:0] slice_rst_n,
     output wire       datapath_in_reset,
@@ -92,9 +92,14 @@ module clock_reset (
         .rst_n_out (config_rst_n)
     );
 
+    wire core_async_rst_n;
+
+    // The port strips take their own synchronizers from the same source.
+    assign core_reset_source_n = rst_n & (domains_released | scan_mode);
+
     reset_sync u_core_reset_sync (
         .clk       (clk_core),
-        .rst_n     (rst_n & (domains_released | scan_mode)),
+        .rst_n     (core_reset_source_n),
         .test_mode (scan_mode),
         .rst_n_out (core_async_rst_n)
     );

@@ -57,7 +57,9 @@ module harq_top (
     wire       clk_axi;
     wire       axi_phase;
     wire       config_rst_n;
-    wire       core_async_rst_n;
+    wire       core_reset_source_n;
+    wire       north_async_rst_n;
+    wire       south_async_rst_n;
     wire       datapath_rst_n;
     wire [7:0] slice_rst_n;
     wire       datapath_in_reset;
@@ -141,7 +143,7 @@ module harq_top (
         .clk_axi            (clk_axi),
         .axi_phase          (axi_phase),
         .config_rst_n       (config_rst_n),
-        .core_async_rst_n   (core_async_rst_n),
+        .core_reset_source_n (core_reset_source_n),
         .datapath_rst_n     (datapath_rst_n),
         .slice_rst_n        (slice_rst_n),
         .datapath_in_reset  (datapath_in_reset),
@@ -289,13 +291,29 @@ module harq_top (
 
     // The PLL gives no clock before lock, so the synchronous resets cannot
     // clear these registers then. The asynchronously asserted domain resets
-    // hold the handshakes low instead.
-    assign event_ack_ready = ack_ready & core_async_rst_n;
-    assign event_nack_ready = nack_ready & core_async_rst_n;
-    assign event_timeout_ready = timeout_ready & core_async_rst_n;
-    assign ingress_ready = ingress_ready_q & core_async_rst_n;
-    assign egress_valid = egress_valid_q & core_async_rst_n;
-    assign free_valid = free_valid_q & core_async_rst_n;
+    // hold the handshakes low instead. The north and south strips have
+    // synchronizers of their own next to the pins, because the release from
+    // the west column could not reach them within the port budget.
+    reset_sync u_north_reset_sync (
+        .clk       (clk_core),
+        .rst_n     (core_reset_source_n),
+        .test_mode (scan_mode),
+        .rst_n_out (north_async_rst_n)
+    );
+
+    reset_sync u_south_reset_sync (
+        .clk       (clk_core),
+        .rst_n     (core_reset_source_n),
+        .test_mode (scan_mode),
+        .rst_n_out (south_async_rst_n)
+    );
+
+    assign event_ack_ready = ack_ready & north_async_rst_n;
+    assign event_nack_ready = nack_ready & north_async_rst_n;
+    assign event_timeout_ready = timeout_ready & north_async_rst_n;
+    assign ingress_ready = ingress_ready_q & north_async_rst_n;
+    assign egress_valid = egress_valid_q & south_async_rst_n;
+    assign free_valid = free_valid_q & south_async_rst_n;
     assign s_axi_awready = awready & axi_async_rst_n;
     assign s_axi_wready = wready & axi_async_rst_n;
     assign s_axi_bvalid = bvalid & axi_async_rst_n;
