@@ -9,12 +9,16 @@ set_propagated_clock [all_clocks]
 foreach port $free_ports {
   unset_case_analysis [get_ports $port]
 }
+foreach {clock delay} $free_port_delay {
+  set_input_delay {*}[at_mean_arrival $clock] $delay [get_ports $free_ports]
+}
+set_false_path -setup -to [get_pins */SI]
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

@@ -12,27 +12,39 @@ set hold_before [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # ECO
-# The last misses are mended on the routed design: sizing and buffers for
-# setup, delay cells for hold. Only the touched nets are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
+# The last misses are mended on the routed design: buffers and sizing for slew
+# and setup, delay cells for hold, which is brought back to its margin because
+# extraction reads short paths faster than the estimates did. Where the tool
+# has a repair of its own on extracted wires, that one runs.
+set bottom_layer [lindex [split $signal_layers -] 0]
+if {[info procs repair_routed] ne ""} {
+  repair_routed 0 $hold_margin $platform/rcx_patterns.rules $bottom_layer $route_top_layer
+} else {
+  # Cells that the repair leaves alone stay where they are, and only the nets
+  # on new, moved or resized cells are routed again.
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  proc unchanged {inst before} {
+    set name [$inst getName]
+    return [expr {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+  }
 
   remove_fillers
   global_route -start_incremental
+  repair_design
   if {$setup_before < 0} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup
   }
-  repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+  if {$hold_before < $hold_margin} {
+    repair_hold $hold_margin
+  }
 
-  # Cells that the repair left alone stay where they are.
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $before]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -42,16 +54,11 @@ if {$setup_before < 0 || $hold_before < 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets on new, moved or resized cells lose their wires and are routed anew.
-  set changed 0
   set nets [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[unchanged $inst $before]} {
       continue
     }
-    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -65,23 +72,20 @@ if {$setup_before < 0 || $hold_before < 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: $changed cells new or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $reports/10_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  detailed_route -output_drc $reports/10_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-} else {
-  puts "ECO: nothing to mend"
 }
+remove_fillers
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # OUTPUTS
 # Written before the extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)
 write_def $results/final.def
 write_verilog $results/final.v
-write_sdc $results/final.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef

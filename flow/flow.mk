@@ -9,16 +9,21 @@ SYNTH_DIR ?= build/synth
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEVELS := harq_slice harq_top
 
+# Options that only the team's layout tool takes stay with the tools.
+LAYOUT_HOOKS ?= tools/hooks/layout.tcl
+
 harq_slice_NETLIST := $(SYNTH_DIR)/harq_slice/harq_slice.v
 harq_slice_SDC := constraints/harq_slice.func.sdc
 harq_slice_BLOCK_LEFS :=
 harq_slice_BLOCK_LIBS :=
+harq_slice_BLACK_BOXES := fakeram_*
 
 harq_top_NETLIST := $(SYNTH_DIR)/harq_top/harq_top.v
 harq_top_SDC := constraints/harq_top.func.sdc
 harq_top_BLOCK_LEFS := pll/core_pll.lef $(LAYOUT_DIR)/harq_slice/harq_slice.lef
 harq_top_BLOCK_LIBS := $(foreach corner,ss ff,pll/core_pll_$(corner).lib $(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib)
 harq_top_BLOCK_GDS := $(LAYOUT_DIR)/harq_slice/final.gds
+harq_top_BLACK_BOXES := core_pll fakeram_*
 
 # Repair behind the clock tree sees setup at SS and hold at FF in one session.
 REPAIR_CORNERS := ss ff
@@ -64,23 +69,30 @@ $(call layout_stage,$(1),cts,8,$(LAYOUT_DIR)/$(1)/7_place.odb,CORNERS="$(REPAIR_
 $(call layout_stage,$(1),route,9,$(LAYOUT_DIR)/$(1)/8_cts.odb,CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1)
 $(call layout_stage,$(1),eco,10,$(LAYOUT_DIR)/$(1)/9_route.odb,CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1)
 
-# The ECO stage writes the final database's DEF, netlist, SDC and SPEF.
+# The ECO stage writes the final database's DEF, netlist and SPEF. The
+# constraints handed off are the level's functional ones, not the flow's, which
+# leave the scan enable free.
 $(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/10_eco.odb
 	cp $$< $$@
 
-$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.sdc \
-    $(LAYOUT_DIR)/$(1)/final.spef: $(LAYOUT_DIR)/$(1)/10_eco.odb
+$(LAYOUT_DIR)/$(1)/final.sdc: $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef: \
+    $(LAYOUT_DIR)/$(1)/10_eco.odb
 	@test -s $$@
 
 # GDS
 # The router's DEF with the kit's cell layouts, and the blocks' own, kept as
-# instances. SRAMs have no layout in the kit and keep their abstract.
+# instances. The black boxes (SRAMs, PLL) have no layout and stay empty.
 $(LAYOUT_DIR)/$(1)/gds.inputs: $(LAYOUT_DIR)/$(1)/final.def flow/merge_gds.py $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_GDS)
 	$$(content_stamp)
 
 $(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.inputs
 	klayout -zz -r flow/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd design=$(LAYOUT_DIR)/$(1)/final.def \
-	  -rd lefs="$$($(1)_BLOCK_LEFS)" -rd layouts="$$($(1)_BLOCK_GDS)" -rd output=$$@ \
+	  -rd lefs="$$($(1)_BLOCK_LEFS)" -rd layouts="$$($(1)_BLOCK_GDS)" -rd black_boxes="$$($(1)_BLACK_BOXES)" \
+	  -rd output=$$@ \
 	  > $(LAYOUT_DIR)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/gds.log; exit 1; }
 

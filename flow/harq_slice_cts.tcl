@@ -23,8 +23,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
   {*}$cts_tool_options
 
 # SRAM CLOCK PINS
-# Each SRAM takes the leaf net whose driver stands nearest to its clock pin,
-# among those fed by tree buffers alone, with no clock gate on the way.
+# Each SRAM gets a buffer of its own beside its clock pin, fed by the net that
+# feeds the nearest leaf buffer of the register tree, so that it is clocked
+# with the flops. Only leaves with no clock gate above them are taken.
 proc ungated_leaf {net clock_net} {
   while {$net ne $clock_net} {
     set driver [$net getFirstOutput]
@@ -37,9 +38,6 @@ proc ungated_leaf {net clock_net} {
 }
 set leaves {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-    continue
-  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
@@ -52,9 +50,10 @@ foreach net [$block getNets] {
   }
   if {$flops > 0 && [ungated_leaf $net $clock_net]} {
     lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list [[[$driver getInst] findITerm A] getNet] $x $y]
   }
 }
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 foreach iterm $srams {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -70,11 +69,21 @@ foreach iterm $srams {
     }
   }
   if {$best eq ""} {
-    error "no leaf net of the register tree for [[$iterm getInst] getName]"
+    error "no leaf of the register tree for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "%s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+  set name "clock_sram_[lsearch $srams $iterm]"
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  $buffer setLocation $pin_x [expr {$pin_y - [$sram_buffer getHeight]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "%s/clk from %s, %.1f um from its leaf" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+global_connect
+detailed_placement
 
 source $::env(FLOW_DIR)/cts_repair.tcl

@@ -27,6 +27,7 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set scan_chains 2
 set scan_excluded {}
 set free_ports scan_en
+set free_port_delay {}
 
 # PLACEMENT
 set place_density 0.60
@@ -36,8 +37,10 @@ set place_density 0.60
 # every slice path.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40          ;# ps
+set balanced_blocks {}
 
 # REPAIR
 # Hold is kept 15 ps in hand, since the slice reads 4 to 6 ps worse in flat

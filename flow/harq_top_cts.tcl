@@ -56,21 +56,25 @@ puts [format "core clock trunk: %d repeaters over %.1f um, %d sinks at the die c
   [expr {($centre_x - $lane_x) / double($dbu)}] [llength $sinks]]
 
 # TREES
-# Below the trunk the builder balances the core tree against the insertion
-# delay in the slices' timing views. The reference and AXI clocks get trees of
-# their own from their muxes, and every gated branch is named, since the
-# builder only builds on the nets that it is given.
-set tree_nets [list $tap_net]
-foreach pattern {*u_ref_clock_mux?u_output *u_axi_clock_mux?u_output} {
-  lappend tree_nets [[[find_inst $block $pattern] findITerm Y] getNet]
-}
+# The reference and AXI clocks get trees of their own from their muxes, and so
+# do the gated branches, since the builder only builds on the nets that it is
+# given. The core tree below the trunk is then built again in a second call,
+# which balances the gated branches and the slices' insertion delay (from
+# their timing views) against the registers at the trunk. Built in one call,
+# the gated branches came out 100 to 170 ps later than the other registers.
+set tree_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
   }
 }
+foreach pattern {*u_ref_clock_mux?u_output *u_axi_clock_mux?u_output} {
+  lappend tree_nets [[[find_inst $block $pattern] findITerm Y] getNet]
+}
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers -no_inverters {*}$cts_tool_options
+clock_tree_synthesis -clk_nets [list [$tap_net getName]] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -no_inverters {*}$cts_tool_options
 
 source $::env(FLOW_DIR)/cts_repair.tcl

@@ -23,7 +23,10 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # M7 is used only here, to take the slices' M6 supply pins up to the mesh.
-define_pdn_grid -name slices -macro -cells harq_slice -voltage_domains CORE -halo 0
+# The core grid stops a halo short of the slices, since M5 straps ending at
+# their edge leave no end-of-line room beside the slices' M5 pins.
+define_pdn_grid -name slices -macro -cells harq_slice -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}

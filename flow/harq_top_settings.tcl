@@ -21,6 +21,7 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set scan_chains 16
 set core_clock_root *u_core_clock_mux?u_output
 set free_ports scan_en
+set free_port_delay {clk_core 0}     ;# ps; the chains shift at 100 MHz
 set scan_excluded {
   *u_clock_reset?u_divider "its output is the divided clock, which the AXI clock mux bypasses in shift"
   *_reset_sync?u_*_stage "asynchronous reset flops, which have no scan twin and which test mode bypasses"
@@ -38,6 +39,11 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_step 90.0      ;# um
 set clock_wire_layer M5
 set clock_max_skew 40          ;# ps
+set balanced_blocks harq_slice
+set block_clock clk_core
+set block_clock_pin clk
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 27        ;# ps, one delay buffer at SS
 
 # REPAIR
 set setup_margin 20            ;# ps

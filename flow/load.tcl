@@ -74,9 +74,19 @@ if {$::clock_tree_built} {
 source $platform/setRC.tcl
 
 # The layout leaves the scan enable free, so that repair also sees the shift
-# paths, which need hold buffers between neighbouring flops.
+# paths, which need hold buffers between neighbouring flops. Where the
+# constraints give it no delay, it gets one here, so that its paths stay timed.
 foreach port $free_ports {
   unset_case_analysis [get_ports $port]
+}
+foreach {clock delay} $free_port_delay {
+  set_input_delay {*}[at_mean_arrival $clock] $delay [get_ports $free_ports]
+}
+
+# Only the hold of the chains matters here, since they shift at 100 MHz.
+set scan_pins [get_pins -quiet */SI]
+if {[llength $scan_pins] > 0} {
+  set_false_path -setup -to $scan_pins
 }
 
 # Options of the tool's own
@@ -84,9 +94,16 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
-# The delay cells stay free for hold repair, where one of them replaces
-# several small buffers on the short scan paths.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Hold repair alone may use the delay cells, where one of them replaces
+# several small buffers on the short scan paths. Other repairs would take them
+# for buffers.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -30,12 +30,15 @@ if len(top) != 1:
     raise RuntimeError(f"expected one top cell, found {[cell.name for cell in top]}")
 
 # CHECKS
-# A cell that is used but empty came from neither a layout nor a LEF. The
-# kit's SRAMs have no layout and stay empty, as black boxes.
+# A cell that is used but empty came from no layout. Only the black boxes,
+# which have none (the kit's SRAMs, the PLL), may stay empty.
+allowed = black_boxes.split()
 empty = sorted(
     cell.name
     for cell in layout.each_cell()
-    if cell.is_empty() and cell.parent_cells() > 0 and not fnmatch.fnmatch(cell.name, "fakeram_*")
+    if cell.is_empty()
+    and cell.parent_cells() > 0
+    and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in allowed)
 )
 if empty:
     raise RuntimeError(f"cells without layout: {' '.join(empty[:20])}")

@@ -17,9 +17,12 @@ puts "global route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+if {[llength $balanced_blocks] > 0} {
+  source $::env(FLOW_DIR)/route_block_clocks.tcl
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $stage.guide \
   -congestion_report_file $reports/9_route_congestion_repaired.rpt
