@@ -51,16 +51,16 @@ module harq_slice #(
     wire [95:0]  rebuild_op;
     wire         rebuild_ready;
     wire         release_valid;
-    wire [38:0]  release_op;
+    wire [34:0]  release_op;
     wire         release_ready;
+    wire         release_busy;
+    wire [8:0]   release_busy_process;
     wire         append_valid;
     wire [193:0] append_op;
     wire         append_ready;
     wire         append_chain_coming;
     wire         rebuild_retire;
     wire [3:0]   rebuild_retire_index;
-    wire         release_retire;
-    wire [3:0]   release_retire_index;
     wire         append_retire;
     wire [3:0]   append_retire_index;
 
@@ -89,14 +89,14 @@ module harq_slice #(
         .release_valid          (release_valid),
         .release_op             (release_op),
         .release_ready          (release_ready),
+        .release_busy           (release_busy),
+        .release_busy_process   (release_busy_process),
         .append_valid           (append_valid),
         .append_op              (append_op),
         .append_ready           (append_ready),
         .append_chain_coming    (append_chain_coming),
         .rebuild_retire         (rebuild_retire),
         .rebuild_retire_index   (rebuild_retire_index),
-        .release_retire         (release_retire),
-        .release_retire_index   (release_retire_index),
         .append_retire          (append_retire),
         .append_retire_index    (append_retire_index)
     );
@@ -140,15 +140,15 @@ module harq_slice #(
     );
 
     // BANKS
-    wire         release_bank_request;
-    wire [10:0]  release_bank_slot;
-    wire [127:0] release_bank_data;
     wire         rebuild_bank_request;
     wire         rebuild_bank_write;
     wire [10:0]  rebuild_bank_slot;
     wire [127:0] rebuild_bank_write_data;
-    wire         rebuild_bank_grant;
     wire [127:0] rebuild_bank_data;
+    wire         release_bank_request;
+    wire [10:0]  release_bank_slot;
+    wire         release_bank_grant;
+    wire [127:0] release_bank_data;
     wire         append_bank_request;
     wire         append_bank_write;
     wire [10:0]  append_bank_slot;
@@ -161,15 +161,15 @@ module harq_slice #(
     ) u_banks (
         .clk                (clk),
         .rst_n              (rst_n),
-        .release_request    (release_bank_request),
-        .release_slot       (release_bank_slot),
-        .release_read_data  (release_bank_data),
         .rebuild_request    (rebuild_bank_request),
         .rebuild_write      (rebuild_bank_write),
         .rebuild_slot       (rebuild_bank_slot),
         .rebuild_write_data (rebuild_bank_write_data),
-        .rebuild_grant      (rebuild_bank_grant),
         .rebuild_read_data  (rebuild_bank_data),
+        .release_request    (release_bank_request),
+        .release_slot       (release_bank_slot),
+        .release_grant      (release_bank_grant),
+        .release_read_data  (release_bank_data),
         .append_request     (append_bank_request),
         .append_write       (append_bank_write),
         .append_slot        (append_bank_slot),
@@ -242,7 +242,6 @@ module harq_slice #(
         .bank_write          (rebuild_bank_write),
         .bank_slot           (rebuild_bank_slot),
         .bank_write_data     (rebuild_bank_write_data),
-        .bank_grant          (rebuild_bank_grant),
         .bank_read_data      (rebuild_bank_data),
         .allocate_request    (rebuild_allocate_request),
         .allocate_after_bank (rebuild_allocate_after),
@@ -275,13 +274,14 @@ module harq_slice #(
         .op_ready        (release_ready),
         .bank_request    (release_bank_request),
         .bank_slot       (release_bank_slot),
+        .bank_grant      (release_bank_grant),
         .bank_read_data  (release_bank_data),
         .free_slot_valid (free_slot_valid),
         .free_slot       (free_slot),
         .clear_valid     (release_clear_valid),
         .clear_process   (release_clear_process),
-        .retire          (release_retire),
-        .retire_index    (release_retire_index),
+        .busy            (release_busy),
+        .busy_process    (release_busy_process),
         .emit_valid      (free_push),
         .emit_data       (free_push_data),
         .emit_return     (free_return),

@@ -114,10 +114,12 @@ module slice_allocator #(
         end
     end
 
-    // A remainder never takes a slot that an append already in the slice will need.
-    reg  [4:0] appends_waiting;
-    reg        allocated;
-    wire       remainder_room = (free_total > {6'd0, appends_waiting} + {10'd0, allocated});
+    // A remainder never takes a slot that an append in the slice, or one of the
+    // eight that may still be on their way, will need.
+    reg  [4:0]  appends_waiting;
+    reg         allocated;
+    wire [11:0] remainder_need = {7'd0, appends_waiting} + {11'd0, allocated} + 12'd8;
+    wire        remainder_room = ({1'b0, free_total} > remainder_need);
 
     assign rebuild_found = rebuild_ready & remainder_room;
     assign rebuild_done = rebuild_request & (rebuild_found | !rebuild_choice[3] | !remainder_room);

@@ -5,16 +5,16 @@ module slice_banks #(
     input  wire         clk,
     input  wire         rst_n,
 
-    input  wire         release_request,
-    input  wire [10:0]  release_slot,
-    output wire [127:0] release_read_data,
-
     input  wire         rebuild_request,
     input  wire         rebuild_write,
     input  wire [10:0]  rebuild_slot,
     input  wire [127:0] rebuild_write_data,
-    output wire         rebuild_grant,
     output wire [127:0] rebuild_read_data,
+
+    input  wire         release_request,
+    input  wire [10:0]  release_slot,
+    output wire         release_grant,
+    output wire [127:0] release_read_data,
 
     input  wire         append_request,
     input  wire         append_write,
@@ -24,15 +24,16 @@ module slice_banks #(
     output wire [127:0] append_read_data
 );
 
-    wire [2:0] release_bank = release_slot[10:8];
     wire [2:0] rebuild_bank = rebuild_slot[10:8];
+    wire [2:0] release_bank = release_slot[10:8];
     wire [2:0] append_bank = append_slot[10:8];
 
     // PRIORITY
-    assign rebuild_grant = rebuild_request & !(release_request & (release_bank == rebuild_bank));
+    // The rebuild walker always wins, because a gap in its walk stops egress in the middle of a list.
+    assign release_grant = release_request & !(rebuild_request & (rebuild_bank == release_bank));
     assign append_grant = append_request
-                        & !(release_request & (release_bank == append_bank))
-                        & !(rebuild_request & (rebuild_bank == append_bank));
+                        & !(rebuild_request & (rebuild_bank == append_bank))
+                        & !(release_request & (release_bank == append_bank));
 
     // BANKS
     wire [127:0] bank_read_data [0:NUM_BANKS-1];
@@ -41,8 +42,8 @@ module slice_banks #(
     generate
         for (g = 0; g < NUM_BANKS; g = g + 1) begin : g_bank
             localparam [2:0] BANK = g;
-            wire release_here = release_request & (release_bank == BANK);
             wire rebuild_here = rebuild_request & (rebuild_bank == BANK);
+            wire release_here = release_request & (release_bank == BANK);
             wire append_here = append_request & (append_bank == BANK);
 
             reg          bank_write;
@@ -52,12 +53,12 @@ module slice_banks #(
             // Write data ignores the release request, which only reads, to keep it off the data path.
             always @* begin
                 bank_write_data = rebuild_here ? rebuild_write_data : append_write_data;
-                if (release_here) begin
-                    bank_write = 1'b0;
-                    bank_address = release_slot[7:0];
-                end else if (rebuild_here) begin
+                if (rebuild_here) begin
                     bank_write = rebuild_write;
                     bank_address = rebuild_slot[7:0];
+                end else if (release_here) begin
+                    bank_write = 1'b0;
+                    bank_address = release_slot[7:0];
                 end else begin
                     bank_write = append_write;
                     bank_address = append_slot[7:0];
@@ -66,7 +67,7 @@ module slice_banks #(
 
             sram_256x128 u_bank (
                 .clk        (clk),
-                .enable     (release_here | rebuild_here | append_here),
+                .enable     (rebuild_here | release_here | append_here),
                 .write      (bank_write),
                 .address    (bank_address),
                 .write_data (bank_write_data),
@@ -76,46 +77,46 @@ module slice_banks #(
     endgenerate
 
     // READ DATA RETURN
-    reg [2:0] release_bank_last;
     reg [2:0] rebuild_bank_last;
+    reg [2:0] release_bank_last;
     reg [2:0] append_bank_last;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            release_bank_last <= 3'd0;
             rebuild_bank_last <= 3'd0;
+            release_bank_last <= 3'd0;
             append_bank_last <= 3'd0;
         end else begin
-            if (release_request)
-                release_bank_last <= release_bank;
-            if (rebuild_grant)
+            if (rebuild_request)
                 rebuild_bank_last <= rebuild_bank;
+            if (release_grant)
+                release_bank_last <= release_bank;
             if (append_grant)
                 append_bank_last <= append_bank;
         end
     end
 
-    reg [127:0] release_data;
     reg [127:0] rebuild_data;
+    reg [127:0] release_data;
     reg [127:0] append_data;
     integer i;
 
     always @* begin
-        release_data = bank_read_data[0];
         rebuild_data = bank_read_data[0];
+        release_data = bank_read_data[0];
         append_data = bank_read_data[0];
         for (i = 1; i < NUM_BANKS; i = i + 1) begin
-            if (release_bank_last == i[2:0])
-                release_data = bank_read_data[i];
             if (rebuild_bank_last == i[2:0])
                 rebuild_data = bank_read_data[i];
+            if (release_bank_last == i[2:0])
+                release_data = bank_read_data[i];
             if (append_bank_last == i[2:0])
                 append_data = bank_read_data[i];
         end
     end
 
-    assign release_read_data = release_data;
     assign rebuild_read_data = rebuild_data;
+    assign release_read_data = release_data;
     assign append_read_data = append_data;
 
 endmodule

@@ -26,8 +26,10 @@ module slice_interlock (
     output wire [95:0]  rebuild_op,
     input  wire         rebuild_ready,
     output wire         release_valid,
-    output wire [38:0]  release_op,
+    output wire [34:0]  release_op,
     input  wire         release_ready,
+    input  wire         release_busy,
+    input  wire [8:0]   release_busy_process,
     output wire         append_valid,
     output wire [193:0] append_op,
     input  wire         append_ready,
@@ -35,8 +37,6 @@ module slice_interlock (
 
     input  wire         rebuild_retire,
     input  wire [3:0]   rebuild_retire_index,
-    input  wire         release_retire,
-    input  wire [3:0]   release_retire_index,
     input  wire         append_retire,
     input  wire [3:0]   append_retire_index
 );
@@ -47,13 +47,14 @@ module slice_interlock (
     localparam KIND_APPEND  = 2'd3;
 
     localparam ENGINE_REBUILD = 2'd0;
-    localparam ENGINE_RELEASE = 2'd1;
-    localparam ENGINE_APPEND  = 2'd2;
+    localparam ENGINE_APPEND  = 2'd1;
+    localparam ENGINE_RELEASE = 2'd2;
 
-    localparam FIFO_DEPTH  = 7;       // storage behind the head register
-    localparam HOLD_DEPTH  = 4;
-    localparam BOARD_DEPTH = 16;
-    localparam QUEUE_DEPTH = 3;       // issue, read and queue stages per engine
+    localparam FIFO_DEPTH    = 7;     // storage behind the head register
+    localparam HOLD_DEPTH    = 4;
+    localparam BOARD_DEPTH   = 16;
+    localparam QUEUE_DEPTH   = 3;     // issue, read and queue stages of rebuild and append
+    localparam RELEASE_DEPTH = 16;    // acks and timeouts between issue and the release walker
 
     integer i;
     integer j;
@@ -177,7 +178,6 @@ module slice_interlock (
     always @* begin
         for (i = 0; i < BOARD_DEPTH; i = i + 1)
             board_retire[i] = (rebuild_retire & (rebuild_retire_index == i[3:0]))
-                            | (release_retire & (release_retire_index == i[3:0]))
                             | (append_retire & (append_retire_index == i[3:0]));
         board_free_found = 1'b0;
         board_free_index = 4'd0;
@@ -200,14 +200,37 @@ module slice_interlock (
             hold_command[j] = hold_stored[j*139 +: 139];
     end
 
-    // ENGINE ROOM
-    reg  [1:0] outstanding [0:2];
-    reg  [2:0] engine_room;
+    // RELEASE QUEUE STATE
+    // Acks and timeouts take no scoreboard entry. Each waits in an entry of the release queue, which
+    // holds its process from issue on for the same-process check, and the walker reports the
+    // process that it serves.
+    reg  [RELEASE_DEPTH-1:0]    release_pending;
+    wire [RELEASE_DEPTH*10-1:0] release_tag;          // {timeout, process} per entry
+    reg  [4:0]                  release_count;
 
-    always @* begin
-        for (i = 0; i < 3; i = i + 1)
-            engine_room[i] = (outstanding[i] < QUEUE_DEPTH);
-    end
+    function release_match;
+        input [8:0]                  probe;
+        input [RELEASE_DEPTH-1:0]    pending;
+        input [RELEASE_DEPTH*10-1:0] tags;
+        input                        busy;
+        input [8:0]                  busy_process;
+        integer m;
+        begin
+            release_match = busy & (busy_process == probe);
+            for (m = 0; m < RELEASE_DEPTH; m = m + 1)
+                release_match = release_match | (pending[m] & (tags[m*10 +: 9] == probe));
+        end
+    endfunction
+
+    // ENGINE ROOM
+    // Rebuild and append also need a free scoreboard entry to issue.
+    wire [2:0] engine_room;
+    wire [2:0] issue_room;
+
+    assign engine_room[ENGINE_RELEASE] = !release_count[4];
+    assign issue_room[ENGINE_REBUILD] = engine_room[ENGINE_REBUILD] & board_free_found;
+    assign issue_room[ENGINE_APPEND] = engine_room[ENGINE_APPEND] & board_free_found;
+    assign issue_room[ENGINE_RELEASE] = engine_room[ENGINE_RELEASE];
 
     function [1:0] engine_of;
         input [1:0] kind;
@@ -229,7 +252,8 @@ module slice_interlock (
 
     always @* begin
         for (j = 0; j < HOLD_DEPTH; j = j + 1) begin
-            hold_board_hit = 1'b0;
+            hold_board_hit = release_match(hold_command[j][136:128], release_pending, release_tag,
+                                           release_busy, release_busy_process);
             for (i = 0; i < BOARD_DEPTH; i = i + 1)
                 hold_board_hit = hold_board_hit
                                | (board_valid[i] & (board_process[i] == hold_command[j][136:128]));
@@ -238,7 +262,7 @@ module slice_interlock (
                 hold_older_hit = hold_older_hit
                                | (hold_valid[k] & (hold_command[k][136:128] == hold_command[j][136:128]));
             hold_ready[j] = hold_valid[j] & !hold_board_hit & !hold_older_hit
-                          & engine_room[engine_of(hold_command[j][138:137])];
+                          & issue_room[engine_of(hold_command[j][138:137])];
         end
         replay_found = 1'b0;
         replay_index = 2'd0;
@@ -250,7 +274,7 @@ module slice_interlock (
         end
     end
 
-    wire         replay_go = replay_found & board_free_found;
+    wire         replay_go = replay_found;
     wire [138:0] replay_command = hold_command[replay_index];
 
     // HEAD DECISION
@@ -280,18 +304,19 @@ module slice_interlock (
             head_hold_hit = head_hold_hit | (hold_valid[j] & (hold_command[j][136:128] == head_process));
     end
 
+    wire       head_release_hit = release_match(head_process, release_pending, release_tag,
+                                                release_busy, release_busy_process);
     wire [1:0] head_engine = engine_of(head_kind);
     wire       head_behind_appends = (head_kind == KIND_APPEND) & head_board_hit & !head_board_other
-                                   & !head_hold_hit;
+                                   & !head_release_hit & !head_hold_hit;
     wire       head_can_chain = head_behind_appends & head_chainable;
     wire       head_can_follow = head_behind_appends & !head_chainable;
     wire       head_chain = head_valid & head_can_chain & !replay_go & engine_room[ENGINE_APPEND];
     wire       head_follow = head_valid & head_can_follow & !replay_go & board_free_found
                            & engine_room[ENGINE_APPEND];
-    wire       head_blocked = head_board_hit | head_hold_hit;
+    wire       head_blocked = head_board_hit | head_release_hit | head_hold_hit;
     wire       head_hold = head_valid & head_blocked & !head_behind_appends & (hold_count < HOLD_DEPTH);
-    wire       head_issue = head_valid & !head_blocked & !replay_go & board_free_found
-                          & engine_room[head_engine];
+    wire       head_issue = head_valid & !head_blocked & !replay_go & issue_room[head_engine];
 
     assign head_leave = head_chain | head_follow | head_hold | head_issue;
 
@@ -299,7 +324,7 @@ module slice_interlock (
     wire [138:0] issue_command = replay_go ? replay_command : head_command;
     wire [1:0]   issue_engine = engine_of(issue_command[138:137]);
     wire [3:0]   issue_index = head_chain ? last_append_index : board_free_index;
-    wire         board_allocate = replay_go | head_issue | head_follow;
+    wire         board_allocate = ((replay_go | head_issue) & (issue_engine != ENGINE_RELEASE)) | head_follow;
 
     // SCOREBOARD UPDATE
     always @(posedge clk) begin
@@ -392,14 +417,14 @@ module slice_interlock (
     // ISSUE AND TABLE READ STAGES
     reg          issue_valid;
     reg  [1:0]   issue_stage_engine;
-    reg  [138:0] issue_stage_command;
+    reg  [136:0] issue_stage_command;
     reg  [3:0]   issue_stage_index;
     reg          issue_stage_chained;
     reg          issue_stage_follow;
 
     reg          read_valid;
     reg  [1:0]   read_engine;
-    reg  [138:0] read_command;
+    reg  [136:0] read_command;
     reg  [3:0]   read_index;
     reg          read_chained;
     reg          read_follow;
@@ -408,13 +433,13 @@ module slice_interlock (
         if (!rst_n) begin
             issue_valid <= 1'b0;
             issue_stage_engine <= 2'd0;
-            issue_stage_command <= 139'd0;
+            issue_stage_command <= 137'd0;
             issue_stage_index <= 4'd0;
             issue_stage_chained <= 1'b0;
             issue_stage_follow <= 1'b0;
             read_valid <= 1'b0;
             read_engine <= 2'd0;
-            read_command <= 139'd0;
+            read_command <= 137'd0;
             read_index <= 4'd0;
             read_chained <= 1'b0;
             read_follow <= 1'b0;
@@ -422,7 +447,7 @@ module slice_interlock (
             issue_valid <= issue_go;
             if (issue_go) begin
                 issue_stage_engine <= issue_engine;
-                issue_stage_command <= issue_command;
+                issue_stage_command <= issue_command[136:0];
                 issue_stage_index <= issue_index;
                 issue_stage_chained <= head_chain;
                 issue_stage_follow <= head_follow;
@@ -445,20 +470,19 @@ module slice_interlock (
     // ENGINE WORDS
     wire [95:0]  rebuild_word = {read_command[136:128], read_command[17:0], read_index,
                                  table_read_entry_valid, table_read_entry};
-    wire [38:0]  release_word = {read_command[138:137] == KIND_TIMEOUT, read_command[136:128], read_index,
-                                 table_read_entry_valid, table_read_entry[34:33], table_read_entry[32:22],
-                                 table_read_entry[10:0]};
     wire [193:0] append_word = {read_command[136:128], read_command[127:14], read_index, read_follow,
                                 read_chained, table_read_entry_valid, table_read_entry};
+    wire [24:0]  release_fields = {table_read_entry_valid, table_read_entry[34:33], table_read_entry[32:22],
+                                   table_read_entry[10:0]};
 
-    // ENGINE QUEUES
-    wire [2:0] engine_ready = {append_ready, release_ready, rebuild_ready};
-    wire [2:0] engine_valid;
-    wire [2:0] engine_take;
+    // REBUILD AND APPEND QUEUES
+    wire [1:0] engine_ready = {append_ready, rebuild_ready};
+    wire [1:0] engine_valid;
+    wire [1:0] engine_take;
 
     generate
-        for (g = 0; g < 3; g = g + 1) begin : g_queue
-            localparam WIDTH = (g == ENGINE_REBUILD) ? 96 : ((g == ENGINE_RELEASE) ? 39 : 194);
+        for (g = 0; g < 2; g = g + 1) begin : g_queue
+            localparam WIDTH = (g == ENGINE_REBUILD) ? 96 : 194;
 
             wire [WIDTH-1:0] read_word;
             wire [WIDTH-1:0] head_word;
@@ -471,17 +495,19 @@ module slice_interlock (
             wire         queue_pop = !queue_empty & engine_ready[g];
             wire [1:0]   push_slot = queue_count - {1'b0, queue_pop};
             reg  [QUEUE_DEPTH-1:0] slot_load;
+            reg  [1:0]   outstanding;
 
             if (g == ENGINE_REBUILD) begin : g_rebuild
                 assign read_word = rebuild_word;
                 assign rebuild_op = head_word;
-            end else if (g == ENGINE_RELEASE) begin : g_release
-                assign read_word = release_word;
-                assign release_op = head_word;
+                assign rebuild_valid = engine_valid[g];
             end else begin : g_append
                 assign read_word = append_word;
                 assign append_op = head_word;
+                assign append_valid = engine_valid[g];
             end
+
+            assign engine_room[g] = (outstanding < QUEUE_DEPTH);
 
             assign engine_valid[g] = !queue_empty | read_here;
             assign head_word = queue_empty ? read_word : queue_entry[WIDTH-1:0];
@@ -532,16 +558,111 @@ module slice_interlock (
 
             always @(posedge clk) begin
                 if (!rst_n)
-                    outstanding[g] <= 2'd0;
+                    outstanding <= 2'd0;
                 else
-                    outstanding[g] <= outstanding[g] + {1'b0, issue_go & (issue_engine == g)}
-                                                     - {1'b0, engine_take[g]};
+                    outstanding <= outstanding + {1'b0, issue_go & (issue_engine == g)} - {1'b0, engine_take[g]};
             end
         end
     endgenerate
 
-    assign rebuild_valid = engine_valid[ENGINE_REBUILD];
-    assign release_valid = engine_valid[ENGINE_RELEASE];
-    assign append_valid = engine_valid[ENGINE_APPEND];
+    // RELEASE QUEUE
+    // Entries are taken in issue order and the table fields arrive in the same order two cycles
+    // after issue, so one pointer each marks the next entry to issue, to fill and to take.
+    reg  [3:0]   release_write;
+    reg  [3:0]   release_fill;
+    reg  [3:0]   release_read;
+    reg  [4:0]   release_filled;
+    wire [RELEASE_DEPTH*25-1:0] release_table;
+    reg  [9:0]   release_head_tag;
+    reg  [24:0]  release_head_fields;
+
+    wire release_issue = issue_go & (issue_engine == ENGINE_RELEASE);
+    wire release_arrive = read_valid & (read_engine == ENGINE_RELEASE);
+    wire release_stored = (release_filled != 5'd0);
+    wire release_take = release_valid & release_ready;
+    wire release_direct = release_arrive & !release_stored & release_ready;
+    wire release_store = release_arrive & !release_direct;
+    wire [9:0] issue_tag = {issue_command[138:137] == KIND_TIMEOUT, issue_command[136:128]};
+
+    always @* begin
+        release_head_tag = release_tag[9:0];
+        release_head_fields = release_table[24:0];
+        for (k = 1; k < RELEASE_DEPTH; k = k + 1) begin
+            if (release_read == k[3:0]) begin
+                release_head_tag = release_tag[k*10 +: 10];
+                release_head_fields = release_table[k*25 +: 25];
+            end
+        end
+    end
+
+    assign release_valid = release_stored | release_arrive;
+    assign release_op = {release_head_tag, release_stored ? release_head_fields : release_fields};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_pending <= {RELEASE_DEPTH{1'b0}};
+            release_write <= 4'd0;
+            release_fill <= 4'd0;
+            release_read <= 4'd0;
+            release_count <= 5'd0;
+            release_filled <= 5'd0;
+        end else begin
+            for (k = 0; k < RELEASE_DEPTH; k = k + 1) begin
+                if (release_issue & (release_write == k[3:0]))
+                    release_pending[k] <= 1'b1;
+                else if (release_take & (release_read == k[3:0]))
+                    release_pending[k] <= 1'b0;
+            end
+            if (release_issue)
+                release_write <= release_write + 4'd1;
+            if (release_arrive)
+                release_fill <= release_fill + 4'd1;
+            if (release_take)
+                release_read <= release_read + 4'd1;
+            release_count <= release_count + {4'd0, release_issue} - {4'd0, release_take};
+            release_filled <= release_filled + {4'd0, release_store} - {4'd0, release_take & release_stored};
+        end
+    end
+
+    generate
+        for (g = 0; g < RELEASE_DEPTH; g = g + 1) begin : g_release
+            localparam [3:0] ENTRY = g;
+            wire tag_clk;
+            wire fields_clk;
+            reg  [9:0]  tag;
+            reg  [24:0] fields;
+
+            assign release_tag[g*10 +: 10] = tag;
+            assign release_table[g*25 +: 25] = fields;
+
+            clock_gate u_tag_gate (
+                .clk         (clk),
+                .enable      ((release_issue & (release_write == ENTRY)) | !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (tag_clk)
+            );
+
+            clock_gate u_fields_gate (
+                .clk         (clk),
+                .enable      ((release_store & (release_fill == ENTRY)) | !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (fields_clk)
+            );
+
+            always @(posedge tag_clk) begin
+                if (!rst_n)
+                    tag <= 10'd0;
+                else
+                    tag <= issue_tag;
+            end
+
+            always @(posedge fields_clk) begin
+                if (!rst_n)
+                    fields <= 25'd0;
+                else
+                    fields <= release_fields;
+            end
+        end
+    endgenerate
 
 endmodule

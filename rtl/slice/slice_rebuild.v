@@ -13,7 +13,6 @@ module slice_rebuild #(
     output reg          bank_write,
     output reg  [10:0]  bank_slot,
     output reg  [127:0] bank_write_data,
-    input  wire         bank_grant,
     input  wire [127:0] bank_read_data,
 
     output wire         allocate_request,
@@ -69,9 +68,12 @@ module slice_rebuild #(
     wire [8:0]   in_process = op[95:87];
 
     wire done_retire;
+    wire table_now;
 
-    // An empty nack retires at once, so it waits while a finished list retires.
-    assign op_ready = (state == STATE_IDLE) & !done_retire;
+    // The next nack is taken in the cycle that writes the table entry of the last one, which for a
+    // whole list is the cycle of its tail. An empty nack retires at once, so it waits while a
+    // finished list retires.
+    assign op_ready = ((state == STATE_IDLE) | (table_now & table_write_ready)) & !(done_retire & !in_entry_valid);
     wire accept = op_valid & op_ready;
     wire start_walk = accept & in_entry_valid;
 
@@ -92,11 +94,12 @@ module slice_rebuild #(
     wire         data_last = whole ? (to_process == 11'd1) : (data_end >= {1'b0, nack_size});
     wire         data_split = !whole & (data_end > {1'b0, nack_size});
     wire [17:0]  data_cut = nack_size - start;
+    wire         whole_tail = data_live & whole & (to_process == 11'd1);
 
     wire         walk_want = start_walk | data_live & (to_read != 11'd0) | (state == STATE_WALK) & next_pending;
     wire [10:0]  walk_slot = start_walk ? in_entry[10:0] : (data_live ? bank_read_data[10:0] : next_slot);
-    wire         walk_request = walk_want & (credits != 3'd0);
-    wire         walk_issue = walk_request & bank_grant;
+    wire         writing = (state == STATE_WRITE_FIRST) | (state == STATE_WRITE_REST);
+    wire         walk_issue = walk_want & (credits != 3'd0) & !writing;
 
     // SPLIT
     reg  [10:0]  split_slot;
@@ -130,14 +133,19 @@ module slice_rebuild #(
             bank_slot = rest_slot;
             bank_write_data = rest_part;
         end else begin
-            bank_request = walk_request;
+            bank_request = walk_issue;
         end
     end
 
     // TABLE WRITE
-    assign table_write_valid = (state == STATE_TABLE);
+    // The entry leaves with the remainder counted in the cycle that writes the remainder.
+    wire [10:0]  final_count = (state == STATE_WRITE_REST) ? count + 11'd1 : count;
+    wire [10:0]  final_tail = ((state == STATE_WRITE_REST) & (split_slot == tail)) ? rest_slot : tail;
+
+    assign table_now = (state == STATE_WRITE_REST) | (state == STATE_TABLE) | whole_tail;
+    assign table_write_valid = table_now;
     assign table_write_process = op_process;
-    assign table_write_entry = {total, rv, count, tail, head};
+    assign table_write_entry = {total, rv, final_count, final_tail, head};
 
     // LISTS ON THEIR WAY
     // A nack stays in flight until the top reports its last beat at the egress port. Lists leave
@@ -210,7 +218,7 @@ module slice_rebuild #(
             data_valid <= walk_issue;
             if (walk_issue) begin
                 data_slot <= walk_slot;
-                data_discard <= data_live & data_last;
+                data_discard <= data_live & data_last & !start_walk;
             end
 
             if (start_walk) begin
@@ -242,7 +250,10 @@ module slice_rebuild #(
                 end
                 if (data_live & data_last) begin
                     next_pending <= 1'b0;
-                    state <= data_split ? STATE_SPLIT : STATE_TABLE;
+                    if (data_split)
+                        state <= STATE_SPLIT;
+                    else
+                        state <= (whole_tail & table_write_ready) ? STATE_IDLE : STATE_TABLE;
                 end else if (walk_want & !walk_issue) begin
                     next_pending <= 1'b1;
                     next_slot <= walk_slot;
@@ -255,15 +266,11 @@ module slice_rebuild #(
                     state <= allocate_found ? STATE_WRITE_FIRST : STATE_TABLE;
                 end
             end else if (state == STATE_WRITE_FIRST) begin
-                if (bank_grant)
-                    state <= STATE_WRITE_REST;
+                state <= STATE_WRITE_REST;
             end else if (state == STATE_WRITE_REST) begin
-                if (bank_grant) begin
-                    count <= count + 11'd1;
-                    if (split_slot == tail)
-                        tail <= rest_slot;
-                    state <= STATE_TABLE;
-                end
+                count <= final_count;
+                tail <= final_tail;
+                state <= table_write_ready ? STATE_IDLE : STATE_TABLE;
             end else if (state == STATE_TABLE) begin
                 if (table_write_ready)
                     state <= STATE_IDLE;
@@ -305,7 +312,7 @@ module slice_rebuild #(
             count_dropped <= 1'b0;
             count_empty <= 1'b0;
         end else begin
-            count_split <= (state == STATE_WRITE_REST) & bank_grant;
+            count_split <= (state == STATE_WRITE_REST);
             count_dropped <= (state == STATE_SPLIT) & allocate_done & !allocate_found;
             count_empty <= accept & !in_entry_valid;
         end

@@ -6,11 +6,12 @@ module slice_release #(
     input  wire         rst_n,
 
     input  wire         op_valid,
-    input  wire [38:0]  op,
+    input  wire [34:0]  op,
     output wire         op_ready,
 
     output wire         bank_request,
     output wire [10:0]  bank_slot,
+    input  wire         bank_grant,
     input  wire [127:0] bank_read_data,
 
     output reg          free_slot_valid,
@@ -19,8 +20,8 @@ module slice_release #(
     output wire         clear_valid,
     output wire [8:0]   clear_process,
 
-    output wire         retire,
-    output wire [3:0]   retire_index,
+    output wire         busy,
+    output wire [8:0]   busy_process,
 
     output reg          emit_valid,
     output reg  [60:0]  emit_data,
@@ -36,7 +37,6 @@ module slice_release #(
     reg  [1:0]   state;
 
     reg  [8:0]   op_process;
-    reg  [3:0]   index;
     reg          timeout;
     reg  [1:0]   rv;
 
@@ -44,9 +44,8 @@ module slice_release #(
     wire [10:0]  in_count = op[21:11];
     wire [1:0]   in_rv = op[23:22];
     wire         in_entry_valid = op[24];
-    wire [3:0]   in_index = op[28:25];
-    wire [8:0]   in_process = op[37:29];
-    wire         in_timeout = op[38];
+    wire [8:0]   in_process = op[33:25];
+    wire         in_timeout = op[34];
 
     assign op_ready = (state == STATE_IDLE);
     wire accept = op_valid & op_ready;
@@ -64,9 +63,10 @@ module slice_release #(
     wire         data_kept = data_live & !bank_read_data[11];
     wire         walk_want = start_walk | data_live & (to_read != 11'd0) | (state == STATE_WALK) & next_pending;
     wire [10:0]  walk_slot = start_walk ? in_head : (data_live ? bank_read_data[10:0] : next_slot);
+    wire         walk_request = walk_want & (credits != 3'd0);
+    wire         walk_issue = walk_request & bank_grant;
 
-    // Release has the highest bank priority, so a request is always granted.
-    assign bank_request = walk_want & (credits != 3'd0);
+    assign bank_request = walk_request;
     assign bank_slot = walk_slot;
 
     // PENDING WORD
@@ -79,14 +79,13 @@ module slice_release #(
 
     assign clear_valid = finish;
     assign clear_process = op_process;
-    assign retire = finish | (accept & !in_entry_valid);
-    assign retire_index = (state == STATE_IDLE) ? in_index : index;
+    assign busy = (state != STATE_IDLE);
+    assign busy_process = op_process;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             op_process <= 9'd0;
-            index <= 4'd0;
             timeout <= 1'b0;
             rv <= 2'd0;
             to_read <= 11'd0;
@@ -97,25 +96,24 @@ module slice_release #(
             pending_valid <= 1'b0;
             pending_word <= 60'd0;
         end else begin
-            data_valid <= bank_request;
+            data_valid <= walk_issue;
 
             if (start_walk) begin
                 state <= STATE_WALK;
                 op_process <= in_process;
-                index <= in_index;
                 timeout <= in_timeout;
                 rv <= in_rv;
-                to_read <= in_count - {10'd0, bank_request};
+                to_read <= in_count - {10'd0, walk_issue};
                 to_process <= in_count;
                 next_slot <= in_head;
-                next_pending <= !bank_request;
+                next_pending <= !walk_issue;
             end else if (state == STATE_WALK) begin
-                if (bank_request)
+                if (walk_issue)
                     to_read <= to_read - 11'd1;
-                if (walk_want & !bank_request) begin
+                if (walk_want & !walk_issue) begin
                     next_pending <= 1'b1;
                     next_slot <= walk_slot;
-                end else if (bank_request) begin
+                end else if (walk_issue) begin
                     next_pending <= 1'b0;
                 end
                 if (data_live) begin
@@ -143,7 +141,7 @@ module slice_release #(
         if (!rst_n)
             credits <= FREE_DEPTH;
         else
-            credits <= credits - {2'd0, bank_request} + {2'd0, emit_return} + {2'd0, credit_refund};
+            credits <= credits - {2'd0, walk_issue} + {2'd0, emit_return} + {2'd0, credit_refund};
     end
 
     // OUTPUT
@@ -158,7 +156,7 @@ module slice_release #(
             emit_valid <= push;
             if (push)
                 emit_data <= {finish, pending_word};
-            free_slot_valid <= bank_request;
+            free_slot_valid <= walk_issue;
             free_slot <= walk_slot;
             count_empty <= accept & !in_entry_valid;
         end
