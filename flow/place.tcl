@@ -74,8 +74,25 @@ foreach line [split $sdc_messages "\n"] {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set setup_messages [utl::teeStringEnd]
-if {[regexp {unconstrained} $setup_messages]} {
-  lappend faults "constraints: [string trim $setup_messages]"
+
+# A forwarded clock's output port carries the clock itself and no data, so it
+# is no unconstrained endpoint.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set listing 0
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {^Warning} $line]} {
+    set listing [regexp {unconstrained endpoint} $line]
+    continue
+  }
+  set endpoint [string trim $line]
+  if {$listing && $endpoint ne "" && $endpoint ni $clock_ports} {
+    lappend faults "constraints: unconstrained endpoint $endpoint"
+  }
 }
 
 set core [$block getCoreArea]
