@@ -54,8 +54,12 @@ because only 4 banks give 48 SRAMs.
 The slice contains these units:
 
 * ``slice_interlock`` takes commands into an 8-entry FIFO, checks each against
-  the in-flight scoreboard and the held operations, and issues it to the queue
-  of its engine. It also holds the 512-bit process valid vector.
+  the operations in flight and the held ones, and issues it to the queue of
+  its engine. Nacks and appends are in flight in a 16-entry scoreboard. Acks
+  and timeouts are in flight in the release queue, which holds 16 of them so
+  that releases waiting for the shared free-return port do not stop the
+  nacks behind them. The interlock also holds the 512-bit process valid
+  vector.
 * ``slice_process_table`` keeps head, tail, count, size and redundancy version
   of each process in two ``sram_256x64``, selected by process[0].
 * ``slice_banks`` holds the descriptor banks, ``NUM_BANKS`` ``sram_256x128``.

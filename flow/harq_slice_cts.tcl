@@ -71,8 +71,10 @@ foreach iterm $srams {
   if {$best eq ""} {
     error "no leaf of the register tree for [[$iterm getInst] getName]"
   }
+  # The buffer and its net get different names, because a netlist reader
+  # rejects a cell that shares its name with a net.
   set name "clock_sram_[lsearch $srams $iterm]"
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set buffer [odb::dbInst_create $block $sram_buffer "${name}_buffer"]
   $buffer setLocation $pin_x [expr {$pin_y - [$sram_buffer getHeight]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
