@@ -88,6 +88,16 @@ ci_early_top: $(SYNTH_DIR)/harq_top/harq_top.v
 
 ci_floorplan: harq_slice_check_floorplan
 
+# OWN CHECKS
+# The SLVT share counts the top once and the slice eight times, from the routed netlists.
+.PHONY: check_slvt check_slvt_case
+check_slvt: harq_slice_final harq_top_final
+	python3 scripts/slvt_share.py $(LAYOUT_DIR)/harq_top/final.v $(LAYOUT_DIR)/harq_slice/final.v
+
+# The check must reject a netlist with too many SLVT cells.
+check_slvt_case:
+	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v tests/cases/slvt_heavy.v
+
 # SIGN-OFF
 # Every level from its sources to GDS, the slice first because the top reads its views.
 .PHONY: signoff
@@ -95,4 +105,5 @@ signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds
 	status=0; \
 	$(SIGNOFF) run signoff/harq_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/harq_top.toml || status=1; \
+	$(MAKE) --no-print-directory check_slvt || status=1; \
 	exit $$status
