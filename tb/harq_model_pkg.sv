@@ -6,6 +6,7 @@ package harq_model_pkg;
   localparam int NUM_BANKS = 4;
   localparam int ROWS_PER_BANK = 256;
   localparam int NUM_SLOTS = NUM_BANKS * ROWS_PER_BANK;
+  localparam int SPLIT_RESERVE = 8;           // slots a remainder leaves to appends on their way
 
   // COUNTER NUMBERS
   localparam int COUNTER_ACKS = 0;
@@ -89,6 +90,11 @@ package harq_model_pkg;
   //   counted in error_count. At the end, pending_egress() and pending_free() must be 0.
   //   counter(k) gives the expected value of slice counter k once the slice is idle.
   //   reset() forgets every list, expected output and counter, as any reset of the slice does.
+  //   A split stores its remainder only while free_slots(), less SPLIT_RESERVE, is above zero.
+  //   Appends already applied count as used, whether the slice has stored or still holds them.
+  //   Near that limit the caller must apply a nack once the appends that reach the slice before
+  //   its split are applied, and keep releases from freeing slots around it, since the model
+  //   frees a whole list at once.
   // Slot numbers depend on cycle timing, so the model learns the slot of each descriptor from the
   // link field of its first egress beat and then checks that it stays the same, lies in a bank
   // that exists and is not shared with another live descriptor.
@@ -263,7 +269,7 @@ package harq_model_pkg;
 
     protected function void split(int process_number, int index, int cut);
       stored_t remainder;
-      if (used_slots >= NUM_SLOTS) begin
+      if (free_slots() - SPLIT_RESERVE <= 0) begin
         counters[COUNTER_SPLIT_DROPPED]++;
         return;
       end

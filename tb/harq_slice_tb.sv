@@ -187,6 +187,30 @@ module harq_slice_tb;
   longint last_send_cycle = -1;
   int unsigned next_reference = 0;
 
+  // A nack whose split waits behind a list that egress blocks can be recorded
+  // late, once the appends sent meanwhile are known, because the model decides
+  // the remainder from the free slots.
+  bit defer_nacks = 1'b0;
+  command_t deferred_nacks[$];
+
+  function automatic void record_nack(command_t command);
+    int p;
+    int pending_before;
+    p = command.process;
+    pending_before = model.pending_egress_of(p);
+    model.nack(p, int'(command.size));
+    if (model.pending_egress_of(p) > pending_before) begin
+      lists_sent[p]++;
+    end
+  endfunction
+
+  function automatic void record_deferred_nacks();
+    defer_nacks = 1'b0;
+    while (deferred_nacks.size() > 0) begin
+      record_nack(deferred_nacks.pop_front());
+    end
+  endfunction
+
   function automatic void record_command(command_t command);
     int p;
     int pending_before;
@@ -201,10 +225,10 @@ module harq_slice_tb;
         model.append(p, command.descriptor);
       end
       NACK: begin
-        pending_before = model.pending_egress_of(p);
-        model.nack(p, int'(command.size));
-        if (model.pending_egress_of(p) > pending_before) begin
-          lists_sent[p]++;
+        if (defer_nacks) begin
+          deferred_nacks.push_back(command);
+        end else begin
+          record_nack(command);
         end
       end
       default: begin
@@ -632,7 +656,7 @@ module harq_slice_tb;
   // APPEND BURST
   // Counts the cycles in which the appends counter climbs over one burst,
   // sent in turn to one or more consecutive processes.
-  task automatic measure_append_burst(int process, int ways, int segments, string figure);
+  task automatic measure_append_burst(int process, int ways, int segments, string figure, bit settle = 1'b0);
     int unsigned base;
     int unsigned value;
     longint start_cycle;
@@ -640,7 +664,12 @@ module harq_slice_tb;
     longint reached_last;
     longint sending;
     int window;
-    drain();
+    if (settle) begin
+      wait_sent();
+      wait_cycles(60);
+    end else begin
+      drain();
+    end
     base = model.counter(COUNTER_APPENDS);
     @(negedge clk);
     reg_addr = 3'(COUNTER_APPENDS);
@@ -736,6 +765,27 @@ module harq_slice_tb;
     drain();
     check_counters("after the single-process bursts");
 
+    // Back-to-back appends while nacks of other processes wait for egress_done
+    append_list(140, 1, 100, 1000);
+    append_list(141, 1, 100, 1000);
+    for (int p = 150; p < 157; p++) begin
+      append_list(p, 1, 100, 1000);
+    end
+    drain();
+    done_withheld = 1'b1;
+    nack(140, 0);
+    nack(141, 0);
+    measure_append_burst(142, 1, 32, "append_cycles_per_segment_beside_nacks", 1'b1);
+    for (int p = 150; p < 157; p++) begin
+      nack(p, 0);
+    end
+    measure_append_burst(143, 1, 32, "append_cycles_per_segment_beside_more_nacks", 1'b1);
+    done_withheld = 1'b0;
+    nack(142, 0);
+    nack(143, 0);
+    drain();
+    check_counters("after bursts beside nacks");
+
     // Processes of both process table SRAMs, interleaved one per cycle
     measure_append_burst(100, 4, 96, "append_cycles_per_segment_interleaved");
     check_counters("after interleaved bursts");
@@ -768,8 +818,44 @@ module harq_slice_tb;
     check_counters("after appends mixed with walks");
   endtask
 
+  // NACK LATENCY AT THE SLICE PINS
+  // The nack latency budget gives the slice the edges from its event input register
+  // to its egress register, five edges after the one that takes the nack.
+  localparam int SLICE_NACK_EDGES = 5;
+
+  task automatic check_nack_latency(int p, int size, string what);
+    int edges;
+    drain();
+    nack(p, size);
+    wait_sent();
+    edges = int'(cycle - last_send_cycle) - 1;
+    while (egress_valid !== 1'b1 && edges <= SLICE_NACK_EDGES + 20) begin
+      @(negedge clk);
+      edges = int'(cycle - last_send_cycle) - 1;
+    end
+    $display("nack of process %0d size %0d (%s): first descriptor in the egress register %0d edges after the nack was taken",
+             p, size, what, edges);
+    if (edges > SLICE_NACK_EDGES) begin
+      fail($sformatf("process %0d: uncontended nack (%s) took %0d edges to the egress register, budget %0d", p, what,
+                     edges, SLICE_NACK_EDGES));
+    end
+  endtask
+
   // SPLIT
   task automatic test_split();
+    // Uncontended latency, on both process table SRAMs
+    append_list(2, 3, 1000, 1000);
+    append_list(3, 1, 800, 800);
+    check_nack_latency(2, 0, "whole list");
+    check_nack_latency(2, 1500, "split");
+    check_nack_latency(2, 2000, "boundary");
+    check_nack_latency(3, 1, "split of the head");
+    check_nack_latency(3, 0, "one descriptor");
+    drain();
+    ack(2);
+    timeout(3);
+    drain();
+
     // Two splits then an ack, with the list A, B, C of 1000 bytes each
     append_list(5, 3, 1000, 1000);
     nack(5, 1500);
@@ -1009,12 +1095,15 @@ module harq_slice_tb;
       fail($sformatf("full for appends with %0d free slots", spare));
     end
 
-    // Splits take the last slots, then find none
+    // Remainders stop at the eight slots kept for appends on their way
     for (int i = 0; i < spare + 2; i++) begin
       nack(i, list_ends[i][0] + 1);
     end
     drain();
-    check_counters("splits at the last slots");
+    check_counters("splits at the reserve");
+    if (counter_seen[COUNTER_FREE_SLOTS] != ((spare > SPLIT_RESERVE) ? SPLIT_RESERVE : spare)) begin
+      fail($sformatf("splits at full left %0d free slots from %0d", counter_seen[COUNTER_FREE_SLOTS], spare));
+    end
     for (int i = 0; i < spare + 2; i++) begin
       nack(i, 0);
     end
@@ -1049,6 +1138,17 @@ module harq_slice_tb;
       end
     end
     drain();
+
+    // Remainders left the reserve free, so appends behind tails in bank 3 fill bank 0
+    for (int i = 0; i < filled && free_in_bank[0] > 0; i++) begin
+      if (model.is_valid(i) && recent_slots[i].size() == model.list_count(i) && recent_slots[i].size() > 0 &&
+          bank_of(recent_slots[i][recent_slots[i].size() - 1]) == 3) begin
+        append(i, 100 + traffic_below(900));
+        nack(i, 0);
+        drain();
+        free_in_bank[0]--;
+      end
+    end
     check_counters("bank 0 full, others with space");
     count_banks(free_in_bank, unknown);
     $display("free slots by bank %0d %0d %0d %0d", free_in_bank[0], free_in_bank[1], free_in_bank[2],
@@ -1161,8 +1261,9 @@ module harq_slice_tb;
     wait_cycles(200);
     check_held_appends(held, "appends held behind a nack at full");
     read_counter(COUNTER_FREE_SLOTS, counter_seen[COUNTER_FREE_SLOTS]);
-    if (counter_seen[COUNTER_FREE_SLOTS] != held) begin
-      fail($sformatf("%0d free slots with %0d appends held, expected as many", counter_seen[COUNTER_FREE_SLOTS], held));
+    if (counter_seen[COUNTER_FREE_SLOTS] != held + SPLIT_RESERVE) begin
+      fail($sformatf("%0d free slots with %0d appends held, expected %0d", counter_seen[COUNTER_FREE_SLOTS], held,
+                     held + SPLIT_RESERVE));
     end
     done_withheld = 1'b0;
     drain();
@@ -1201,7 +1302,10 @@ module harq_slice_tb;
     drain();
     check_counters("ten free slots");
 
+    // The splits wait behind the blocked list of 481 in the rebuild walker, so
+    // the segments sent meanwhile reach the slice first.
     set_pressure(0, 100);
+    defer_nacks = 1'b1;
     nack(481, 0);
     nack(482, 1000);
     nack(483, 1000);
@@ -1214,7 +1318,11 @@ module harq_slice_tb;
         sent++;
       end
     end
-    $display("%0d of 8 segments sent before the slice was full for appends", sent);
+    wait_sent();
+    record_deferred_nacks();
+    $display("%0d of 8 segments sent before the slice was full for appends, %0d splits and %0d dropped expected", sent,
+             model.counter(COUNTER_SPLITS) - counter_seen[COUNTER_SPLITS],
+             model.counter(COUNTER_SPLIT_DROPPED) - counter_seen[COUNTER_SPLIT_DROPPED]);
     set_pressure(100, 100);
     wait_cycles(100);
     ack(482);
@@ -1355,6 +1463,84 @@ module harq_slice_tb;
     done_withheld = 1'b0;
     drain();
     check_counters("after releases of several processes behind egress_done");
+
+    // Held nacks of four processes wait for their own lists, while the release queue
+    // fills with acks of other processes that free-return blocks
+    for (int p = 400; p < 404; p++) begin
+      append_list(p, 2, 100, 2000);
+    end
+    for (int p = 410; p < 430; p++) begin
+      append_list(p, 2, 100, 2000);
+    end
+    drain();
+    done_withheld = 1'b1;
+    nack(403, 0);
+    for (int p = 400; p < 403; p++) begin
+      nack(p, 0);
+    end
+    for (int p = 400; p < 404; p++) begin
+      nack(p, 0);
+    end
+    wait_sent();
+    wait_cycles(40);
+    set_pressure(100, 0);
+    for (int p = 410; p < 430; p++) begin
+      ack(p);
+    end
+    wait_sent();
+    wait_cycles(40);
+    for (int p = 400; p < 404; p++) begin
+      if (model.pending_egress_of(p) != 2) begin
+        fail($sformatf("process %0d: a held nack left egress before egress_done of the nack ahead", p));
+      end
+    end
+
+    // The list of 403 left first, so its held nack alone goes on
+    done_allowed = 1;
+    wait_cycles(60);
+    if (model.pending_egress_of(403) != 0) begin
+      fail("process 403: a held nack waited for releases of other processes");
+    end
+    for (int p = 400; p < 403; p++) begin
+      if (model.pending_egress_of(p) != 2) begin
+        fail($sformatf("process %0d: a held nack left egress before egress_done of the nack ahead", p));
+      end
+    end
+    if (model.pending_free_of(429) == 0) begin
+      fail("process 429: released with free-return blocked");
+    end
+    set_pressure(100, 100);
+    done_withheld = 1'b0;
+    drain();
+    for (int p = 400; p < 404; p++) begin
+      ack(p);
+    end
+    drain();
+    check_counters("after held nacks beside a full release queue");
+
+    // A held nack behind a nack in the last scoreboard entries
+    for (int p = 430; p < 445; p++) begin
+      append_list(p, 1, 100, 2000);
+    end
+    drain();
+    done_withheld = 1'b1;
+    for (int p = 430; p < 445; p++) begin
+      nack(p, 0);
+    end
+    nack(444, 0);
+    wait_sent();
+    wait_cycles(60);
+    if (model.pending_egress() != 1 || model.pending_egress_of(444) != 1) begin
+      fail($sformatf("with 15 nacks waiting for egress_done, %0d beats are missing, %0d of them of the held nack",
+                     model.pending_egress(), model.pending_egress_of(444)));
+    end
+    done_withheld = 1'b0;
+    drain();
+    for (int p = 430; p < 445; p++) begin
+      timeout(p);
+    end
+    drain();
+    check_counters("after a held nack behind a full scoreboard");
 
     // The next operation arrives in the cycles around the replay of a held one
     for (int offset = 0; offset < 12; offset++) begin

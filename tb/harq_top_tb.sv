@@ -202,6 +202,8 @@ module harq_top_tb;
   int           reads_issued;
   int           axi_epoch;
   bit           axi_bready_hold;
+  bit           axi_rready_hold;
+  bit           relock_guarded;               // a clock stop now is a relock that started too early
   bit           axi_drive_on_falling;
   logic         awready_sampled;
   logic         wready_sampled;
@@ -292,6 +294,10 @@ module harq_top_tb;
           resample_outputs();
           b_waiting = 0;
           r_waiting = 0;
+          if (relock_guarded) begin
+            fail("relock started while a read response was still waiting");
+            finish_run();
+          end
         end
         if (!handshake_outputs_low()) fail({"clock stopped with a port out of reset: ", handshake_text()});
       end
@@ -494,7 +500,7 @@ module harq_top_tb;
     s_axi_arvalid = ar_queue.size() > 0 && ar_queue[0].not_before <= cycle;
     if (ar_queue.size() > 0) s_axi_araddr = ar_queue[0].address;
     s_axi_bready = !axi_bready_hold;
-    s_axi_rready = 1;
+    s_axi_rready = !axi_rready_hold;
   endfunction
 
   // CYCLE LOOP
@@ -1388,6 +1394,41 @@ module harq_top_tb;
     check_after_reset(0);
     expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
 
+    // relock written and answered while an accepted read waits with RREADY low
+    begin
+      logic [31:0] read_data;
+      int held_cycles;
+      stops = clock_stops;
+      axi_rready_hold = 1;
+      held_cycles = 0;
+      fork
+        axi_read(ADDRESS_ID, read_data);
+        begin
+          while (rvalid_sampled !== 1'b1) @(cycle_done);
+          relock_guarded = 1;
+          axi_write(ADDRESS_CONTROL, 32'h0000_0002);
+          repeat (300) begin
+            @(cycle_done);
+            if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE) begin
+              fail($sformatf("held read response dropped or changed during the relock wait: rvalid %b rdata %h",
+                             s_axi_rvalid, s_axi_rdata));
+              break;
+            end
+            held_cycles++;
+          end
+          relock_guarded = 0;
+          axi_rready_hold = 0;
+        end
+      join
+      $display("read response held %0d cycles after the relock write was answered", held_cycles);
+      if (read_data !== ID_VALUE) fail($sformatf("read held across the relock write gave %h", read_data));
+      wait_clock_stop(stops, RELOCK_START_NS);
+      wait_for_readys(5000.0);
+      wait_cycles(400);
+      if (clock_stops != stops + 1) fail($sformatf("the relock stopped the clock %0d times", clock_stops - stops));
+      expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+    end
+
     // axi_rst_n while the relock waits for its response
     start_traffic(20);
     stops = clock_stops;
@@ -1599,6 +1640,8 @@ module harq_top_tb;
     reads_issued = 0;
     axi_epoch = 0;
     axi_bready_hold = 0;
+    axi_rready_hold = 0;
+    relock_guarded = 0;
     axi_drive_on_falling = 0;
     aw_accept_count = 0;
     egress_beats = 0;
