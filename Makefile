@@ -55,7 +55,7 @@ views: harq_slice_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DI
 # The bench on the RTL of both levels, the slice placed with the flow's own checks, the placed
 # netlist against the RTL, each level's constraints on its placed or synthesized design, and
 # the floorplan targets. Each step runs on its own, so one failure does not hide another.
-CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan
+CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan ci_bad_cases
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -70,11 +70,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Both benches pass, so their mutants run too; the top's take most of the CI time.
+CI_JOBS ?= 12
+
 ci_bench_slice:
-	$(SIGNOFF) run signoff/harq_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/harq_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS)
 
 ci_bench_top:
-	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench,mutants -j $(CI_JOBS)
 
 ci_place: harq_slice_place
 
@@ -87,6 +90,12 @@ ci_early_top: $(SYNTH_DIR)/harq_top/harq_top.v
 	$(SIGNOFF) run signoff/harq_top.toml --early $(SYNTH_DIR)/harq_top/harq_top.v
 
 ci_floorplan: harq_slice_check_floorplan
+
+# The project's own checks must reject the bad inputs kept in tests/cases.
+ci_bad_cases: check_slvt_case
+	! DESIGN=harq_slice DEF=tests/cases/harq_slice_bad_floorplan.def \
+	  SETTINGS=tests/cases/harq_slice_bad_settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="" \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 
 # OWN CHECKS
 # The SLVT share counts the top once and the slice eight times, from the routed netlists.

@@ -33,7 +33,7 @@ set net $root_net
 set trunk {}
 foreach x $positions {
   set index [llength $trunk]
-  set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$index"]
+  set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_${index}_buffer"]
   $buffer setLocation $x $spine_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
