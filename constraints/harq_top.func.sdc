@@ -57,13 +57,14 @@ set_output_delay {*}$core_edge -max 590 $free_outputs
 set_output_delay {*}$core_edge -min 0 $free_outputs
 
 # SCAN PORTS
-# The chains carry no data in functional operation, so the ports take no outside delay there.
-# They stay constrained to one core period, and shift mode gives them their real budget.
+# The chains carry no data in functional operation, so the ports keep only a nominal 200 ps
+# outside. Chains that end in the east slices cross the die to the west pins, which half of the
+# period outside left 181 ps short. Shift mode gives the ports their real budget.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_edge -max 0 $scan_inputs
+set_input_delay {*}$core_edge -max 200 $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 0 $scan_outputs
+set_output_delay {*}$core_edge -max 200 $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # AXI4-LITE

@@ -20,13 +20,13 @@ name = "shift"
 sdc = ["constraints/harq_top.shift.sdc"]
 
 # PORT BUDGETS
-# The scan ports carry no data in functional operation and take no outside delay there. In
-# shift every port has half of the scan clock's period outside.
+# The scan ports carry no data in functional operation and keep a nominal 200 ps outside
+# there. In shift every port has half of the scan clock's period outside.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["*"]
