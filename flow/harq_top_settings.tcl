@@ -25,6 +25,7 @@ set free_port_delay {clk_core 0}     ;# ps; the chains shift at 100 MHz
 set scan_excluded {
   *u_clock_reset?u_divider "its output is the divided clock, which the AXI clock mux bypasses in shift"
   *_reset_sync?u_*_stage "asynchronous reset flops, which have no scan twin and which test mode bypasses"
+  *_sync?first_stage* "first stages of the clock-crossing synchronizers, which must feed their second stage alone"
 }
 
 # PLACEMENT

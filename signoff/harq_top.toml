@@ -254,17 +254,8 @@ stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains after global placement"
 
 # CROSSINGS
-# The PLL controller's release also forces the port handshakes low at once, through the
-# asynchronous set of the core and AXI reset synchronizers and one gate at each port. This entry
-# comes first so that it takes those paths, which end at ports and not in a synchronizer chain.
-[[crossing]]
-scheme = "other"
-from = ["u_clock_reset.domains_released"]
-to = ["event_ack_ready", "event_nack_ready", "event_timeout_ready", "ingress_ready", "egress_valid", "free_valid",
-      "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid"]
-modes = ["func"]
-reason = "the specification forces every ready and valid output low while its domain is in reset, asserted at once; the release comes from the synchronized reset"
-
+# The port handshakes are forced low through reset synchronizers of their own, so the PLL
+# controller's release reaches only synchronizer chains.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n", "u_clock_reset.domains_released"]
