@@ -1,0 +1,62 @@
+F1: both levels from the current RTL
+====================================
+
+F1 is ``make gds`` on commit ``fffb3ec``: the slice RTL with the 16-entry
+release queue, rebuild-first bank priority and the eight-slot reserve for
+appends on their way, and the top with the port-strip reset synchronizers and
+``egress_done``. Synthesis gave 33,426 slice cells (8,206 registers) and
+21,987 top cells (6,407 registers). Both levels reached GDS with no overflow
+left at detailed routing and no router violation.
+
+Slice
+-----
+
+A whole ``signoff run signoff/harq_slice.toml --record`` on the routed slice
+ended in ``SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record``, and wrote
+``runs/signoff.csv``. Every check of the function, logic, timing and layout
+groups passed, DRC and LVS included.
+
+.. code-block:: text
+
+   PASS  bench        10 of 10 items passed      PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed        PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed        PASS  slack        36 of 36 items passed
+   PASS  gatesim      14 of 14 items passed      PASS  clocks       10 of 10 items passed
+   PASS  crossings    4 of 4 items passed        PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed        PASS  lvs          7 of 7 items passed
+
+   setup_slack_func_SS_ns 0.0723      hold_slack_func_FF_ns 0.016521
+   setup_slack_shift_SS_ns 4.4838     hold_slack_shift_FF_ns 0.016521
+   clock_skew_ns 0.0256               clock_latency_ns 0.1885
+   port_skew_ns 0.0190                clock_slew_ps 31.24
+   placed_cells 39629                 utilisation_pct 54.68
+   power_mw 47.077                    ir_drop_pct 0.1467
+   lines_percent 100                  branches_percent 99.11
+   mutants_percent 86.67              control_mutants_percent 90
+   drc_violations 0                   router_violations 0
+
+What was left out or estimated, as sign-off noted it: equivalence with
+``scan_en`` at 0 and without the scan outputs; the SRAM paths on the kit's
+typical-only SRAM view with a 10% derate, so their slack is an estimate; DRC
+on 54 of the die's 266 windows of 10 um, as sign-off draws them; no LVS deck
+for ASAP7, so the GDS's metal was traced to the cells' pins and no device was
+extracted; the SRAMs as black boxes taken by their LEF pins. Utilization
+ended at 54.7% against the 53% that sized the core, because repair and 3,400
+hold buffers came after the floorplan.
+
+Top
+---
+
+TOPTEXT
+
+Cell count
+----------
+
+``scripts/slvt_share.py`` counts 359,311 standard cells as placed (the top's
+42,279 and eight slices of 39,629, without fill and taps), of which 12,411 or
+3.45% are SLVT. The requirement's estimate is about 206,000 cells as placed.
+The count is 74% over it, mainly because every one of the slice's 8,206
+registers has a synchronous reset and a scan twin, and because of the hold
+buffers at the SRAM inputs. The planned size is therefore to be corrected, not
+the function.

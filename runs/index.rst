@@ -1,0 +1,141 @@
+Runs
+====
+
+Each row is one run that reached the stage given. Timing is at SS for setup
+and at FF for hold, in ps. Runs P1 to T11 were made on netlists of the first
+RTL; F1 is the build of commit ``fffb3ec``, as
+its record says. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (edges)
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - slice
+     - placement
+     - +49.5
+     - 0
+     - +8.9
+     - 0
+     - 
+     - 23,911
+     - P1_first_placement
+   * - P1
+     - top
+     - placement
+     - -228.7
+     - -1,150
+     - +25.8
+     - 0
+     - 
+     - 285,454
+     - P1_first_placement
+   * - S1
+     - slice
+     - route
+     - +7.5 (placement)
+     - 
+     - 0.0
+     - 50
+     - 0
+     - 24,018
+     - S_slice_routing
+   * - S2
+     - slice
+     - GDS
+     - +70.7
+     - 0
+     - +11.3
+     - 2
+     - 0
+     - 24,018
+     - S_slice_routing
+   * - S3
+     - slice
+     - GDS
+     - +53.8
+     - 0
+     - +16.8
+     - 2
+     - 0
+     - 24,018
+     - S_slice_routing
+   * - S5
+     - slice
+     - GDS, partial sign-off
+     - +73.7
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 24,018
+     - S_slice_routing
+   * - T1 to T3
+     - top
+     - route
+     - 
+     - 
+     - 
+     - 
+     - 136
+     - 285,454
+     - T_top_routing
+   * - T4
+     - top
+     - CTS
+     - -254
+     - 
+     - 
+     - 
+     - 
+     - 285,454
+     - T_top_routing
+   * - T10
+     - top
+     - GDS
+     - -88.0
+     - -203
+     - +18.2
+     - 18
+     - 0
+     - 285,454
+     - T_top_routing
+   * - T11
+     - top
+     - GDS
+     - -180.9
+     - -670
+     - +17.3
+     - 9
+     - 0
+     - 285,454
+     - T_top_routing
+   * - F1
+     - slice
+     - GDS, sign-off
+     - +72.3
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 24,703
+     - F1_both_levels
+   * - F1
+     - top
+     - GDS, partial sign-off
+     - TOPWNS
+     - TOPTNS
+     - TOPHOLD
+     - 18
+     - 0
+     - 293,232
+     - F1_both_levels

@@ -1,0 +1,19 @@
+name,figure,value
+harq_slice,bench_append_cycles_per_segment,1
+harq_slice,bench_append_cycles_per_segment_backlog,1
+harq_slice,bench_append_cycles_per_segment_beside_more_nacks,1
+harq_slice,bench_append_cycles_per_segment_beside_nacks,1
+harq_slice,bench_append_cycles_per_segment_interleaved,6
+harq_slice,bench_append_cycles_per_segment_odd,1
+harq_slice,cell_area_um2,6004.53
+harq_slice,core_area_um2,24018.5
+harq_slice,die_area_um2,24703.4
+harq_slice,excepted_endpoints,0
+harq_slice,exceptions,1
+harq_slice,hold_slack_ns,0.016521
+harq_slice,period_ns,1.17647
+harq_slice,power_mw,47.0774
+harq_slice,setup_slack_ns,0.0723
+harq_slice,synth_cells,33420
+harq_slice,timed_endpoints,43098
+harq_slice,wire_length_um,362128
