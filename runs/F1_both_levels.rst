@@ -48,7 +48,35 @@ hold buffers came after the floorplan.
 Top
 ---
 
-TOPTEXT
+The top was routed with the slice's views from this run. The layout tool's
+final timing, on its own extraction and the slice Liberty views, was +0.8 ps
+setup at SS and +17.9 ps hold at FF, with 945 hold buffers from the routed
+ECO. The floorplan check passed on the routed top: outline 853.8 x 343.4 um
+(2.49:1), channels 11.66 um, strips 11.88 um, lane 11.82 um, spine 56.16 um,
+no cell or wire below M8 in the PLL or its ring, 16 chains of 393 to 406 top
+flops.
+
+A partial sign-off run (``--only size,structure,crossings,placement,macros,
+grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,equiv,lvs``) passed size, structure, crossings, placement and
+grid. Equivalence failed:
+
+.. code-block:: text
+
+   fail macros: 16 of 1442 macro inputs differ from the synthesised netlist:
+   u_slice7/scan_in[0], u_slice7/scan_in[1], u_slice6/scan_in[0], ...
+
+The stitch feeds each slice's ``scan_in`` from the last top flop of its chain
+share, while the RTL ties it to the ``scan_in`` port. Stitching each chain as
+port, slice chain, top share keeps the slice pins on the ports. The timing,
+routing, LVS and electrical checks were still running when this record was
+written, and DRC, power, IR and gate simulation were not run at the top.
+
+Two earlier top builds of this RTL taught two fixes: a clock trunk buffer
+named like its net stopped sign-off's netlist reader, and a lock-up latch on
+the relock request synchronizer's first stage failed the crossing check. The
+trunk buffers now carry their own names, and the synchronizer first stages
+stay off the chains.
 
 Cell count
 ----------

@@ -132,9 +132,9 @@ its record says. Area is the die.
    * - F1
      - top
      - GDS, partial sign-off
-     - TOPWNS
-     - TOPTNS
-     - TOPHOLD
+     - +0.8 (layout tool)
+     - 0
+     - +17.9
      - 18
      - 0
      - 293,232
