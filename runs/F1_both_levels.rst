@@ -58,8 +58,8 @@ flops.
 
 A partial sign-off run (``--only size,structure,crossings,placement,macros,
 grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,
-exceptions,equiv,lvs``) passed size, structure, crossings, placement and
-grid. Equivalence failed:
+exceptions,equiv,lvs``) passed size, structure, crossings, placement, grid
+and LVS. Equivalence failed:
 
 .. code-block:: text
 
@@ -69,7 +69,7 @@ grid. Equivalence failed:
 The stitch feeds each slice's ``scan_in`` from the last top flop of its chain
 share, while the RTL ties it to the ``scan_in`` port. Stitching each chain as
 port, slice chain, top share keeps the slice pins on the ports. The timing,
-routing, LVS and electrical checks were still running when this record was
+routing and electrical checks were still running when this record was
 written, and DRC, power, IR and gate simulation were not run at the top.
 
 Two earlier top builds of this RTL taught two fixes: a clock trunk buffer

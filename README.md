@@ -50,10 +50,10 @@ refer to the records in `runs/`.
   `runs/signoff.csv`). SRAM timing rests on the kit's typical-only SRAM view
   and is an estimate.
 * `harq_top`: routed to GDS. A partial sign-off run on F1 passed size,
-  structure, crossings, placement and grid. Equivalence misses on 16 slice
+  structure, crossings, placement, grid and LVS. Equivalence misses on 16 slice
   `scan_in` pins, which the scan stitch feeds from top flops where the RTL
   ties them to the ports, and the top bench catches 19 of 30 mutants (12 of
-  20 in control logic). Sign-off's timing, routing, DRC, LVS, power, IR and
+  20 in control logic). Sign-off's timing, routing, DRC, power, IR and
   gate simulation have not yet been judged at the top, and `make views`
   writes no LEF or Liberty of the top yet.
 * The project's own scripts for the scan shift simulation (with a capture
