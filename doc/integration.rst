@@ -145,8 +145,8 @@ at 0.7 V. The measured figures are given with the run records.
 Scan
 ----
 
-The block has sixteen chains, ``scan_in[k]`` to ``scan_out[k]``, each through a
-share of the top's registers and one slice chain, about 4,290 flops long at
+The block has sixteen chains, ``scan_in[k]`` to ``scan_out[k]``, each through
+one slice chain and then a share of the top's registers, about 4,290 flops long at
 the first synthesis, so one load takes about 43 us at 100 MHz. Every register is shifted on ``scan_clk`` with ``scan_mode`` at 1
 and ``scan_en`` at 1. The scan flops have an inverted output only, so a bit
 may leave a chain inverted.

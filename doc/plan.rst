@@ -625,17 +625,20 @@ Scan
 
 Scan is full, with flops swapped to ``SDFHx1`` after the floorplan. Every slice
 has two chains, stitched by location after the first global placement. The
-top has sixteen. Top chain k runs from ``scan_in[k]`` through its share of the
-top registers into chain k mod 2 of slice k / 2, and from there to
-``scan_out[k]``.
+top has sixteen. Top chain k runs from ``scan_in[k]`` straight into chain
+k mod 2 of slice k / 2, as the RTL connects them, and from the slice's
+``scan_out`` through its share of the top registers to ``scan_out[k]``. The
+slice's input pins thus keep their RTL drivers, which equivalence compares.
 
 * At the first synthesis a slice has 7,737 flops, so about 3,870 per chain.
   The top has 6,386 flops in its chains, 381 to 418 per chain. A top chain is
   thus about 4,290 flops long, and one load takes about 43 us at 100 MHz.
 * A lock-up latch (``DLLx1``) sits wherever a chain passes between the ref
-  tree and the core tree, from the top into a slice and from a slice back to
-  the top, because these branches are not balanced against each other in
-  ``shift``.
+  tree and the core tree and where it leaves a slice for the top, because
+  these branches are not balanced against each other in ``shift``. The last
+  top flop drives ``scan_out[k]`` without a latch, since a latch there would
+  launch on the falling edge and leave half a period for the way to the west
+  lane in ``func``.
 * ``SDFHx1`` has only an inverted output, so chains invert between some flops.
   The scan shift simulation flushes every chain with this in mind.
 * Clock gates take ``scan_en`` on their test enable.

@@ -57,15 +57,18 @@ foreach row $rows {
 }
 
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set strip [expr {round(10.0 * $dbu)}]
 set latches 0
-proc add_lockup {block master name net clock location} {
+proc add_lockup {block master name net clock location {out ""}} {
   set latch [odb::dbInst_create $block $master $name]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect $clock
   $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
-  set out [odb::dbNet_create $block ${name}_q]
+  if {$out eq ""} {
+    set out [odb::dbNet_create $block ${name}_q]
+  }
   [$latch findITerm Q] connect $out
   return $out
 }
@@ -92,18 +95,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # The slice's own chain takes the port's place behind the top's share.
+  # The slice's own chain comes first, straight from the port as in the RTL,
+  # and the top's share follows it out to the port.
   set slice [$block findInst "u_slice[expr {$chain / 2}]"]
-  set slice_pin [$slice findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  $slice_pin disconnect
+  set slice_out [$slice findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set port_net [$slice_out getNet]
+  $slice_out disconnect
+  set net [odb::dbNet_create $block "scan_chain${chain}_[$slice getName]"]
+  $slice_out connect $net
 
-  set previous_root ""
-  set previous {}
+  # A latch always follows the slice, whose flops sit behind its own tree.
+  set previous_root [$slice getName]
+  set previous [list $slice {*}[$slice getLocation]]
   foreach flop $order {
     lassign $flop inst x y root
-    if {$previous_root ne "" && $root ne $previous_root} {
-      set clock [[[lindex $previous 0] findITerm CLK] getNet]
+    if {$root ne $previous_root} {
+      if {[lindex $previous 0] eq $slice} {
+        set clock [[$slice findITerm clk] getNet]
+      } else {
+        set clock [[[lindex $previous 0] findITerm CLK] getNet]
+      }
       set net [add_lockup $block $latch_master "scan_lockup_$latches" $net $clock [list $x $y]]
       incr latches
     }
@@ -116,14 +127,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_root $root
     set previous $flop
   }
-  if {[llength $previous] > 0} {
-    set clock [[[lindex $previous 0] findITerm CLK] getNet]
-    set location [lrange $previous 1 2]
-    set net [add_lockup $block $latch_master "scan_lockup_$latches" $net $clock $location]
-    incr latches
+
+  # The last top flop drives the port through a buffer. A latch there would
+  # launch on the falling edge and leave half a period for the way west.
+  if {[lindex $previous 0] eq $slice} {
+    $slice_out disconnect
+    $slice_out connect $port_net
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[lrange $previous 1 2]
+    $buffer setPlacementStatus PLACED
   }
-  $slice_pin connect $net
-  puts "scan chain $chain: [llength $order] top flops, then [$slice getName]"
+  puts "scan chain $chain: [$slice getName], then [llength $order] top flops"
 }
 puts "lock-up latches: $latches"
 

@@ -222,7 +222,8 @@ result pin_sides [expr {[llength $misplaced] == 0}] \
 # SCAN CHAINS
 # Each chain is followed from its scan_in port to the next SI pin, through
 # the buffers and inverters that repair put on the way. At the top a chain
-# must end in its slice's scan_in pin behind a lock-up latch.
+# must first reach its slice's scan_in pin, and run on from the slice's
+# scan_out pin through a lock-up latch and the top's flops to its port.
 proc next_on_chain {net} {
   set queue [list $net]
   set seen [dict create]
@@ -273,6 +274,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$port getNet]
   set length 0
   set last_cell ""
+  set first_cell ""
+  if {$design eq "harq_top"} {
+    set slice [$block findInst "u_slice[expr {$chain / 2}]"]
+    set slice_pin "scan_in\[[expr {$chain % 2}]\]"
+    set entry [lindex [next_on_chain $net] 1]
+    if {$slice eq "NULL" || $entry ne "[$slice getName]/$slice_pin"} {
+      lappend broken "chain $chain enters '$entry'"
+      continue
+    }
+    set net [[$slice findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+  }
   while 1 {
     lassign [next_on_chain $net] kind item net
     if {$kind eq "end"} {
@@ -288,6 +300,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       incr length
     }
     set last_cell [[$item getMaster] getName]
+    if {$first_cell eq ""} {
+      set first_cell $last_cell
+    }
     if {$net eq "NULL"} {
       set end "an open output of [$item getName]"
       break
@@ -298,9 +313,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend broken "chain $chain ends at '$end'"
   }
   if {$design eq "harq_top"} {
-    set slice_pin "u_slice[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]"
-    if {$end ne $slice_pin || ![string match DLL* $last_cell]} {
-      lappend broken "chain $chain ends at '$end' after $last_cell"
+    if {$end ne "scan_out\[$chain\]" || ![string match DLL* $first_cell]} {
+      lappend broken "chain $chain starts at $first_cell after the slice and ends at '$end'"
     }
   }
   if {$length == 0} {
