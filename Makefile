@@ -46,10 +46,10 @@ layout: harq_slice_place harq_top_place
 equiv: $(EQUIV_DIR)/harq_slice/equivalent
 
 # HAND-OFF VIEWS
-# The GDS, netlist, parasitics and constraints of both levels, and the slice's abstract and timing views.
+# The GDS, netlist, parasitics, constraints, abstract and timing views of both levels.
 HANDOFF_FILES := final.gds final.v final.spef final.sdc
 .PHONY: views
-views: harq_slice_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,$(HANDOFF_FILES)))
+views: harq_slice_views harq_top_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,$(HANDOFF_FILES)))
 
 # CONTINUOUS INTEGRATION
 # The bench on the RTL of both levels, the slice placed with the flow's own checks, the placed

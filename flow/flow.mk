@@ -106,36 +106,45 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# SLICE VIEWS FOR THE TOP
-# From the routed slice and its extracted wires, one corner a session, from an
-# SDC without the driving cells.
+# ABSTRACT AND TIMING VIEWS
+# From each routed level and its extracted wires, one corner a session, from
+# an SDC without the driving cells. The top reads the slice's; the chip reads
+# the top's.
 LAYOUT_CORNERS := ss tt ff
+harq_slice_VIEW_LIBS :=
+harq_top_VIEW_LIBS := $(foreach corner,$(LAYOUT_CORNERS),pll/core_pll_$(corner).lib \
+  $(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib)
 
-$(LAYOUT_DIR)/harq_slice/views.sdc: $(harq_slice_SDC)
-	@mkdir -p $(@D)
-	grep -v 'set_driving_cell' $< > $@
+# $(1) level
+define layout_abstracts
+$(LAYOUT_DIR)/$(1)/views.sdc: $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	grep -v 'set_driving_cell' $$< > $$@
 
-$(LAYOUT_DIR)/harq_slice/views_%.inputs: $(LAYOUT_DIR)/harq_slice/final.odb $(LAYOUT_DIR)/harq_slice/final.spef \
-    $(LAYOUT_DIR)/harq_slice/views.sdc flow/harq_slice_views.tcl flow/load.tcl flow/harq_slice_settings.tcl \
-    $(LAYOUT_HOOKS)
-	$(content_stamp)
+$(LAYOUT_DIR)/$(1)/views_%.inputs: $(LAYOUT_DIR)/$(1)/final.odb $(LAYOUT_DIR)/$(1)/final.spef \
+    $(LAYOUT_DIR)/$(1)/views.sdc flow/views.tcl flow/load.tcl flow/$(1)_settings.tcl \
+    $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $(LAYOUT_HOOKS)
+	$$(content_stamp)
 
-$(LAYOUT_DIR)/harq_slice/harq_slice_%.lib: $(LAYOUT_DIR)/harq_slice/views_%.inputs
-	DESIGN=harq_slice STAGE_INPUT=$(LAYOUT_DIR)/harq_slice/final.odb CORNER=$* CLOCK_TREE_BUILT=1 \
-	  SDC=$(LAYOUT_DIR)/harq_slice/views.sdc BLOCK_LEFS= BLOCK_LIBS= LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	  RESULTS_DIR=$(LAYOUT_DIR)/harq_slice REPORTS_DIR=$(LAYOUT_DIR)/harq_slice/reports \
-	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) flow/harq_slice_views.tcl \
-	  > $(LAYOUT_DIR)/harq_slice/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/harq_slice/logs/views_$*.log; exit 1; }
+$(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/views_%.inputs
+	DESIGN=$(1) STAGE_INPUT=$(LAYOUT_DIR)/$(1)/final.odb CORNER=$$* CLOCK_TREE_BUILT=1 \
+	  SDC=$(LAYOUT_DIR)/$(1)/views.sdc BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_VIEW_LIBS)" \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  RESULTS_DIR=$(LAYOUT_DIR)/$(1) REPORTS_DIR=$(LAYOUT_DIR)/$(1)/reports \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) flow/views.tcl \
+	  > $(LAYOUT_DIR)/$(1)/logs/views_$$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/views_$$*.log; exit 1; }
 
-$(LAYOUT_DIR)/harq_slice/harq_slice.lef: $(LAYOUT_DIR)/harq_slice/harq_slice_ss.lib
+$(LAYOUT_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/$(1)_ss.lib
 
-.SECONDARY: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/harq_slice/views_$(corner).inputs)
+.SECONDARY: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/views_$(corner).inputs)
 
-.PHONY: harq_slice_views
-harq_slice_views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib) \
-    $(LAYOUT_DIR)/harq_slice/harq_slice.lef $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_slice/final.spef
+.PHONY: $(1)_views
+$(1)_views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib) \
+    $(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_abstracts,$(level))))
 
 # BOTH LEVELS TO GDS
 # The slice first, since the top reads its views and its GDS.
