@@ -5,6 +5,7 @@ module axi_registers (
     input  wire         clk_core,
     input  wire         config_rst_n,
     input  wire         axi_phase,           // high in the clk_core cycle after a clk_axi rising edge
+    input  wire         core_running,        // the core domain has left reset
 
     input  wire [11:0]  s_axi_awaddr,
     input  wire         s_axi_awvalid,
@@ -189,9 +190,12 @@ module axi_registers (
     // ====================================================================
 
     // A request register of clk_axi is high for two clk_core cycles. Only the
-    // first, in which axi_phase is high, acts.
-    wire write_fire = write_request & axi_phase;
-    wire read_fire = read_request & axi_phase;
+    // first, in which axi_phase is high, acts. The register file leaves reset
+    // before the AXI domain, whose request registers hold power-up values until
+    // its reset has been taken. That reset follows the core's, so requests count
+    // only once the core runs.
+    wire write_fire = write_request & axi_phase & core_running;
+    wire read_fire = read_request & axi_phase & core_running;
 
     wire control_write = write_fire && write_addr == ADDRESS_CONTROL && write_strb[0];
 

@@ -22,6 +22,7 @@ module clock_reset (
     output wire       datapath_rst_n,
     output wire [7:0] slice_rst_n,
     output wire       datapath_in_reset,
+    output wire       core_running,
     output wire       axi_async_rst_n,
     output wire       axi_domain_rst_n,
 
@@ -242,6 +243,7 @@ module clock_reset (
     assign datapath_rst_n = scan_mode ? core_async_rst_n : datapath_q;
     assign slice_rst_n = scan_mode ? {8{core_async_rst_n}} : slice_reset_q;
     assign datapath_in_reset = ~datapath_q | soft_reset_active;
+    assign core_running = core_run;
 
     // AXI DOMAIN RESET
     reg axi_run;

@@ -65,6 +65,7 @@ module harq_top (
     wire       datapath_in_reset;
     wire       axi_async_rst_n;
     wire       axi_domain_rst_n;
+    wire       core_running;
     wire       soft_reset_request;
     wire       soft_reset_active;
     wire       relock_request;
@@ -147,6 +148,7 @@ module harq_top (
         .datapath_rst_n     (datapath_rst_n),
         .slice_rst_n        (slice_rst_n),
         .datapath_in_reset  (datapath_in_reset),
+        .core_running       (core_running),
         .axi_async_rst_n    (axi_async_rst_n),
         .axi_domain_rst_n   (axi_domain_rst_n),
         .soft_reset_request (soft_reset_request),
@@ -255,6 +257,7 @@ module harq_top (
         .clk_core           (clk_core),
         .config_rst_n       (config_rst_n),
         .axi_phase          (axi_phase),
+        .core_running       (core_running),
         .s_axi_awaddr       (s_axi_awaddr),
         .s_axi_awvalid      (s_axi_awvalid),
         .s_axi_awready      (awready),
