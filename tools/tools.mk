@@ -57,3 +57,5 @@ $(EQUIV_DIR)/harq_slice/equivalent: $(EQUIV_DIR)/harq_slice/inputs
 
 .PHONY: FORCE
 FORCE:
+
+include tools/sim.mk
