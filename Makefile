@@ -15,6 +15,7 @@ TOP_RTL := $(call design_files,design.json)
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks_timing.mk scripts/checks_pll.mk
 -include model/model.mk
 
 # SYNTHESIS
@@ -107,12 +108,37 @@ check_slvt: harq_slice_final harq_top_final
 check_slvt_case:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v tests/cases/slvt_heavy.v
 
+# OWN CHECKS ON THE ROUTED LEVELS
+# What the sign-off command does not measure. Each check also has a case that
+# it must reject, built from a bad input at run time.
+OWN_CHECKS := check_slvt check_flat_timing clock_report check_pll check_scan_shift check_four_state
+OWN_CHECK_CASES := check_slvt_case check_flat_timing_case check_pll_case check_scan_shift_case \
+  check_four_state_case
+
+.PHONY: own_checks own_check_cases
+own_checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "=== $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+own_check_cases:
+	@status=0; \
+	for check in $(OWN_CHECK_CASES); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "=== $$check FAILED"; }; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
-# Every level from its sources to GDS, the slice first because the top reads its views.
+# Every level from its sources to GDS, the slice first because the top reads its
+# views, then the command on each level and the project's own checks.
 .PHONY: signoff
-signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds
+signoff: harq_slice_final harq_slice_gds harq_slice_views harq_top_final harq_top_gds harq_top_views
 	status=0; \
 	$(SIGNOFF) run signoff/harq_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/harq_top.toml || status=1; \
-	$(MAKE) --no-print-directory check_slvt || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status

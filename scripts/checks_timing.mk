@@ -1,0 +1,64 @@
+# FLAT TIMING AND CLOCK REPORT
+# Each session holds one mode at one corner and runs on its own, because a flat
+# session holds both levels. The flat run fails on negative slack. Each level
+# is also timed alone beside it, so that the flat figures can be compared.
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_LEVELS := harq_slice harq_top
+CHECK_MODES := func shift
+CHECK_CORNERS := ss ff
+
+FLAT_TIMING_INPUTS := $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/final.v $(LAYOUT_DIR)/$(level)/final.spef) \
+  $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
+  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),constraints/$(level).$(mode).sdc)) \
+  scripts/flat_timing.tcl
+
+CLOCK_REPORT_INPUTS := $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/final.odb $(LAYOUT_DIR)/$(level)/final.spef) \
+  $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
+  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),constraints/$(level).$(mode).sdc)) \
+  scripts/clock_report.tcl
+
+# $(1) script, $(2) level, $(3) mode, $(4) corner, $(5) output folder, $(6) more environment
+check_session = CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+  LEVEL=$(2) MODE=$(3) CORNER=$(4) OUTPUT_DIR=$(5) $(6) \
+  $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) scripts/$(1).tcl > $(5)/$(2).$(3).$(4).log 2>&1
+
+.PHONY: check_flat_timing check_flat_timing_case clock_report
+check_flat_timing: $(FLAT_TIMING_INPUTS)
+	@rm -rf $(CHECKS_DIR)/flat_timing
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    for level in $(CHECK_LEVELS) flat; do \
+	      $(call check_session,flat_timing,$$level,$$mode,$$corner,$(CHECKS_DIR)/flat_timing) \
+	        || { status=1; tail -3 $(CHECKS_DIR)/flat_timing/$$level.$$mode.$$corner.log; }; \
+	      grep -h "^$$level $$mode $$corner:" $(CHECKS_DIR)/flat_timing/$$level.$$mode.$$corner.log; \
+	    done; \
+	  done; \
+	done; \
+	cat $(CHECKS_DIR)/flat_timing/*.summary; \
+	exit $$status
+
+# The check must fail on a core clock that no path meets.
+check_flat_timing_case: $(FLAT_TIMING_INPUTS) tests/cases/flat_timing_fast_core_clock.sdc
+	@rm -rf $(CHECKS_DIR)/flat_timing_case
+	@mkdir -p $(CHECKS_DIR)/flat_timing_case
+	! $(call check_session,flat_timing,flat,func,ss,$(CHECKS_DIR)/flat_timing_case,\
+	  EXTRA_SDC=tests/cases/flat_timing_fast_core_clock.sdc)
+	grep "^FAIL flat timing func ss" $(CHECKS_DIR)/flat_timing_case/flat.func.ss.log
+
+clock_report: $(CLOCK_REPORT_INPUTS)
+	@rm -rf $(CHECKS_DIR)/clock_report
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	      $(call check_session,clock_report,$$level,$$mode,$$corner,$(CHECKS_DIR)/clock_report) \
+	        || { status=1; tail -3 $(CHECKS_DIR)/clock_report/$$level.$$mode.$$corner.log; }; \
+	    done; \
+	  done; \
+	done; \
+	cat $(CHECKS_DIR)/clock_report/*.rpt; \
+	exit $$status
