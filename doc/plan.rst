@@ -676,6 +676,18 @@ and to the top registers in the strips, the spine and the west column.
   ref reset synchronizer and the PLL's ``ref_clk`` pin, all in the west column.
 * The trunk runs on M5 with a repeater about every 90 um. The clock
   transition at the registers must stay within 60 ps at the typical corner.
+* In ``shift`` the scan clock enters every domain at its clock mux. The core
+  tree, which reaches all eight slices, is about 500 ps longer than the ref and
+  AXI trees, so capture from one domain into another would miss hold by that
+  much. The scan clock input of ``u_ref_clock_mux`` and ``u_axi_clock_mux``
+  therefore passes a chain of delay buffers, sized after the tree is built so
+  that the three trees end together in ``shift``. The functional clocks do not
+  pass these buffers.
+* The flow repairs timing with the functional constraints, with ``scan_en``
+  left free. A last ECO stage of the top repairs hold once more with the
+  ``shift`` constraints, for the capture paths between the domains and the
+  ports against the scan clock. It keeps a margin of 5 ps only, since a
+  buffer on an event input that both modes share costs functional setup.
 
 Model checking
 --------------

@@ -17,7 +17,10 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 # extraction reads short paths faster than the estimates did. Where the tool
 # has a repair of its own on extracted wires, that one runs.
 set bottom_layer [lindex [split $signal_layers -] 0]
-if {[info procs repair_routed] ne ""} {
+if {![info exists eco_hold_only]} {
+  set eco_hold_only 0
+}
+if {[info procs repair_routed] ne "" && !$eco_hold_only} {
   repair_routed 0 $hold_margin $platform/rcx_patterns.rules $bottom_layer $route_top_layer
 } else {
   # Cells that the repair leaves alone stay where they are, and only the nets
@@ -34,9 +37,11 @@ if {[info procs repair_routed] ne ""} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
-  if {$setup_before < 0} {
-    repair_timing -setup
+  if {!$eco_hold_only} {
+    repair_design
+    if {$setup_before < 0} {
+      repair_timing -setup
+    }
   }
   if {$hold_before < $hold_margin} {
     repair_hold $hold_margin
@@ -89,6 +94,7 @@ write_verilog $results/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
+file copy -force $results/final.spef [file rootname $::env(STAGE_OUTPUT)].spef
 foreach name $corners {
   read_spef -corner $name $results/final.spef
 }

@@ -25,6 +25,10 @@ harq_top_BLOCK_LIBS := $(foreach corner,ss ff,pll/core_pll_$(corner).lib $(LAYOU
 harq_top_BLOCK_GDS := $(LAYOUT_DIR)/harq_slice/final.gds
 harq_top_BLACK_BOXES := core_pll fakeram_*
 
+# The top's capture paths between its clock domains exist only in shift, where
+# one scan clock drives them all, so its hold gets a repair of its own there.
+harq_top_SHIFT_SDC := constraints/harq_top.shift.sdc
+
 # Repair behind the clock tree sees setup at SS and hold at FF in one session.
 REPAIR_CORNERS := ss ff
 
@@ -38,16 +42,16 @@ endef
 # both levels share in flow/STAGE_*.tcl
 stage_script = $(firstword $(wildcard flow/$(1)_$(2).tcl) flow/$(2).tcl)
 
-# $(1) level, $(2) stage, $(3) number, $(4) input, $(5) more environment
+# $(1) level, $(2) stage, $(3) number, $(4) input, $(5) more environment, $(6) more inputs
 define layout_stage
 $(LAYOUT_DIR)/$(1)/$(3)_$(2).inputs: $(4) $(call stage_script,$(1),$(2)) $(wildcard flow/$(2)_*.tcl) flow/load.tcl \
-    flow/$(1)_settings.tcl $$($(1)_SDC) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) $(LAYOUT_HOOKS)
+    flow/$(1)_settings.tcl $$($(1)_SDC) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) $(LAYOUT_HOOKS) $(6)
 	$$(content_stamp)
 
 $(LAYOUT_DIR)/$(1)/$(3)_$(2).odb: $(LAYOUT_DIR)/$(1)/$(3)_$(2).inputs
 	@mkdir -p $(LAYOUT_DIR)/$(1)/logs $(LAYOUT_DIR)/$(1)/reports
-	DESIGN=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ $(5) \
-	  SDC=$$($(1)_SDC) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
+	DESIGN=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ \
+	  SDC=$$($(1)_SDC) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" $(5) \
 	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_CHECKS=$(FLOW_CHECKS) \
 	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) RESULTS_DIR=$(LAYOUT_DIR)/$(1) REPORTS_DIR=$(LAYOUT_DIR)/$(1)/reports \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) $(call stage_script,$(1),$(2)) \
@@ -68,11 +72,15 @@ $(call layout_stage,$(1),place,7,$(LAYOUT_DIR)/$(1)/6_scan_stitch.odb)
 $(call layout_stage,$(1),cts,8,$(LAYOUT_DIR)/$(1)/7_place.odb,CORNERS="$(REPAIR_CORNERS)")
 $(call layout_stage,$(1),route,9,$(LAYOUT_DIR)/$(1)/8_cts.odb,CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1)
 $(call layout_stage,$(1),eco,10,$(LAYOUT_DIR)/$(1)/9_route.odb,CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1)
+$(if $($(1)_SHIFT_SDC),$(call layout_stage,$(1),shift_eco,11,$(LAYOUT_DIR)/$(1)/10_eco.odb,\
+  CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$($(1)_SHIFT_SDC) MODE=shift,flow/eco.tcl $($(1)_SHIFT_SDC)))
 
-# The ECO stage writes the final database's DEF, netlist and SPEF. The
+# The last ECO stage writes the final database's DEF, netlist and SPEF. The
 # constraints handed off are the level's functional ones, not the flow's, which
 # leave the scan enable free.
-$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/10_eco.odb
+$(1)_LAST_STAGE := $(if $($(1)_SHIFT_SDC),11_shift_eco,10_eco)
+
+$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/$$($(1)_LAST_STAGE).odb
 	cp $$< $$@
 
 $(LAYOUT_DIR)/$(1)/final.sdc: $$($(1)_SDC)
@@ -80,7 +88,7 @@ $(LAYOUT_DIR)/$(1)/final.sdc: $$($(1)_SDC)
 	cp $$< $$@
 
 $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef: \
-    $(LAYOUT_DIR)/$(1)/10_eco.odb
+    $(LAYOUT_DIR)/$(1)/$$($(1)_LAST_STAGE).odb
 	@test -s $$@
 
 # GDS

@@ -77,4 +77,58 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $c
 clock_tree_synthesis -clk_nets [list [$tap_net getName]] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers -no_inverters {*}$cts_tool_options
 
+# SHIFT CLOCK BALANCE
+# In shift the scan clock enters every domain at its clock mux, and the core
+# tree, which reaches all eight slices, is several hundred ps longer than the
+# reference and AXI trees. Capture between the domains would then miss hold
+# by that much. The scan clock input of the reference and AXI muxes gets delay
+# buffers until each tree ends where the core tree does. The latencies below
+# the muxes are read on the functional clocks, and the way from the scan clock
+# port to each mux on a probe clock, which is removed again.
+set_propagated_clock [all_clocks]
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+
+proc late_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene [lindex $::corners 0] -digits 1 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return $late
+  }
+  error "no arrival of $clock at [get_full_name $pin]"
+}
+proc tree_latency {clock mux} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend arrivals [late_arrival $pin $clock]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$mean - [late_arrival [get_pins $mux/Y] $clock]}]
+}
+
+set core_name [$core_mux getName]
+set shift_aim [expr {[late_arrival [get_pins $core_name/A1] scan_probe] + [tree_latency clk_core $core_name]}]
+foreach pattern {*u_ref_clock_mux?u_output *u_axi_clock_mux?u_output} clock {ref_clk clk_axi} {
+  set mux [find_inst $block $pattern]
+  set name [$mux getName]
+  set aim [expr {$shift_aim - [tree_latency $clock $name]}]
+  lassign [$mux getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set count 0
+  while {[late_arrival [get_pins $name/A1] scan_probe] < $aim - $clock_delay_step / 2.0
+         && $count < $shift_delay_limit} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/A1] \
+      -location $location -buffer_name shift_delay_$clock -net_name shift_delay_$clock
+    estimate_parasitics -placement
+    incr count
+  }
+  set_dont_touch [get_cells -quiet shift_delay_$clock*]
+  puts [format "%s: scan clock at its mux %.1f ps, aimed at %.1f ps, %d delay buffers" $clock \
+    [late_arrival [get_pins $name/A1] scan_probe] $aim $count]
+}
+delete_clock [get_clocks scan_probe]
+detailed_placement
+
 source $::env(FLOW_DIR)/cts_repair.tcl

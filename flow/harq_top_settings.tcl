@@ -45,7 +45,21 @@ set block_clock clk_core
 set block_clock_pin clk
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 27        ;# ps, one delay buffer at SS
+set shift_delay_limit 40       ;# delay buffers on each scan clock branch, at most
 
 # REPAIR
 set setup_margin 20            ;# ps
 set hold_margin 15             ;# ps
+
+# SHIFT ECO
+# The shift constraints time the scan enable already. Only hold is repaired,
+# with plain delay buffers: a repair that also resizes reads the functional
+# paths as slack in shift and slowed the event ports by 90 ps. The margin is
+# small, since a buffer on an input path that both modes share costs
+# functional setup.
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  set free_ports {}
+  set free_port_delay {}
+  set hold_margin 5            ;# ps
+  set eco_hold_only 1
+}
