@@ -21,7 +21,9 @@ sdc = ["constraints/harq_top.shift.sdc"]
 
 # PORT BUDGETS
 # The scan ports carry no data in functional operation and keep a nominal 200 ps outside
-# there. In shift every port has half of the scan clock's period outside.
+# there. In shift the tester changes every input 2 ns after the scan clock's edge, and the
+# data inputs and outputs have half of the period outside. The board resets settle at 2 ns,
+# since they also reach the port handshakes through the bypassed reset synchronizers.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -29,10 +31,15 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
 [[timing.port]]
-name = ["*"]
+name = ["event_*", "ingress_*", "egress_*", "free_*", "s_axi_*", "scan_*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [2.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
 
 # POWER
 # Bumps of each rail stand on a 54 um grid, the VSS grid offset by half a pitch both ways. Each
