@@ -34,6 +34,11 @@ module core_pll (
             phase = 1'b0;
             half_index = 0;
             @(negedge reset);
+        end else if (^{fb_div, out_div} === 1'bx) begin
+            // Unknown divider settings, as after a scan capture, give an
+            // unknown clock until they are known again.
+            phase = 1'bx;
+            @(fb_div or out_div or reset);
         end else begin
             numerator = REFERENCE_PS * (1 << out_div);
             denominator = 2 * ((fb_div == 6'd0) ? 1 : {26'd0, fb_div});
