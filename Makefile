@@ -53,32 +53,49 @@ HANDOFF_FILES := final.gds final.v final.spef final.sdc
 views: harq_slice_views harq_top_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,$(HANDOFF_FILES)))
 
 # CONTINUOUS INTEGRATION
-# The bench on the RTL of both levels, the slice placed with the flow's own checks, the placed
-# netlist against the RTL, each level's constraints on its placed or synthesized design, and
-# the floorplan targets. Each step runs on its own, so one failure does not hide another.
-CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan ci_bad_cases
-.PHONY: ci $(CI_STEPS)
+# The benches of both levels with their mutants and coverage, the slice through placement,
+# equivalence of the placed slice against the RTL, each level's constraints on its placed or
+# synthesized design, and the floorplan targets. The top's bench and mutants take longest, so
+# they run beside the other steps, which follow one another. Each step runs on its own, so one
+# failure does not hide another.
+CI_STEPS := ci_bench_slice ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan ci_bad_cases
+CI_BESIDE := ci_bench_top
+CI_LOGS := build/ci_logs
+.PHONY: ci $(CI_STEPS) $(CI_BESIDE)
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	start=$$SECONDS; \
+	$(MAKE) --no-print-directory $(CI_BESIDE) CI_JOBS=$(CI_BESIDE_JOBS) > $(CI_LOGS)/$(CI_BESIDE).log 2>&1 & \
+	beside=$$!; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$SECONDS; \
+	  echo "=== $$step"; step_start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - step_start)) s"; \
 	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$((SECONDS - start)) s"; \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED in $$((SECONDS - step_start)) s"; \
 	  fi; \
 	done; \
+	echo "=== $(CI_BESIDE)"; \
+	if wait $$beside; then \
+	  passed=$$((passed + 1)); cat $(CI_LOGS)/$(CI_BESIDE).log; \
+	  echo "=== $(CI_BESIDE) passed, $$((SECONDS - start)) s after the start"; \
+	else \
+	  failed=$$((failed + 1)); cat $(CI_LOGS)/$(CI_BESIDE).log; \
+	  echo "=== $(CI_BESIDE) FAILED, $$((SECONDS - start)) s after the start"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Both benches pass, so their mutants run too; the top's take most of the CI time.
-CI_JOBS ?= 12
+# Jobs of the sign-off command: the top's share beside the rest, within the machine's cores.
+CI_JOBS ?= 6
+CI_BESIDE_JOBS ?= 8
+CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 ci_bench_slice:
-	$(SIGNOFF) run signoff/harq_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/harq_slice.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
 
 ci_bench_top:
-	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench,mutants -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/harq_top.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
 
 ci_place: harq_slice_place
 

@@ -82,7 +82,7 @@ Pins
      - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - ``scan_clk``
-     - 5 ns in ``shift``
+     - 5 ns in ``shift``, see Scan
 
 The budget is the share of the 1176 ps cycle that the chip's logic may use
 outside the pin, as input or output delay. It counts from the mean clock
@@ -146,10 +146,17 @@ Scan
 ----
 
 The block has sixteen chains, ``scan_in[k]`` to ``scan_out[k]``, each through
-one slice chain and then a share of the top's registers, about 4,290 flops long at
-the first synthesis, so one load takes about 43 us at 100 MHz. Every register is shifted on ``scan_clk`` with ``scan_mode`` at 1
-and ``scan_en`` at 1. The scan flops have an inverted output only, so a bit
-may leave a chain inverted.
+one slice chain and then a share of the top's registers. In run F2 they hold
+4,476 to 4,528 flops, so one load takes about 45 us at 100 MHz. Every register
+is shifted on ``scan_clk`` with ``scan_mode`` at 1 and ``scan_en`` at 1. The
+scan flops have an inverted output only, so chains 1 to 7 leave a bit
+inverted and the others do not.
+
+In ``shift`` the block is timed for a tester that changes every input,
+``scan_en`` and the resets included, 2 ns after the rising edge of
+``scan_clk``. The data inputs must be stable 5 ns before the next edge, the
+resets by 2 ns, and the outputs are valid 5 ns before it. ``axi_clk``
+forwards the scan clock in ``shift``.
 
 The reset synchronizer flops and the clock divider are not in the chains, and
 the SRAMs have no memory test. No test patterns or fault coverage figures are
