@@ -54,11 +54,18 @@ package harq_model_pkg;
     descriptor_t descriptor;
     bit          last;
     int          key;
+    int          order;                       // command number within the slice
   } egress_beat_t;
+
+  typedef struct {
+    int          key;
+    int          slot;
+  } slot_seen_t;
 
   typedef stored_t stored_list_t[$];
   typedef egress_beat_t egress_queue_t[$];
   typedef free_word_t free_queue_t[$];
+  typedef int order_queue_t[$];
 
   function automatic logic [11:0] make_id(int cell_index, int process_number);
     return {cell_index[2:0], process_number[8:0]};
@@ -95,9 +102,18 @@ package harq_model_pkg;
   //   Near that limit the caller must apply a nack once the appends that reach the slice before
   //   its split are applied, and keep releases from freeing slots around it, since the model
   //   frees a whole list at once.
-  // Slot numbers depend on cycle timing, so the model learns the slot of each descriptor from the
-  // link field of its first egress beat and then checks that it stays the same, lies in a bank
-  // that exists and is not shared with another live descriptor.
+  // The model learns the slot of each descriptor from the link field of its first egress beat and
+  // then checks that it stays the same, lies in a bank that exists and is not shared with another
+  // live descriptor. It also places every new descriptor by the allocation rules (bank choice,
+  // lowest free row) and checks the slot that egress shows. Which slot a command gets depends on
+  // the order in which the engines of a slice run, which is free between processes, so a
+  // placement counts only when the caller calls settle() at a point where every port is quiet,
+  // and the commands of that slice since the last settle() could not have been reordered: no
+  // release together with allocations, no appends together with splits, and no command that
+  // may have waited behind an earlier one on its process while others went ahead. After a
+  // period that fails this, placement stops until the slice is empty at a settle().
+  // check_free_offer() takes a free-return word as soon as it is offered and fails it while a
+  // nack taken earlier on its process still has egress beats to give.
   class harq_slice_model;
 
     int cell_index;
@@ -109,6 +125,8 @@ package harq_model_pkg;
     protected stored_list_t lists[NUM_PROCESSES];
     protected egress_queue_t expected_egress[NUM_PROCESSES];
     protected free_queue_t expected_free[NUM_PROCESSES];
+    protected order_queue_t free_order[NUM_PROCESSES];
+    protected int command_number;
     protected int counters[NUM_COUNTERS];
     protected int used_slots;
     protected int next_key;
@@ -122,6 +140,23 @@ package harq_model_pkg;
 
     // egress contiguity
     protected int egress_process_open;
+
+    // placement by the allocation rules
+    protected bit slots_known;
+    protected bit slot_used[NUM_SLOTS];
+    protected int bank_free[NUM_BANKS];
+    protected int placed_slot[int];             // by key
+    protected int placed_period[int];           // settle period of the placement
+    protected slot_seen_t seen_in_period[$];
+    protected int period;
+    protected bit period_touched[NUM_PROCESSES];     // any command this period
+    protected bit period_event[NUM_PROCESSES];       // an event this period
+    protected bit period_nack_may_wait;
+    protected int period_appends;
+    protected int period_splits;
+    protected int period_releases;
+    protected bit period_reordered;
+    int placements_checked;
 
     function new(int cell_index = 0);
       this.cell_index = cell_index;
@@ -153,6 +188,142 @@ package harq_model_pkg;
       key_of_slot.delete();
       live_key.delete();
       egress_process_open = -1;
+      for (int p = 0; p < NUM_PROCESSES; p++) free_order[p].delete();
+      command_number = 0;
+      placed_slot.delete();
+      placed_period.delete();
+      clear_slots();
+      start_period();
+    endfunction
+
+    // PLACEMENT
+    protected function void clear_slots();
+      for (int s = 0; s < NUM_SLOTS; s++) slot_used[s] = 0;
+      for (int b = 0; b < NUM_BANKS; b++) bank_free[b] = ROWS_PER_BANK;
+      slots_known = 1;
+    endfunction
+
+    protected function void start_period();
+      period++;
+      seen_in_period.delete();
+      for (int p = 0; p < NUM_PROCESSES; p++) begin
+        period_touched[p] = 0;
+        period_event[p] = 0;
+      end
+      period_nack_may_wait = 0;
+      period_appends = 0;
+      period_splits = 0;
+      period_releases = 0;
+      period_reordered = 0;
+    endfunction
+
+    // Free slots of one bank by the allocation rules, or -1 where placement has stopped.
+    function int bank_free_slots(int bank);
+      return slots_known ? bank_free[bank] : -1;
+    endfunction
+
+    protected function int lowest_free_row(int bank);
+      for (int row = 0; row < ROWS_PER_BANK; row++) if (!slot_used[bank * ROWS_PER_BANK + row]) return row;
+      return -1;
+    endfunction
+
+    protected function int bank_after(int bank);
+      for (int step = 1; step <= NUM_BANKS; step++)
+        if (bank_free[(bank + step) % NUM_BANKS] > 0) return (bank + step) % NUM_BANKS;
+      return -1;
+    endfunction
+
+    protected function int emptiest_bank();
+      int best = 0;
+      for (int b = 1; b < NUM_BANKS; b++) if (bank_free[b] > bank_free[best]) best = b;
+      return best;
+    endfunction
+
+    // Takes a slot in the given bank, or in the emptiest bank for -1.
+    protected function void place(int key, int bank);
+      int slot;
+      if (!slots_known) return;
+      if (bank < 0) bank = emptiest_bank();
+      if (bank < 0 || bank_free[bank] == 0) begin
+        slots_known = 0;
+        return;
+      end
+      slot = bank * ROWS_PER_BANK + lowest_free_row(bank);
+      slot_used[slot] = 1;
+      bank_free[bank]--;
+      placed_slot[key] = slot;
+      placed_period[key] = period;
+    endfunction
+
+    protected function void unplace(int key);
+      if (!slots_known) return;
+      if (!placed_slot.exists(key)) begin
+        slots_known = 0;
+        return;
+      end
+      slot_used[placed_slot[key]] = 0;
+      bank_free[placed_slot[key] / ROWS_PER_BANK]++;
+    endfunction
+
+    protected function int placed_bank(int key);
+      if (!slots_known || !placed_slot.exists(key)) return -1;
+      return placed_slot[key] / ROWS_PER_BANK;
+    endfunction
+
+    // An append behind an event on its process, or a nack behind any command on its process, may
+    // wait while later commands of the slice go ahead.
+    protected function void touch(int process_number, int kind);
+      if (kind < 0 && period_event[process_number]) period_reordered = 1;
+      if (kind == KIND_NACK && period_touched[process_number]) period_nack_may_wait = 1;
+      period_touched[process_number] = 1;
+      if (kind >= 0) period_event[process_number] = 1;
+    endfunction
+
+    protected function bit period_in_order();
+      if (period_releases > 0 && period_appends + period_splits > 0) return 0;
+      if (period_appends > 0 && period_splits > 0) return 0;
+      if (period_splits > 1 && period_nack_may_wait) return 0;
+      return !period_reordered;
+    endfunction
+
+    // Called with every port quiet: judges the placements of the period that ends.
+    function void settle();
+      if (period_in_order()) begin
+        foreach (seen_in_period[i]) compare_placement(seen_in_period[i].key, seen_in_period[i].slot);
+      end else begin
+        int voided[$];
+        foreach (placed_period[key]) if (placed_period[key] == period) voided.push_back(key);
+        foreach (voided[i]) begin
+          placed_slot.delete(voided[i]);
+          placed_period.delete(voided[i]);
+        end
+        slots_known = 0;
+      end
+      if (used_slots == 0) begin
+        placed_slot.delete();
+        placed_period.delete();
+        clear_slots();
+      end
+      start_period();
+    endfunction
+
+    protected function void compare_placement(int key, int slot);
+      if (!placed_slot.exists(key)) return;
+      placements_checked++;
+      if (placed_slot[key] != slot)
+        fail($sformatf("descriptor placed in slot %h, the allocation rules give %h", slot, placed_slot[key]));
+    endfunction
+
+    protected function void check_placement(int key, int slot);
+      if (!placed_slot.exists(key)) return;
+      if (placed_period[key] == period) begin
+        slot_seen_t seen;
+        seen.key = key;
+        seen.slot = slot;
+        seen_in_period.push_back(seen);
+      end else begin
+        compare_placement(key, slot);
+      end
     endfunction
 
     // QUERIES
@@ -220,10 +391,17 @@ package harq_model_pkg;
       entry.descriptor.remainder = 0;
       entry.descriptor.link = 0;
       entry.key = new_key();
+      touch(process_number, -1);
+      period_appends++;
       if (!valid[process_number]) begin
         valid[process_number] = 1;
         process_rv[process_number] = 0;
         lists[process_number].delete();
+        place(entry.key, -1);
+      end else begin
+        int tail_bank = placed_bank(lists[process_number][$].key);
+        if (tail_bank < 0) slots_known = 0;
+        else place(entry.key, bank_after(tail_bank));
       end
       lists[process_number].push_back(entry);
       used_slots++;
@@ -237,6 +415,8 @@ package harq_model_pkg;
       bit whole;
       egress_beat_t beat;
       counters[COUNTER_NACKS]++;
+      command_number++;
+      touch(process_number, KIND_NACK);
       if (!valid[process_number]) begin
         counters[COUNTER_EMPTY_EVENTS]++;
         return;
@@ -251,6 +431,7 @@ package harq_model_pkg;
         beat.descriptor.offset = start[17:0];
         beat.descriptor.rv = process_rv[process_number];
         beat.key = lists[process_number][i].key;
+        beat.order = command_number;
         if (whole) begin
           beat.last = (i == lists[process_number].size() - 1);
         end else begin
@@ -279,6 +460,12 @@ package harq_model_pkg;
       remainder.descriptor.offset = lists[process_number][index].descriptor.offset + cut;
       remainder.descriptor.remainder = 1;
       remainder.key = new_key();
+      period_splits++;
+      begin
+        int split_bank = placed_bank(lists[process_number][index].key);
+        if (split_bank < 0) slots_known = 0;
+        else place(remainder.key, bank_after(split_bank));
+      end
       lists[process_number][index].descriptor.length = cut;
       lists[process_number].insert(index + 1, remainder);
       used_slots++;
@@ -307,10 +494,13 @@ package harq_model_pkg;
       int last_index;
       free_word_t word;
       counters[is_timeout ? COUNTER_TIMEOUTS : COUNTER_ACKS]++;
+      command_number++;
+      touch(process_number, is_timeout ? KIND_TIMEOUT : KIND_ACK);
       if (!valid[process_number]) begin
         counters[COUNTER_EMPTY_EVENTS]++;
         return;
       end
+      period_releases++;
       last_index = -1;
       for (int i = 0; i < lists[process_number].size(); i++) if (!lists[process_number][i].descriptor.remainder) last_index = i;
       for (int i = 0; i < lists[process_number].size(); i++) begin
@@ -322,8 +512,10 @@ package harq_model_pkg;
           word.sequence_number = lists[process_number][i].descriptor.sequence_number;
           word.address = lists[process_number][i].descriptor.address;
           expected_free[process_number].push_back(word);
+          free_order[process_number].push_back(command_number);
           free_pending_total++;
         end
+        unplace(lists[process_number][i].key);
         retire_key(lists[process_number][i].key);
         used_slots--;
       end
@@ -340,6 +532,8 @@ package harq_model_pkg;
     endfunction
 
     protected function void retire_key(int key);
+      placed_slot.delete(key);
+      placed_period.delete(key);
       if (slot_of_key.exists(key)) begin
         int slot = slot_of_key[key];
         if (key_of_slot.exists(slot) && key_of_slot[slot] == key) key_of_slot.delete(slot);
@@ -360,6 +554,7 @@ package harq_model_pkg;
         end
         return 1;
       end
+      check_placement(key, slot);
       slot_of_key[key] = slot;
       if (!live_key.exists(key)) return 1;
       if (key_of_slot.exists(slot) && key_of_slot[slot] != key && live_key.exists(key_of_slot[slot])) begin
@@ -409,10 +604,23 @@ package harq_model_pkg;
         return 0;
       end
       expected = expected_free[process_number].pop_front();
+      void'(free_order[process_number].pop_front());
       free_pending_total--;
       if (expected !== seen) begin
         fail($sformatf("free-return process %0d\n  expected %s\n  seen     %s",
                        process_number, free_word_text(expected), free_word_text(seen)));
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // A free-return word may be offered only once every beat of an earlier nack of its process has
+    // left the egress port.
+    function bit check_free_offer(int process_number);
+      if (free_order[process_number].size() == 0 || expected_egress[process_number].size() == 0) return 1;
+      if (expected_egress[process_number][0].order < free_order[process_number][0]) begin
+        fail($sformatf("free-return word of process %0d offered while %0d egress beats of its earlier nack are still to leave",
+                       process_number, expected_egress[process_number].size()));
         return 0;
       end
       return 1;
@@ -444,7 +652,8 @@ package harq_model_pkg;
   //   ack, timeout, nack, ingress), with ids as on the ports:
   //     model.append_data(ingress_data), model.ack(id), model.timeout(id), model.nack(id, size).
   //   Check each egress beat and free-return word with check_egress(egress_data, egress_last) and
-  //   check_free(free_data). Lists must leave egress contiguously across all cells.
+  //   check_free(free_data), and each offered free-return word with check_free_offer(free_data).
+  //   Lists must leave egress contiguously across all cells. settle() at every quiet point.
   //   reset_cell(c) or reset_all() when a reset clears slices. slices[c] gives one cell's model.
   class harq_top_model;
 
@@ -513,6 +722,22 @@ package harq_model_pkg;
     function bit check_free(logic [63:0] data);
       free_word_t word = data;
       return slices[word.id[11:9]].check_free(word.id[8:0], word);
+    endfunction
+
+    function bit check_free_offer(logic [63:0] data);
+      free_word_t word = data;
+      return slices[word.id[11:9]].check_free_offer(word.id[8:0]);
+    endfunction
+
+    // Call with every port quiet.
+    function void settle();
+      for (int c = 0; c < NUM_CELLS; c++) slices[c].settle();
+    endfunction
+
+    function int placements_checked();
+      int total = 0;
+      for (int c = 0; c < NUM_CELLS; c++) total += slices[c].placements_checked;
+      return total;
     endfunction
 
     // QUERIES

@@ -219,6 +219,449 @@ module harq_top_tb;
   logic [1:0]   b_waiting_response;
   logic [33:0]  r_waiting_response;
 
+  // STEPS
+  // Waits, commands and register accesses are class methods, so that the simulator builds each
+  // of them once and not once for every call. They must not drive an input of the design,
+  // because the simulator does not wake the design for a write made in a class method.
+  class steps;
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(cycle_done);
+    endtask
+
+    static function automatic bit inputs_idle();
+      for (int channel = 0; channel < 4; channel++)
+        if (channel_valid[channel] || command_queue[channel].size() > 0) return 0;
+      return 1;
+    endfunction
+
+    static task automatic wait_quiet(int limit = 6000, int settle = 40);
+      int waited = 0;
+      while (!(inputs_idle() && model.pending_egress() == 0 && model.pending_free() == 0)) begin
+        @(cycle_done);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("not quiet after %0d cycles: inputs idle %0d, egress beats pending %0d, free words pending %0d",
+                         limit, inputs_idle(), model.pending_egress(), model.pending_free()));
+          for (int c = 0; c < NUM_CELLS; c++)
+            if (model.slices[c].pending_egress() + model.slices[c].pending_free() > 0)
+              $display("  cell %0d: egress %0d free %0d", c, model.slices[c].pending_egress(), model.slices[c].pending_free());
+          finish_run();
+        end
+      end
+      wait_cycles(settle);
+      model.settle();
+    endtask
+
+    static function automatic logic [11:0] make_process_id(int cell_index, int process_number);
+      return {cell_index[2:0], process_number[8:0]};
+    endfunction
+
+    static function automatic command_t new_command(logic [11:0] id, int size = 0);
+      command_t command;
+      command.id = id;
+      command.size = size;
+      command.data = '0;
+      command.after_channel = -1;
+      command.after_count = 0;
+      return command;
+    endfunction
+
+    static function automatic void send_ack(logic [11:0] id);
+      command_queue[ACK].push_back(new_command(id));
+    endfunction
+
+    static function automatic void send_timeout(logic [11:0] id);
+      command_queue[TIMEOUT].push_back(new_command(id));
+    endfunction
+
+    static function automatic void send_nack(logic [11:0] id, int size);
+      command_queue[NACK].push_back(new_command(id, size));
+    endfunction
+
+    // Ingress rv, remainder and link are filled with noise, since the slice must ignore them.
+    static function automatic logic [139:0] new_segment(logic [11:0] id, int length);
+      descriptor_t descriptor;
+      descriptor.address = next_address;
+      descriptor.sequence_number = next_sequence;
+      descriptor.offset = $urandom_range(18'h3ffff);
+      descriptor.length = length[17:0];
+      descriptor.user = {$urandom(), $urandom()};
+      descriptor.rv = $urandom_range(3);
+      descriptor.remainder = $urandom_range(1);
+      descriptor.link = $urandom_range(11'h7ff);
+      next_address = next_address + 32'h0001_0000;
+      next_sequence = next_sequence + 1;
+      return {id, descriptor};
+    endfunction
+
+    static function automatic void send_segment(logic [11:0] id, int length, int after_channel = -1, int after_count = 0);
+      command_t command;
+      command = new_command(id);
+      command.data = new_segment(id, length);
+      command.after_channel = after_channel;
+      command.after_count = after_count;
+      command_queue[INGRESS].push_back(command);
+    endfunction
+
+    static function automatic void send_list(logic [11:0] id, int count, int shortest = 64, int longest = 1500);
+      for (int i = 0; i < count; i++) send_segment(id, $urandom_range(longest, shortest));
+    endfunction
+
+    // A nack size from each case of the rebuild rules: whole list, at or above the total,
+    // on a descriptor boundary, inside a descriptor, and inside the first descriptor.
+    static function automatic int pick_nack_size(logic [11:0] id);
+      int total;
+      int count;
+      int boundary;
+      int choice;
+      total = model.slices[id[11:9]].list_size(id[8:0]);
+      count = model.slices[id[11:9]].list_count(id[8:0]);
+      if (total == 0) return $urandom_range(2000);
+      choice = $urandom_range(5);
+      boundary = 0;
+      if (count > 1) begin
+        int stop = $urandom_range(count - 1, 1);
+        for (int i = 0; i < stop; i++) boundary += model.slices[id[11:9]].stored_descriptor(id[8:0], i).length;
+      end
+      case (choice)
+        0: return 0;
+        1: return total;
+        2: return total + $urandom_range(500, 1);
+        3: return (boundary > 0) ? boundary : total;
+        4: return $urandom_range(total - 1, 1);
+        default: return (total > 1) ? $urandom_range(model.slices[id[11:9]].stored_descriptor(id[8:0], 0).length, 1) : 0;
+      endcase
+    endfunction
+
+    static task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hf,
+                             input int w_delay = 0, input bit expect_response = 1);
+      axi_request_t request;
+      int index;
+      int epoch;
+      epoch = axi_epoch;
+      index = writes_issued;
+      writes_issued++;
+      request.address = address;
+      request.data = data;
+      request.strobe = strobe;
+      request.not_before = cycle;
+      aw_queue.push_back(request);
+      request.not_before = cycle + 2 * w_delay;
+      w_queue.push_back(request);
+      if (!expect_response) return;
+      while (b_log.size() <= index) begin
+        @(cycle_done);
+        if (axi_epoch != epoch) return;
+        if (cycle > request.not_before + AXI_LIMIT) begin
+          fail($sformatf("no response to the write of %h", address));
+          finish_run();
+        end
+      end
+      if (b_log[index] !== 2'b00) fail($sformatf("write of %h answered %b", address, b_log[index]));
+    endtask
+
+    static task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+      axi_request_t request;
+      int index;
+      int epoch;
+      epoch = axi_epoch;
+      index = reads_issued;
+      reads_issued++;
+      request.address = address;
+      request.data = 0;
+      request.strobe = 0;
+      request.not_before = cycle;
+      ar_queue.push_back(request);
+      data = 'x;
+      while (r_log.size() <= index) begin
+        @(cycle_done);
+        if (axi_epoch != epoch) return;
+        if (cycle > request.not_before + AXI_LIMIT) begin
+          fail($sformatf("no response to the read of %h", address));
+          finish_run();
+        end
+      end
+      data = r_log[index][31:0];
+      if (r_log[index][33:32] !== 2'b00) fail($sformatf("read of %h answered %b", address, r_log[index][33:32]));
+    endtask
+
+    static task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+      logic [31:0] data;
+      axi_read(address, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("register %h read %h, expected %h (mask %h)", address, data, expected, mask));
+    endtask
+
+    static function automatic logic [11:0] counter_address(int cell_index, int k);
+      return 12'h100 + 12'(32 * cell_index + 4 * k);
+    endfunction
+
+    static task automatic check_counters(int cell_index);
+      for (int k = 0; k < NUM_COUNTERS; k++)
+        expect_register(counter_address(cell_index, k), model.slices[cell_index].counter(k));
+    endtask
+
+    static task automatic check_all_counters();
+      for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    endtask
+
+    // Every reference written must have come back once, unless a reset dropped it.
+    static function automatic void check_references_returned();
+      int missing = 0;
+      foreach (reference_state[address]) if (reference_state[address] != 2) missing++;
+      if (missing > 0) fail($sformatf("%0d references never returned", missing));
+    endfunction
+
+    // PROCESS NUMBERS
+    // Lists on processes whose numbers differ in one bit, in both process-table SRAMs, so that a
+    // table address bit that is stuck or crossed shows as another process's list.
+    static task automatic check_process_numbers();
+      int numbers[$];
+      numbers = '{9'h000, 9'h001, 9'h1fe, 9'h1ff};
+      for (int k = 1; k < 9; k++) begin
+        numbers.push_back(1 << k);
+        numbers.push_back((1 << k) | 1);
+        numbers.push_back(9'h1fe ^ (1 << k));
+        numbers.push_back(9'h1ff ^ (1 << k));
+      end
+      foreach (numbers[i])
+        for (int c = 0; c < NUM_CELLS; c++) send_list(make_process_id(c, numbers[i]), 1 + i % 2);
+      wait_quiet();
+      foreach (numbers[i])
+        for (int c = 0; c < NUM_CELLS; c++) send_nack(make_process_id(c, numbers[i]), 0);
+      wait_quiet();
+      foreach (numbers[i])
+        for (int c = 0; c < NUM_CELLS; c++) send_ack(make_process_id(c, numbers[i]));
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // SPLIT, THEN APPEND
+    // A split of the tail makes the remainder the tail, so that later segments link behind it. A
+    // split in the middle of a list leaves the tail where it was.
+    static task automatic check_split_then_append();
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int i = 0; i < 6; i++) send_segment(make_process_id(c, 60 + i / 3), 400);
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        send_nack(make_process_id(c, 60), 1000);
+        send_nack(make_process_id(c, 61), 500);
+      end
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        send_list(make_process_id(c, 60), 2);
+        send_list(make_process_id(c, 61), 1);
+      end
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        send_nack(make_process_id(c, 60), 0);
+        send_nack(make_process_id(c, 61), 0);
+      end
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        send_ack(make_process_id(c, 60));
+        send_timeout(make_process_id(c, 61));
+      end
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // INTERLEAVED APPENDS
+    // Back-to-back segments of three processes of one slice, so that an append follows older
+    // appends of its process that were not the last ones issued.
+    static task automatic check_interleaved_appends();
+      int pattern[12] = '{0, 1, 0, 1, 2, 0, 2, 1, 1, 0, 0, 2};
+      for (int c = 0; c < NUM_CELLS; c++)
+        foreach (pattern[i]) send_segment(make_process_id(c, 70 + pattern[i]), $urandom_range(1500, 64));
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int q = 0; q < 3; q++) send_nack(make_process_id(c, 70 + q), 0);
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int q = 0; q < 3; q++) send_ack(make_process_id(c, 70 + q));
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // HELD ACKS BEHIND A FULL RELEASE QUEUE
+    // With both output ports stopped, every slice gets four nacks in flight, an ack on each of
+    // their processes (held, in the reverse order, so that each hold entry becomes ready in
+    // turn), and more timeouts than its release queue holds. Once egress runs again the held
+    // acks must wait for room in the release queue, and nothing may be lost.
+    static task automatic check_held_acks();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        for (int p = 0; p < 4; p++) send_list(make_process_id(c, 80 + p), 2);
+        for (int p = 0; p < 30; p++) send_list(make_process_id(c, 100 + p), 1);
+      end
+      wait_quiet();
+      egress_ready_percent = 0;
+      free_ready_percent = 0;
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 0; p < 4; p++) send_nack(make_process_id(c, 80 + p), 0);
+      wait_cycles(40);
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 3; p >= 0; p--) send_ack(make_process_id(c, 80 + p));
+      wait_cycles(40);
+      for (int p = 0; p < 30; p++)
+        for (int c = 0; c < NUM_CELLS; c++) send_timeout(make_process_id(c, 100 + p));
+      wait_cycles(300);
+      egress_ready_percent = 100;
+      wait_cycles(200);
+      free_ready_percent = 100;
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // HELD NACK WHILE FREE-RETURN IS STOPPED
+    // Releases waiting for free-return must not stop a nack. With free-return stopped, every
+    // slice gets releases that fill its release walker and queue, a number of held nacks on
+    // processes being released (which stay held), and a second nack of a process whose first
+    // is in flight. Once the first nack has left egress the second must follow, although the
+    // hold entries below it stay occupied and free-return is still stopped.
+    static task automatic check_held_nack(int front);
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        send_list(make_process_id(c, 80), 2);
+        for (int p = 0; p < front; p++) send_list(make_process_id(c, 90 + p), 1);
+        for (int p = 0; p < 30; p++) send_list(make_process_id(c, 100 + p), 1);
+      end
+      wait_quiet();
+      egress_ready_percent = 0;
+      free_ready_percent = 0;
+      for (int p = 0; p < 12; p++)
+        for (int c = 0; c < NUM_CELLS; c++) send_timeout(make_process_id(c, 100 + p));
+      wait_cycles(100);
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 0; p < front; p++) send_ack(make_process_id(c, 90 + p));
+      wait_cycles(30);
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 0; p < front; p++) send_nack(make_process_id(c, 90 + p), 0);
+      wait_cycles(30);
+      for (int c = 0; c < NUM_CELLS; c++) send_nack(make_process_id(c, 80), 0);
+      wait_cycles(30);
+      for (int c = 0; c < NUM_CELLS; c++) send_nack(make_process_id(c, 80), 0);
+      wait_cycles(30);
+      for (int p = 12; p < 30; p++)
+        for (int c = 0; c < NUM_CELLS; c++) send_timeout(make_process_id(c, 100 + p));
+      wait_cycles(200);
+      egress_ready_percent = 100;
+      wait_cycles(200);
+      for (int c = 0; c < NUM_CELLS; c++)
+        if (model.slices[c].pending_egress_of(80) != 0)
+          fail($sformatf("cell %0d: nack held behind %0d held commands did not leave while free-return was stopped", c, front));
+      free_ready_percent = 100;
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) send_ack(make_process_id(c, 80));
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // APPEND RATE
+    // Back-to-back segments of one process go into an idle slice at one per cycle.
+    static task automatic check_append_rate(int segments);
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        int taken_before;
+        longint first_cycle;
+        taken_before = accept_count[INGRESS];
+        send_list(make_process_id(c, 50), segments);
+        while (accept_count[INGRESS] == taken_before) @(cycle_done);
+        first_cycle = accept_cycle[INGRESS];
+        while (accept_count[INGRESS] < taken_before + segments) @(cycle_done);
+        $display("cell %0d: %0d segments of one process taken in %0d cycles", c, segments, accept_cycle[INGRESS] - first_cycle + 1);
+        if (accept_cycle[INGRESS] - first_cycle + 1 > segments + 2)
+          fail($sformatf("cell %0d took %0d back-to-back segments in %0d cycles", c, segments, accept_cycle[INGRESS] - first_cycle + 1));
+        wait_quiet();
+      end
+      for (int c = 0; c < NUM_CELLS; c++) send_nack(make_process_id(c, 50), 0);
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) send_ack(make_process_id(c, 50));
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // LONG EVENT STREAM
+    // Events on empty processes, one on each channel in every cycle and each channel to one
+    // cell, until the counters pass bit 12.
+    static task automatic check_long_stream(int events);
+      for (int i = 0; i < events; i++) begin
+        send_ack(make_process_id(0, 400 + i % 100));
+        send_nack(make_process_id(3, 400 + i % 100), 0);
+        send_timeout(make_process_id(6, 400 + i % 100));
+      end
+      wait_quiet(events + 2000);
+      check_counters(0);
+      check_counters(3);
+      check_counters(6);
+    endtask
+
+    // FILL AND REFILL
+    // Every slice is filled until three banks are full and the free slots stand at the ingress_full
+    // mark. Four-descriptor lists keep the banks even and leave their tails in the last bank, and
+    // lists of one descriptor follow, one in each bank, on the highest rows. Segments appended to
+    // four-descriptor lists fill the first three banks, and one more must then go to its tail's
+    // own bank. In turn each other bank is made the one with room: one-descriptor lists in it are
+    // released, the bank that had room is filled, and a segment appended to a list whose tail is
+    // in that bank must go there. The allocation rules place every descriptor, so a slot taken
+    // twice or freed early shows on egress or free-return.
+    static task automatic fill_and_refill();
+      localparam int LISTS = 206;                 // four-descriptor lists
+      localparam int GROUPS = 40;                 // one-descriptor lists in each bank
+      localparam int ROUNDS = 10;
+      localparam int RELEASED = 11;
+      int room;
+
+      // first three banks full
+      for (int l = 0; l < LISTS; l++)
+        for (int c = 0; c < NUM_CELLS; c++) send_list(make_process_id(c, l), NUM_BANKS, 32, 200);
+      for (int g = 0; g < GROUPS; g++)
+        for (int c = 0; c < NUM_CELLS; c++)
+          for (int b = 0; b < NUM_BANKS; b++) send_list(make_process_id(c, single_list(b, g)), 1, 32, 200);
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        for (int l = 0; l < ROUNDS; l++) send_list(make_process_id(c, l), NUM_BANKS - 1, 32, 200);
+        send_list(make_process_id(c, ROUNDS), 1, 32, 200);
+      end
+      wait_quiet(2 * NUM_CELLS * NUM_SLOTS);
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        expect_register(counter_address(c, COUNTER_FREE_SLOTS), 9);
+        for (int l = 0; l <= ROUNDS; l++) send_nack(make_process_id(c, l), 0);
+      end
+      wait_quiet();
+
+      // each other bank in turn
+      for (int open_bank = 0; open_bank < NUM_BANKS; open_bank++) begin
+        int full_bank = (open_bank + NUM_BANKS - 1) % NUM_BANKS;
+        int feeding_bank = (open_bank + NUM_BANKS - 2) % NUM_BANKS;
+        for (int c = 0; c < NUM_CELLS; c++)
+          for (int g = 0; g < RELEASED; g++) send_ack(make_process_id(c, single_list(open_bank, g)));
+        wait_quiet();
+        for (int c = 0; c < NUM_CELLS; c++) begin
+          room = model.slices[c].bank_free_slots(full_bank);
+          if (room < 0) fail($sformatf("cell %0d: placement stopped, so the bank filling is unknown", c));
+          for (int g = 0; g < room; g++) send_list(make_process_id(c, single_list(feeding_bank, RELEASED + g)), 1);
+          send_list(make_process_id(c, single_list(open_bank, 2 * RELEASED + open_bank)), 1);
+        end
+        wait_quiet();
+        for (int c = 0; c < NUM_CELLS; c++) begin
+          for (int g = 0; g < RELEASED; g++) send_nack(make_process_id(c, single_list(feeding_bank, RELEASED + g)), 0);
+          send_nack(make_process_id(c, single_list(open_bank, 2 * RELEASED + open_bank)), 0);
+        end
+        wait_quiet();
+      end
+
+      for (int p = 0; p < NUM_PROCESSES; p++)
+        for (int c = 0; c < NUM_CELLS; c++)
+          if (model.slices[c].is_valid(p)) send_ack(make_process_id(c, p));
+      wait_quiet(2 * NUM_CELLS * NUM_SLOTS);
+      check_references_returned();
+      for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    endtask
+
+    static function automatic int single_list(int bank, int index);
+      return 256 + NUM_BANKS * index + bank;
+    endfunction
+
+  endclass
+
   // REPORTING
   function automatic void fail(string message);
     failures++;
@@ -228,6 +671,7 @@ module harq_top_tb;
   task automatic finish_run();
     int errors;
     errors = failures + model.error_count();
+    $display("%0d descriptor placements checked", model.placements_checked());
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -344,6 +788,7 @@ module harq_top_tb;
       fail({"unknown handshake output: ", handshake_text()});
     if (egress_valid === 1'b1 && $isunknown({egress_data, egress_last})) fail("unknown egress data while valid");
     if (free_valid === 1'b1 && $isunknown(free_data)) fail("unknown free-return data while valid");
+    if (free_valid === 1'b1 && !$isunknown(free_data[59:48])) void'(model.check_free_offer(free_data));
     // a reset of the datapath may take back an offer, and then closes every port at once
     if (egress_held && !datapath_closed() &&
         (egress_valid !== 1'b1 || egress_data !== held_egress_data || egress_last !== held_egress_last))
@@ -469,7 +914,7 @@ module harq_top_tb;
            accept_count[command_queue[channel][0].after_channel] >= command_queue[channel][0].after_count)) begin
         current_command[channel] = command_queue[channel].pop_front();
         if (channel == NACK && current_command[channel].size < 0)
-          current_command[channel].size = pick_nack_size(current_command[channel].id);
+          current_command[channel].size = steps::pick_nack_size(current_command[channel].id);
         channel_valid[channel] = 1;
       end
     end
@@ -517,33 +962,6 @@ module harq_top_tb;
   end
 
   // WAITING
-  task automatic wait_cycles(int count);
-    repeat (count) @(cycle_done);
-  endtask
-
-  function automatic bit inputs_idle();
-    for (int channel = 0; channel < 4; channel++)
-      if (channel_valid[channel] || command_queue[channel].size() > 0) return 0;
-    return 1;
-  endfunction
-
-  task automatic wait_quiet(int limit = 6000, int settle = 40);
-    int waited = 0;
-    while (!(inputs_idle() && model.pending_egress() == 0 && model.pending_free() == 0)) begin
-      @(cycle_done);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("not quiet after %0d cycles: inputs idle %0d, egress beats pending %0d, free words pending %0d",
-                       limit, inputs_idle(), model.pending_egress(), model.pending_free()));
-        for (int c = 0; c < NUM_CELLS; c++)
-          if (model.slices[c].pending_egress() + model.slices[c].pending_free() > 0)
-            $display("  cell %0d: egress %0d free %0d", c, model.slices[c].pending_egress(), model.slices[c].pending_free());
-        finish_run();
-      end
-    end
-    wait_cycles(settle);
-  endtask
-
   task automatic wait_for_readys(real limit_ns);
     realtime start;
     start = $realtime;
@@ -557,61 +975,6 @@ module harq_top_tb;
   endtask
 
   // COMMANDS
-  function automatic logic [11:0] make_process_id(int cell_index, int process_number);
-    return {cell_index[2:0], process_number[8:0]};
-  endfunction
-
-  function automatic command_t new_command(logic [11:0] id, int size = 0);
-    command_t command;
-    command.id = id;
-    command.size = size;
-    command.data = '0;
-    command.after_channel = -1;
-    command.after_count = 0;
-    return command;
-  endfunction
-
-  function automatic void send_ack(logic [11:0] id);
-    command_queue[ACK].push_back(new_command(id));
-  endfunction
-
-  function automatic void send_timeout(logic [11:0] id);
-    command_queue[TIMEOUT].push_back(new_command(id));
-  endfunction
-
-  function automatic void send_nack(logic [11:0] id, int size);
-    command_queue[NACK].push_back(new_command(id, size));
-  endfunction
-
-  // Ingress rv, remainder and link are filled with noise, since the slice must ignore them.
-  function automatic logic [139:0] new_segment(logic [11:0] id, int length);
-    descriptor_t descriptor;
-    descriptor.address = next_address;
-    descriptor.sequence_number = next_sequence;
-    descriptor.offset = $urandom_range(18'h3ffff);
-    descriptor.length = length[17:0];
-    descriptor.user = {$urandom(), $urandom()};
-    descriptor.rv = $urandom_range(3);
-    descriptor.remainder = $urandom_range(1);
-    descriptor.link = $urandom_range(11'h7ff);
-    next_address = next_address + 32'h0001_0000;
-    next_sequence = next_sequence + 1;
-    return {id, descriptor};
-  endfunction
-
-  function automatic void send_segment(logic [11:0] id, int length, int after_channel = -1, int after_count = 0);
-    command_t command;
-    command = new_command(id);
-    command.data = new_segment(id, length);
-    command.after_channel = after_channel;
-    command.after_count = after_count;
-    command_queue[INGRESS].push_back(command);
-  endfunction
-
-  function automatic void send_list(logic [11:0] id, int count, int shortest = 64, int longest = 1500);
-    for (int i = 0; i < count; i++) send_segment(id, $urandom_range(longest, shortest));
-  endfunction
-
   // Without retract a command already offered stays valid until it is taken.
   function automatic void drop_commands(bit retract);
     for (int channel = 0; channel < 4; channel++) begin
@@ -620,92 +983,7 @@ module harq_top_tb;
     end
   endfunction
 
-  // A nack size from each case of the rebuild rules: whole list, at or above the total,
-  // on a descriptor boundary, inside a descriptor, and inside the first descriptor.
-  function automatic int pick_nack_size(logic [11:0] id);
-    int total;
-    int count;
-    int boundary;
-    int choice;
-    total = model.slices[id[11:9]].list_size(id[8:0]);
-    count = model.slices[id[11:9]].list_count(id[8:0]);
-    if (total == 0) return $urandom_range(2000);
-    choice = $urandom_range(5);
-    boundary = 0;
-    if (count > 1) begin
-      int stop = $urandom_range(count - 1, 1);
-      for (int i = 0; i < stop; i++) boundary += model.slices[id[11:9]].stored_descriptor(id[8:0], i).length;
-    end
-    case (choice)
-      0: return 0;
-      1: return total;
-      2: return total + $urandom_range(500, 1);
-      3: return (boundary > 0) ? boundary : total;
-      4: return $urandom_range(total - 1, 1);
-      default: return (total > 1) ? $urandom_range(model.slices[id[11:9]].stored_descriptor(id[8:0], 0).length, 1) : 0;
-    endcase
-  endfunction
-
   // AXI MASTER
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hf,
-                           input int w_delay = 0, input bit expect_response = 1);
-    axi_request_t request;
-    int index;
-    int epoch;
-    epoch = axi_epoch;
-    index = writes_issued;
-    writes_issued++;
-    request.address = address;
-    request.data = data;
-    request.strobe = strobe;
-    request.not_before = cycle;
-    aw_queue.push_back(request);
-    request.not_before = cycle + 2 * w_delay;
-    w_queue.push_back(request);
-    if (!expect_response) return;
-    while (b_log.size() <= index) begin
-      @(cycle_done);
-      if (axi_epoch != epoch) return;
-      if (cycle > request.not_before + AXI_LIMIT) begin
-        fail($sformatf("no response to the write of %h", address));
-        finish_run();
-      end
-    end
-    if (b_log[index] !== 2'b00) fail($sformatf("write of %h answered %b", address, b_log[index]));
-  endtask
-
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
-    axi_request_t request;
-    int index;
-    int epoch;
-    epoch = axi_epoch;
-    index = reads_issued;
-    reads_issued++;
-    request.address = address;
-    request.data = 0;
-    request.strobe = 0;
-    request.not_before = cycle;
-    ar_queue.push_back(request);
-    data = 'x;
-    while (r_log.size() <= index) begin
-      @(cycle_done);
-      if (axi_epoch != epoch) return;
-      if (cycle > request.not_before + AXI_LIMIT) begin
-        fail($sformatf("no response to the read of %h", address));
-        finish_run();
-      end
-    end
-    data = r_log[index][31:0];
-    if (r_log[index][33:32] !== 2'b00) fail($sformatf("read of %h answered %b", address, r_log[index][33:32]));
-  endtask
-
-  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
-    logic [31:0] data;
-    axi_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %h read %h, expected %h (mask %h)", address, data, expected, mask));
-  endtask
-
   // Drops the requests of an access cut off by axi_rst_n, as the master resets with the slave.
   function automatic void axi_master_reset();
     aw_queue.delete();
@@ -719,26 +997,6 @@ module harq_top_tb;
     b_waiting = 0;
     r_waiting = 0;
     axi_epoch++;
-  endfunction
-
-  function automatic logic [11:0] counter_address(int cell_index, int k);
-    return 12'h100 + 12'(32 * cell_index + 4 * k);
-  endfunction
-
-  task automatic check_counters(int cell_index);
-    for (int k = 0; k < NUM_COUNTERS; k++)
-      expect_register(counter_address(cell_index, k), model.slices[cell_index].counter(k));
-  endtask
-
-  task automatic check_all_counters();
-    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
-  endtask
-
-  // Every reference written must have come back once, unless a reset dropped it.
-  function automatic void check_references_returned();
-    int missing = 0;
-    foreach (reference_state[address]) if (reference_state[address] != 2) missing++;
-    if (missing > 0) fail($sformatf("%0d references never returned", missing));
   endfunction
 
   // POWER-UP
@@ -786,7 +1044,7 @@ module harq_top_tb;
     if ($realtime - release_time < LOCK_NS)
       fail($sformatf("ports opened %0.1f ns after rst_n, before the PLL can lock", $realtime - release_time));
     @(cycle_done);
-    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+    steps::expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
   endtask
 
   // WORKLOAD
@@ -805,7 +1063,7 @@ module harq_top_tb;
 
   function automatic void send_nack_rounds(int rounds);
     for (int round = 0; round < rounds; round++)
-      for (int c = 0; c < NUM_CELLS; c++) send_nack(make_process_id(c, (round * 5 + c) % 16), -1);
+      for (int c = 0; c < NUM_CELLS; c++) steps::send_nack(steps::make_process_id(c, (round * 5 + c) % 16), -1);
   endfunction
 
   task automatic run_workload();
@@ -817,13 +1075,13 @@ module harq_top_tb;
     // fill every slice
     for (int p = 0; p < processes_per_cell; p++)
       for (int c = 0; c < NUM_CELLS; c++)
-        send_list(make_process_id(c, p), $urandom_range(12, 4));
-    wait_quiet();
+        steps::send_list(steps::make_process_id(c, p), $urandom_range(12, 4));
+    steps::wait_quiet();
 
     // nacks alone, for comparison with the mixed load below
     open_windows(1, 0);
     send_nack_rounds(20);
-    wait_quiet(12000);
+    steps::wait_quiet(12000);
     alone_beats = egress_window_beats;
     alone_cycles = egress_window_cycles;
     $display("egress with nacks alone: %0d beats in %0d cycles", alone_beats, alone_cycles);
@@ -835,22 +1093,22 @@ module harq_top_tb;
     send_nack_rounds(40);
     for (int p = 16; p < processes_per_cell; p++)
       for (int c = 0; c < NUM_CELLS; c++) begin
-        if ((p + c) % 2 == 0) send_ack(make_process_id(c, p));
-        else send_timeout(make_process_id(c, p));
+        if ((p + c) % 2 == 0) steps::send_ack(steps::make_process_id(c, p));
+        else steps::send_timeout(steps::make_process_id(c, p));
       end
     for (int p = 16; p < processes_per_cell; p++)
       for (int c = 0; c < NUM_CELLS; c++)
-        send_list(make_process_id(c, p), $urandom_range(10, 4));
-    wait_quiet(12000);
+        steps::send_list(steps::make_process_id(c, p), $urandom_range(10, 4));
+    steps::wait_quiet(12000);
 
     // release everything
     egress_window_enabled = 0;
     free_window_enabled = 0;
     for (int p = 0; p < processes_per_cell; p++)
-      for (int c = 0; c < NUM_CELLS; c++) send_ack(make_process_id(c, p));
-    wait_quiet(12000);
-    check_references_returned();
-    check_all_counters();
+      for (int c = 0; c < NUM_CELLS; c++) steps::send_ack(steps::make_process_id(c, p));
+    steps::wait_quiet(12000);
+    steps::check_references_returned();
+    steps::check_all_counters();
 
     if (egress_window_cycles < 200) fail($sformatf("egress window only %0d cycles", egress_window_cycles));
     if (free_window_cycles < 200) fail($sformatf("free-return window only %0d cycles", free_window_cycles));
@@ -865,7 +1123,7 @@ module harq_top_tb;
   // NACK LATENCY
   task automatic measure_nack(logic [11:0] id, int size, output int latency);
     longint accepted;
-    send_nack(id, size);
+    steps::send_nack(id, size);
     while (accept_count[NACK] == 0 || command_queue[NACK].size() > 0 || channel_valid[NACK]) @(cycle_done);
     accepted = accept_cycle[NACK];
     latency = -1;
@@ -881,33 +1139,34 @@ module harq_top_tb;
     int latency;
     worst = 0;
     for (int c = 0; c < NUM_CELLS; c++) begin
-      send_list(make_process_id(c, 3 + c), 3);
-      send_list(make_process_id(c, 100 + c), 1);
+      steps::send_list(steps::make_process_id(c, 3 + c), 3);
+      steps::send_list(steps::make_process_id(c, 100 + c), 1);
     end
-    wait_quiet();
+    steps::wait_quiet();
     for (int c = 0; c < NUM_CELLS; c++) begin
       int sizes[3];
       sizes[0] = 0;
-      sizes[1] = pick_nack_size(make_process_id(c, 3 + c));
+      sizes[1] = steps::pick_nack_size(steps::make_process_id(c, 3 + c));
       sizes[2] = 1;
       for (int i = 0; i < 3; i++) begin
         logic [11:0] id;
-        id = (i == 2) ? make_process_id(c, 100 + c) : make_process_id(c, 3 + c);
+        id = (i == 2) ? steps::make_process_id(c, 100 + c) : steps::make_process_id(c, 3 + c);
         accept_count[NACK] = 0;
         measure_nack(id, sizes[i], latency);
         $display("nack of %h size %0d: %0d cycles", id, sizes[i], latency);
         if (latency > worst) worst = latency;
-        wait_quiet();
+        steps::wait_quiet();
       end
     end
     for (int c = 0; c < NUM_CELLS; c++) begin
-      send_ack(make_process_id(c, 3 + c));
-      send_timeout(make_process_id(c, 100 + c));
+      steps::send_ack(steps::make_process_id(c, 3 + c));
+      steps::send_timeout(steps::make_process_id(c, 100 + c));
     end
-    wait_quiet();
-    check_references_returned();
-    check_counters(0);
-    check_counters(7);
+    steps::wait_quiet();
+    steps::check_references_returned();
+    steps::check_counters(0);
+    steps::check_counters(7);
+    steps::check_append_rate(40);
     $display("FIGURE nack_latency_cycles %0d", worst);
     if (worst > LATENCY_BOUND) fail($sformatf("nack latency %0d cycles, bound %0d", worst, LATENCY_BOUND));
   endtask
@@ -923,19 +1182,19 @@ module harq_top_tb;
 
     // one-descriptor lists, so outputs stay below one per cycle per port
     for (int c = 0; c < NUM_CELLS; c++)
-      for (int p = 0; p < 32; p++) send_list(make_process_id(c, p), 1, 64, 256);
-    wait_quiet();
+      for (int p = 0; p < 32; p++) steps::send_list(steps::make_process_id(c, p), 1, 64, 256);
+    steps::wait_quiet();
 
     for (int i = 0; i < window + 40; i++) begin
       int process_number = 200 + (i % 100);
-      send_ack(make_process_id(i % 8, (i % 4 == 0) ? (i / 32) % 32 : process_number));
-      send_timeout(make_process_id((i + 3) % 8, (i % 4 == 2) ? 16 + (i / 32) % 16 : process_number + 100));
-      send_nack(make_process_id((i + 6) % 8, (i % 2 == 0) ? (i / 16) % 16 : process_number), 0);
+      steps::send_ack(steps::make_process_id(i % 8, (i % 4 == 0) ? (i / 32) % 32 : process_number));
+      steps::send_timeout(steps::make_process_id((i + 3) % 8, (i % 4 == 2) ? 16 + (i / 32) % 16 : process_number + 100));
+      steps::send_nack(steps::make_process_id((i + 6) % 8, (i % 2 == 0) ? (i / 16) % 16 : process_number), 0);
     end
 
     // measure over cycles in which all three channels offer an event
     while (!(channel_valid[ACK] && channel_valid[TIMEOUT] && channel_valid[NACK])) @(cycle_done);
-    wait_cycles(20);
+    steps::wait_cycles(20);
     accepted_before = accept_count[ACK] + accept_count[TIMEOUT] + accept_count[NACK];
     start_cycle = cycle;
     for (int i = 0; i < window; i++) begin
@@ -949,14 +1208,15 @@ module harq_top_tb;
     end
     accepted_after = accept_count[ACK] + accept_count[TIMEOUT] + accept_count[NACK];
     end_cycle = cycle;
-    wait_quiet();
-    check_all_counters();
+    steps::wait_quiet();
+    steps::check_all_counters();
     for (int c = 0; c < NUM_CELLS; c++)
-      for (int p = 0; p < 32; p++) send_ack(make_process_id(c, p));
-    wait_quiet();
-    check_references_returned();
+      for (int p = 0; p < 32; p++) steps::send_ack(steps::make_process_id(c, p));
+    steps::wait_quiet();
+    steps::check_references_returned();
     $display("burst: %0d events in %0d cycles", accepted_after - accepted_before, end_cycle - start_cycle);
     $display("FIGURE events_per_cycle %0.3f", real'(accepted_after - accepted_before) / real'(end_cycle - start_cycle));
+    steps::check_long_stream(4200);
   endtask
 
   // ORDER OF ACK AND NEW SEGMENT
@@ -966,8 +1226,8 @@ module harq_top_tb;
     int segments_before;
     acks_before = accept_count[ACK] + command_queue[ACK].size() + channel_valid[ACK];
     segments_before = accept_count[INGRESS] + command_queue[INGRESS].size() + channel_valid[INGRESS];
-    send_ack(id);
-    send_segment(id, 700, ACK, acks_before + 1);
+    steps::send_ack(id);
+    steps::send_segment(id, 700, ACK, acks_before + 1);
     while (accept_count[INGRESS] <= segments_before) @(cycle_done);
     ack_at = accept_cycle[ACK];
     segment_at = accept_cycle[INGRESS];
@@ -979,42 +1239,42 @@ module harq_top_tb;
     longint segment_at;
 
     // idle slice: ack at t, new segment at t + 1
-    target = make_process_id(2, 7);
-    send_list(target, 3);
-    wait_quiet();
+    target = steps::make_process_id(2, 7);
+    steps::send_list(target, 3);
+    steps::wait_quiet();
     ack_then_segment(target, ack_at, segment_at);
     $display("idle slice: ack accepted at %0d, segment at %0d", ack_at, segment_at);
     if (segment_at != ack_at + 1) fail("segment not accepted one cycle after the ack");
-    wait_quiet();
-    send_nack(target, 0);
-    wait_quiet();
-    send_ack(target);
-    wait_quiet();
+    steps::wait_quiet();
+    steps::send_nack(target, 0);
+    steps::wait_quiet();
+    steps::send_ack(target);
+    steps::wait_quiet();
 
     // same cycle: the ack goes first
-    send_list(target, 2);
-    wait_quiet();
+    steps::send_list(target, 2);
+    steps::wait_quiet();
     channel_hold[ACK] = 1;
     channel_hold[INGRESS] = 1;
-    send_ack(target);
-    send_segment(target, 300);
+    steps::send_ack(target);
+    steps::send_segment(target, 300);
     @(cycle_done);
     channel_hold[ACK] = 0;
     channel_hold[INGRESS] = 0;
-    wait_quiet();
+    steps::wait_quiet();
     if (accept_cycle[ACK] != accept_cycle[INGRESS]) fail("ack and segment not accepted in the same cycle");
-    send_nack(target, 0);
-    send_timeout(target);
-    wait_quiet();
+    steps::send_nack(target, 0);
+    steps::send_timeout(target);
+    steps::wait_quiet();
 
     // full command queue: egress blocked behind a long walk, nacks queued until the port stalls
-    send_list(make_process_id(2, 1), 30, 100, 400);
-    for (int q = 0; q < 40; q++) send_list(make_process_id(2, 40 + q), 2);
-    send_list(target, 3);
-    wait_quiet();
+    steps::send_list(steps::make_process_id(2, 1), 30, 100, 400);
+    for (int q = 0; q < 40; q++) steps::send_list(steps::make_process_id(2, 40 + q), 2);
+    steps::send_list(target, 3);
+    steps::wait_quiet();
     egress_ready_percent = 0;
-    send_nack(make_process_id(2, 1), 0);
-    for (int q = 0; q < 40; q++) send_nack(make_process_id(2, 40 + q), 0);
+    steps::send_nack(steps::make_process_id(2, 1), 0);
+    for (int q = 0; q < 40; q++) steps::send_nack(steps::make_process_id(2, 40 + q), 0);
     begin
       int stalled;
       stalled = 0;
@@ -1028,70 +1288,76 @@ module harq_top_tb;
     fork
       ack_then_segment(target, ack_at, segment_at);
       begin
-        wait_cycles(200);
+        steps::wait_cycles(200);
         egress_ready_percent = 100;
       end
     join
     $display("full queue: ack accepted at %0d, segment at %0d", ack_at, segment_at);
     if (segment_at <= ack_at) fail("segment accepted before the ack");
     egress_ready_percent = 100;
-    wait_quiet();
-    send_nack(target, 0);
-    wait_quiet();
+    steps::wait_quiet();
+    steps::send_nack(target, 0);
+    steps::wait_quiet();
 
     // the same with random backpressure and several processes
     egress_ready_percent = 60;
     free_ready_percent = 70;
     for (int q = 0; q < 8; q++) begin
       logic [11:0] id;
-      id = make_process_id(q, 20 + q);
-      send_list(id, 4);
+      id = steps::make_process_id(q, 20 + q);
+      steps::send_list(id, 4);
     end
-    wait_quiet();
+    steps::wait_quiet();
     for (int q = 0; q < 8; q++) begin
       logic [11:0] id;
-      id = make_process_id(q, 20 + q);
-      send_nack(id, 0);
+      id = steps::make_process_id(q, 20 + q);
+      steps::send_nack(id, 0);
       ack_then_segment(id, ack_at, segment_at);
-      send_nack(id, 0);
+      steps::send_nack(id, 0);
     end
-    wait_quiet();
+    steps::wait_quiet();
     egress_ready_percent = 100;
     free_ready_percent = 100;
 
-    for (int q = 0; q < 8; q++) send_ack(make_process_id(q, 20 + q));
-    send_ack(target);
-    send_ack(make_process_id(2, 1));
-    for (int q = 0; q < 40; q++) send_timeout(make_process_id(2, 40 + q));
-    wait_quiet();
-    check_references_returned();
-    check_all_counters();
+    for (int q = 0; q < 8; q++) steps::send_ack(steps::make_process_id(q, 20 + q));
+    steps::send_ack(target);
+    steps::send_ack(steps::make_process_id(2, 1));
+    for (int q = 0; q < 40; q++) steps::send_timeout(steps::make_process_id(2, 40 + q));
+    steps::wait_quiet();
+    steps::check_references_returned();
+    steps::check_all_counters();
+
+    steps::check_split_then_append();
+    steps::check_interleaved_appends();
+    steps::check_held_acks();
+    for (int front = 0; front < 4; front++) steps::check_held_nack(front);
+    steps::check_all_counters();
   endtask
 
   // RESETS
   // Builds lists in every slice and leaves rebuilds and releases in flight behind slow output ports.
   task automatic start_traffic(int base);
     for (int c = 0; c < NUM_CELLS; c++)
-      for (int p = 0; p < 6; p++) send_list(make_process_id(c, base + p), $urandom_range(8, 3));
-    wait_quiet();
+      for (int p = 0; p < 6; p++) steps::send_list(steps::make_process_id(c, base + p), $urandom_range(8, 3));
+    steps::wait_quiet();
     egress_ready_percent = 30;
     free_ready_percent = 30;
     for (int c = 0; c < NUM_CELLS; c++) begin
-      send_nack(make_process_id(c, base), 0);
-      send_nack(make_process_id(c, base + 1), pick_nack_size(make_process_id(c, base + 1)));
-      send_ack(make_process_id(c, base + 2));
-      send_timeout(make_process_id(c, base + 3));
+      steps::send_nack(steps::make_process_id(c, base), 0);
+      steps::send_nack(steps::make_process_id(c, base + 1), steps::pick_nack_size(steps::make_process_id(c, base + 1)));
+      steps::send_ack(steps::make_process_id(c, base + 2));
+      steps::send_timeout(steps::make_process_id(c, base + 3));
     end
-    wait_cycles(30);
+    steps::wait_cycles(30);
   endtask
 
   // After a reset that cleared the slices: an ack, a nack and an append on processes that held
   // lists are offered before the ports open, so they are taken in the first cycle.
   function automatic void first_commands_after_reset(int base);
     for (int c = 0; c < NUM_CELLS; c += 3) begin
-      send_ack(make_process_id(c, base + 4));
-      send_nack(make_process_id(c, base + 5), 0);
-      send_segment(make_process_id(c, base + 2), 500);
+      steps::send_ack(steps::make_process_id(c, base + 4));
+      steps::send_nack(steps::make_process_id(c, base + 5), 0);
+      steps::send_segment(steps::make_process_id(c, base + 2), 500);
     end
   endfunction
 
@@ -1115,23 +1381,23 @@ module harq_top_tb;
 
   // Stale entries would show up here as old descriptors, freed slots or wrong counters.
   task automatic check_after_reset(int base);
-    wait_quiet();
+    steps::wait_quiet();
     for (int c = 0; c < NUM_CELLS; c += 3) begin
-      send_list(make_process_id(c, base + 6), 5);
-      send_nack(make_process_id(c, base + 2), 0);
-      send_ack(make_process_id(c, base + 4));
-      send_nack(make_process_id(c, base + 6), 0);
-      send_timeout(make_process_id(c, base + 5));
+      steps::send_list(steps::make_process_id(c, base + 6), 5);
+      steps::send_nack(steps::make_process_id(c, base + 2), 0);
+      steps::send_ack(steps::make_process_id(c, base + 4));
+      steps::send_nack(steps::make_process_id(c, base + 6), 0);
+      steps::send_timeout(steps::make_process_id(c, base + 5));
     end
-    wait_quiet();
-    check_counters(0);
-    check_counters(3);
+    steps::wait_quiet();
+    steps::check_counters(0);
+    steps::check_counters(3);
     for (int c = 0; c < NUM_CELLS; c += 3) begin
-      send_ack(make_process_id(c, base + 2));
-      send_ack(make_process_id(c, base + 6));
+      steps::send_ack(steps::make_process_id(c, base + 2));
+      steps::send_ack(steps::make_process_id(c, base + 6));
     end
-    wait_quiet();
-    check_references_returned();
+    steps::wait_quiet();
+    steps::check_references_returned();
   endtask
 
   function automatic void forget_traffic();
@@ -1142,7 +1408,7 @@ module harq_top_tb;
   endfunction
 
   task automatic reset_by_rst_n(int base);
-    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0113);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0113);
     start_traffic(base);
     @(cycle_done);
     rst_n = 0;
@@ -1156,7 +1422,7 @@ module harq_top_tb;
     if (!handshake_outputs_low()) fail({"outputs not low while rst_n is low: ", handshake_text()});
     first_commands_after_reset(base);
     fork
-      expect_register(ADDRESS_ID, ID_VALUE);
+      steps::expect_register(ADDRESS_ID, ID_VALUE);
       begin
         rst_n = 1;
         release_time = $realtime;
@@ -1166,7 +1432,7 @@ module harq_top_tb;
       end
     join
     check_after_reset(base);
-    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    steps::expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
   endtask
 
   function automatic bit axi_outputs_low();
@@ -1176,15 +1442,15 @@ module harq_top_tb;
 
   task automatic reset_by_axi_rst_n(int base);
     logic [31:0] data;
-    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0113);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0113);
     start_traffic(base);
 
     // a write whose response waits and a read just offered are dropped without a response
     axi_bready_hold = 1;
-    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0112, 4'hf, 0, 0);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0112, 4'hf, 0, 0);
     while (bvalid_sampled !== 1'b1) @(cycle_done);
     fork
-      axi_read(ADDRESS_ID, data);
+      steps::axi_read(ADDRESS_ID, data);
     join_none
     @(cycle_done);
     axi_rst_n = 0;
@@ -1200,7 +1466,7 @@ module harq_top_tb;
 
     // a read offered before the release is taken in the first cycle after it
     fork
-      expect_register(ADDRESS_ID, ID_VALUE);
+      steps::expect_register(ADDRESS_ID, ID_VALUE);
       begin
         @(cycle_done);
         axi_rst_n = 1;
@@ -1210,15 +1476,15 @@ module harq_top_tb;
     // the datapath went on, so the model is not reset
     egress_ready_percent = 100;
     free_ready_percent = 100;
-    wait_quiet();
-    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0112);
-    axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
-    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
-    check_all_counters();
+    steps::wait_quiet();
+    steps::expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0112);
+    steps::axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    steps::expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    steps::check_all_counters();
     for (int c = 0; c < NUM_CELLS; c++)
-      for (int p = 0; p < 6; p++) send_ack(make_process_id(c, base + p));
-    wait_quiet();
-    check_references_returned();
+      for (int p = 0; p < 6; p++) steps::send_ack(steps::make_process_id(c, base + p));
+    steps::wait_quiet();
+    steps::check_references_returned();
   endtask
 
   // Finds a soft reset at the ports: every north ready and both south valids low together.
@@ -1247,13 +1513,13 @@ module harq_top_tb;
     start_traffic(base);
     drop_commands(0);
     fork
-      axi_write(ADDRESS_CONTROL, 32'h0000_0001);
+      steps::axi_write(ADDRESS_CONTROL, 32'h0000_0001);
       begin
         // register reads while the datapath is in reset
-        wait_cycles(4);
-        axi_read(ADDRESS_STATUS, status);
-        axi_read(counter_address(1, COUNTER_NACKS), counter_value);
-        axi_read(ADDRESS_ID, identifier);
+        steps::wait_cycles(4);
+        steps::axi_read(ADDRESS_STATUS, status);
+        steps::axi_read(steps::counter_address(1, COUNTER_NACKS), counter_value);
+        steps::axi_read(ADDRESS_ID, identifier);
       end
       begin
         wait_datapath_closed(closed_at, 200);
@@ -1274,14 +1540,14 @@ module harq_top_tb;
     if (counter_value !== 32'h0) fail($sformatf("slice counter read %h during the soft reset", counter_value));
     if (identifier !== ID_VALUE) fail($sformatf("ID read %h during the soft reset", identifier));
     check_after_reset(base);
-    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+    steps::expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
   endtask
 
   task automatic run_resets();
     reset_by_soft_reset(0);
     reset_by_axi_rst_n(20);
     reset_by_rst_n(40);
-    check_all_counters();
+    steps::check_all_counters();
   endtask
 
   // RELOCK
@@ -1302,13 +1568,13 @@ module harq_top_tb;
     int stops;
     stops = clock_stops;
     axi_drive_on_falling = on_falling;
-    axi_write(ADDRESS_CONTROL, 32'h0000_0002);
+    steps::axi_write(ADDRESS_CONTROL, 32'h0000_0002);
     axi_drive_on_falling = 0;
     wait_clock_stop(stops, RELOCK_START_NS);
     wait_for_readys(5000.0);
-    wait_cycles(400);
+    steps::wait_cycles(400);
     if (clock_stops != stops + 1) fail($sformatf("one relock command stopped the clock %0d times", clock_stops - stops));
-    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+    steps::expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
   endtask
 
   // A strobe seen on two clk_core edges, or on none, shows as a second window or no window.
@@ -1318,7 +1584,7 @@ module harq_top_tb;
     int closed_cycles;
     axi_drive_on_falling = on_falling;
     fork
-      axi_write(ADDRESS_CONTROL, 32'h0000_0001, 4'hf, w_delay);
+      steps::axi_write(ADDRESS_CONTROL, 32'h0000_0001, 4'hf, w_delay);
       begin
         wait_datapath_closed(closed_at, 200);
         if (closed_at < 0) begin
@@ -1345,10 +1611,10 @@ module harq_top_tb;
     // command writes on both clk_axi phases, with write data together and a cycle late
     for (int phase = 0; phase < 2; phase++) begin
       axi_drive_on_falling = phase[0];
-      axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0015, 4'h1);
+      steps::axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0015, 4'h1);
       axi_drive_on_falling = 0;
-      expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0115);
-      axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+      steps::expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0115);
+      steps::axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
       soft_reset_once(phase[0], 0);
       soft_reset_once(phase[0], 1);
       relock_once(phase[0]);
@@ -1359,9 +1625,9 @@ module harq_top_tb;
     stops = clock_stops;
     axi_bready_hold = 1;
     writes_before = writes_issued;
-    axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'hf, 0, 0);
+    steps::axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'hf, 0, 0);
     while (bvalid_sampled !== 1'b1) @(cycle_done);
-    axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET, 4'hf, 0, 0);
+    steps::axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET, 4'hf, 0, 0);
     begin
       longint accepted_before;
       accepted_before = aw_accept_count;
@@ -1392,7 +1658,7 @@ module harq_top_tb;
     egress_ready_percent = 100;
     free_ready_percent = 100;
     check_after_reset(0);
-    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    steps::expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
 
     // relock written and answered while an accepted read waits with RREADY low
     begin
@@ -1402,11 +1668,11 @@ module harq_top_tb;
       axi_rready_hold = 1;
       held_cycles = 0;
       fork
-        axi_read(ADDRESS_ID, read_data);
+        steps::axi_read(ADDRESS_ID, read_data);
         begin
           while (rvalid_sampled !== 1'b1) @(cycle_done);
           relock_guarded = 1;
-          axi_write(ADDRESS_CONTROL, 32'h0000_0002);
+          steps::axi_write(ADDRESS_CONTROL, 32'h0000_0002);
           repeat (300) begin
             @(cycle_done);
             if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE) begin
@@ -1424,18 +1690,18 @@ module harq_top_tb;
       if (read_data !== ID_VALUE) fail($sformatf("read held across the relock write gave %h", read_data));
       wait_clock_stop(stops, RELOCK_START_NS);
       wait_for_readys(5000.0);
-      wait_cycles(400);
+      steps::wait_cycles(400);
       if (clock_stops != stops + 1) fail($sformatf("the relock stopped the clock %0d times", clock_stops - stops));
-      expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+      steps::expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
     end
 
     // axi_rst_n while the relock waits for its response
     start_traffic(20);
     stops = clock_stops;
     axi_bready_hold = 1;
-    axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'hf, 0, 0);
+    steps::axi_write(ADDRESS_CONTROL, 32'h0000_0002, 4'hf, 0, 0);
     while (bvalid_sampled !== 1'b1) @(cycle_done);
-    wait_cycles(20);
+    steps::wait_cycles(20);
     if (clock_stops != stops) fail("relock started before its write response was taken");
     axi_rst_n = 0;
     #0.05;
@@ -1445,7 +1711,7 @@ module harq_top_tb;
     wait_clock_stop(stops, RELOCK_START_NS);
     #100;
     fork
-      expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
+      steps::expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_0007);
       begin
         axi_rst_n = 1;
         first_commands_after_reset(20);
@@ -1455,92 +1721,93 @@ module harq_top_tb;
     egress_ready_percent = 100;
     free_ready_percent = 100;
     check_after_reset(20);
-    check_all_counters();
+    steps::check_all_counters();
   endtask
 
   // REGISTER MAP
   task automatic run_registers();
     logic [31:0] data;
-    expect_register(ADDRESS_ID, ID_VALUE);
-    expect_register(ADDRESS_CONTROL, 32'h0);
-    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
-    expect_register(ADDRESS_STATUS, 32'h0000_0001);
-    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    steps::expect_register(ADDRESS_ID, ID_VALUE);
+    steps::expect_register(ADDRESS_CONTROL, 32'h0);
+    steps::expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    steps::expect_register(ADDRESS_STATUS, 32'h0000_0001);
+    for (int c = 0; c < NUM_CELLS; c++) steps::check_counters(c);
 
     // unused addresses and read-only registers
-    for (int a = 12'h010; a < 12'h100; a += 12'h04C) expect_register(12'(a), 32'h0);
-    expect_register(12'h200, 32'h0);
-    expect_register(12'hffc, 32'h0);
-    axi_write(ADDRESS_ID, 32'hffff_ffff);
-    axi_write(ADDRESS_STATUS, 32'hffff_ffff);
-    axi_write(counter_address(2, COUNTER_FREE_SLOTS), 32'h0);
-    axi_write(12'h040, 32'h1234_5678);
-    expect_register(ADDRESS_ID, ID_VALUE);
-    expect_register(ADDRESS_STATUS, 32'h0000_0001);
-    expect_register(counter_address(2, COUNTER_FREE_SLOTS), NUM_SLOTS);
-    expect_register(12'h040, 32'h0);
+    for (int a = 12'h010; a < 12'h100; a += 12'h04C) steps::expect_register(12'(a), 32'h0);
+    steps::expect_register(12'h200, 32'h0);
+    steps::expect_register(12'hffc, 32'h0);
+    steps::axi_write(ADDRESS_ID, 32'hffff_ffff);
+    steps::axi_write(ADDRESS_STATUS, 32'hffff_ffff);
+    steps::axi_write(steps::counter_address(2, COUNTER_FREE_SLOTS), 32'h0);
+    steps::axi_write(12'h040, 32'h1234_5678);
+    steps::expect_register(ADDRESS_ID, ID_VALUE);
+    steps::expect_register(ADDRESS_STATUS, 32'h0000_0001);
+    steps::expect_register(steps::counter_address(2, COUNTER_FREE_SLOTS), NUM_SLOTS);
+    steps::expect_register(12'h040, 32'h0);
 
     // byte strobes on PLL_CONFIG
-    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0214, 4'h2);
-    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0211);
-    axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0117, 4'h1);
-    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0217);
-    axi_write(ADDRESS_PLL_CONFIG, 32'hffff_ffff, 4'h0);
-    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0217);
-    axi_write(ADDRESS_PLL_CONFIG, 32'hffff_ffff);
-    expect_register(ADDRESS_PLL_CONFIG, 32'h0000_033f);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0214, 4'h2);
+    steps::expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0211);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'h0000_0117, 4'h1);
+    steps::expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0217);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'hffff_ffff, 4'h0);
+    steps::expect_register(ADDRESS_PLL_CONFIG, 32'h0000_0217);
+    steps::axi_write(ADDRESS_PLL_CONFIG, 32'hffff_ffff);
+    steps::expect_register(ADDRESS_PLL_CONFIG, 32'h0000_033f);
 
     // a command write with no byte enabled does nothing
     begin
       longint closed_at;
       int stops;
       stops = clock_stops;
-      axi_write(ADDRESS_CONTROL, 32'h0000_0003, 4'h0);
+      steps::axi_write(ADDRESS_CONTROL, 32'h0000_0003, 4'h0);
       wait_datapath_closed(closed_at, 100);
       if (closed_at >= 0 || clock_stops != stops) fail("CONTROL write with no byte strobe acted");
-      expect_register(ADDRESS_CONTROL, 32'h0);
+      steps::expect_register(ADDRESS_CONTROL, 32'h0);
     end
 
     // a read and a write of one register taken together: the read gives the old value
     fork
-      axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
-      axi_read(ADDRESS_PLL_CONFIG, data);
+      steps::axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+      steps::axi_read(ADDRESS_PLL_CONFIG, data);
     join
     if (data !== 32'h0000_033f && data !== PLL_CONFIG_RESET) fail($sformatf("read beside a write gave %h", data));
     if (data !== 32'h0000_033f) $display("note: the read was not taken in the write's cycle");
-    expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
+    steps::expect_register(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET);
     fork
-      axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET, 4'hf, 1);
-      expect_register(ADDRESS_ID, ID_VALUE);
-      expect_register(ADDRESS_STATUS, 32'h0000_0001);
+      steps::axi_write(ADDRESS_PLL_CONFIG, PLL_CONFIG_RESET, 4'hf, 1);
+      steps::expect_register(ADDRESS_ID, ID_VALUE);
+      steps::expect_register(ADDRESS_STATUS, 32'h0000_0001);
     join
 
     // counters after traffic in every slice, with every kind of event and empty events
     for (int c = 0; c < NUM_CELLS; c++) begin
-      send_list(make_process_id(c, 5), 4 + c);
-      send_list(make_process_id(c, 6), 2);
-      send_list(make_process_id(c, 7), 1);
+      steps::send_list(steps::make_process_id(c, 5), 4 + c);
+      steps::send_list(steps::make_process_id(c, 6), 2);
+      steps::send_list(steps::make_process_id(c, 7), 1);
     end
-    wait_quiet();
-    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    steps::wait_quiet();
+    for (int c = 0; c < NUM_CELLS; c++) steps::check_counters(c);
     for (int c = 0; c < NUM_CELLS; c++) begin
-      send_nack(make_process_id(c, 5), pick_nack_size(make_process_id(c, 5)));
-      send_nack(make_process_id(c, 6), 1);
-      send_nack(make_process_id(c, 300), 0);
-      send_ack(make_process_id(c, 7));
-      send_ack(make_process_id(c, 301));
-      if (c % 2 == 0) send_timeout(make_process_id(c, 6));
-      send_timeout(make_process_id(c, 302));
+      steps::send_nack(steps::make_process_id(c, 5), steps::pick_nack_size(steps::make_process_id(c, 5)));
+      steps::send_nack(steps::make_process_id(c, 6), 1);
+      steps::send_nack(steps::make_process_id(c, 300), 0);
+      steps::send_ack(steps::make_process_id(c, 7));
+      steps::send_ack(steps::make_process_id(c, 301));
+      if (c % 2 == 0) steps::send_timeout(steps::make_process_id(c, 6));
+      steps::send_timeout(steps::make_process_id(c, 302));
     end
-    wait_quiet();
-    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    steps::wait_quiet();
+    for (int c = 0; c < NUM_CELLS; c++) steps::check_counters(c);
     for (int c = 0; c < NUM_CELLS; c++) begin
-      send_ack(make_process_id(c, 5));
-      if (c % 2 == 1) send_ack(make_process_id(c, 6));
+      steps::send_ack(steps::make_process_id(c, 5));
+      if (c % 2 == 1) steps::send_ack(steps::make_process_id(c, 6));
     end
-    wait_quiet();
-    check_references_returned();
-    for (int c = 0; c < NUM_CELLS; c++) check_counters(c);
+    steps::wait_quiet();
+    steps::check_references_returned();
+    for (int c = 0; c < NUM_CELLS; c++) steps::check_counters(c);
+    steps::check_process_numbers();
   endtask
 
   // FULL SLICE
@@ -1555,7 +1822,7 @@ module harq_top_tb;
     // fill one slice through the port until ingress stalls for good
     process_number = 0;
     while (command_queue[INGRESS].size() < 2048) begin
-      send_list(make_process_id(full_cell, process_number), 16, 32, 200);
+      steps::send_list(steps::make_process_id(full_cell, process_number), 16, 32, 200);
       process_number++;
     end
     stalled = 0;
@@ -1571,8 +1838,8 @@ module harq_top_tb;
 
     // Beats already taken may still wait in the top, so the model can be up to two slots behind.
     // An append never takes the slot kept for remainders.
-    axi_read(ADDRESS_STATUS, status);
-    axi_read(counter_address(full_cell, COUNTER_FREE_SLOTS), free_count);
+    steps::axi_read(ADDRESS_STATUS, status);
+    steps::axi_read(steps::counter_address(full_cell, COUNTER_FREE_SLOTS), free_count);
     $display("ingress stalled: free_slots reads %0d, %0d in the model, STATUS %h",
              free_count, model.slices[full_cell].free_slots(), status);
     if (status[8 + full_cell] !== 1'b1) fail($sformatf("STATUS %h does not show slice %0d full", status, full_cell));
@@ -1583,44 +1850,45 @@ module harq_top_tb;
 
     // events go ahead of the stalled beat, and other cells wait behind it
     command_queue[INGRESS].delete();
-    send_list(make_process_id(5, 9), 2);
-    send_nack(make_process_id(full_cell, 0), 0);
-    send_nack(make_process_id(full_cell, 1), pick_nack_size(make_process_id(full_cell, 1)));
-    send_nack(make_process_id(0, 9), 0);
+    steps::send_list(steps::make_process_id(5, 9), 2);
+    steps::send_nack(steps::make_process_id(full_cell, 0), 0);
+    steps::send_nack(steps::make_process_id(full_cell, 1), steps::pick_nack_size(steps::make_process_id(full_cell, 1)));
+    steps::send_nack(steps::make_process_id(0, 9), 0);
     begin
       int beats_before;
       int taken_before;
       beats_before = egress_beats;
       taken_before = accept_count[INGRESS];
-      wait_cycles(200);
+      steps::wait_cycles(200);
       if (egress_beats == beats_before) fail("no egress while ingress was stalled");
       if (accept_count[INGRESS] != taken_before) fail("ingress took a beat with the slice still full");
     end
 
     // an ack frees a list and the waiting beats go on
-    send_ack(make_process_id(full_cell, 2));
-    send_ack(make_process_id(full_cell, 3));
-    wait_quiet(12000);
-    check_counters(full_cell);
-    check_counters(5);
+    steps::send_ack(steps::make_process_id(full_cell, 2));
+    steps::send_ack(steps::make_process_id(full_cell, 3));
+    steps::wait_quiet(12000);
+    steps::check_counters(full_cell);
+    steps::check_counters(5);
 
     // splits near the full mark
-    for (int p = 4; p < 12; p++) send_nack(make_process_id(full_cell, p), 1 + p * 7);
-    wait_quiet();
-    check_counters(full_cell);
-    axi_read(ADDRESS_STATUS, status);
+    for (int p = 4; p < 12; p++) steps::send_nack(steps::make_process_id(full_cell, p), 1 + p * 7);
+    steps::wait_quiet();
+    steps::check_counters(full_cell);
+    steps::axi_read(ADDRESS_STATUS, status);
     $display("after splits: %0d free slots, %0d splits, %0d split_dropped, STATUS %h", model.slices[full_cell].free_slots(),
              model.slices[full_cell].counter(COUNTER_SPLITS), model.slices[full_cell].counter(COUNTER_SPLIT_DROPPED), status);
 
     // drain
     for (int p = 0; p < process_number; p++)
-      if (model.slices[full_cell].is_valid(p)) send_ack(make_process_id(full_cell, p));
-    send_ack(make_process_id(5, 9));
-    wait_quiet(12000);
-    check_references_returned();
-    check_counters(full_cell);
-    check_counters(5);
-    expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_ff07);
+      if (model.slices[full_cell].is_valid(p)) steps::send_ack(steps::make_process_id(full_cell, p));
+    steps::send_ack(steps::make_process_id(5, 9));
+    steps::wait_quiet(12000);
+    steps::check_references_returned();
+    steps::check_counters(full_cell);
+    steps::check_counters(5);
+    steps::expect_register(ADDRESS_STATUS, 32'h0000_0001, 32'h0000_ff07);
+    steps::fill_and_refill();
   endtask
 
   // MAIN
@@ -1671,7 +1939,7 @@ module harq_top_tb;
       ready_sampled[channel] = 0;
       accept_cycle[channel] = -1;
       accept_count[channel] = 0;
-      current_command[channel] = new_command(12'h0);
+      current_command[channel] = steps::new_command(12'h0);
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
