@@ -88,8 +88,11 @@ are named by their plusargs.
      - A 68 um column with a 12 um lane east of the ring for the clock muxes,
        divider, root buffer and north-south wires. Lock-up latches between
        tree branches.
-     - floorplan and scan target check, hold in ``shift`` at the fast corner,
-       scan shift simulation
+     - Floorplan and scan target check. Run F2: the scan clock passes delay
+       buffers into the ref and AXI trees, and a last ECO stage repairs hold
+       in ``shift``. Flat timing in ``shift`` then holds by +17.0 ps at FF and
+       +40.7 ps at SS, against -336 and -508 ps before. The scan shift
+       simulation passes through all 16 chains.
    * - R10
      - The PLL draws 5.7 mA per rail. A mesh at 1.5% at the tap and five
        squares of M9 strap give 3.1% at the PLL pins.
@@ -97,14 +100,19 @@ are named by their plusargs.
      - Drop shared as 0.5% in a slice and 2.5% at the top. Mesh held to 1.5%
        at the PLL tap and straps to 0.5% (0.6 ohm). Feed points spread as
        bumps.
-     - IR check of each level, PLL supply drop script
+     - IR check of each level. Run F2: the PLL supply drop script reads
+       0.27% (VDD) and 0.42% (VSS) at the PLL pins, 0.80% at worst over the
+       top's grid, against 2%.
    * - R11
      - Only 4 banks give 48 SRAMs, and hold buffers at the SRAM inputs add
        about 3,500 cells per slice as placed.
      - moderate
      - Keep 4 banks unless synthesis is far off, and count cells again on the
        placed design.
-     - size check of each level, cell counts in the run records
+     - Size check of each level. Run F2 counts 359,396 cells as placed
+       (8 x 39,629 in the slices, 42,364 at the top), 74% over the
+       requirement's estimate of about 206,000. Listed as a miss in the
+       README.
    * - R12
      - With one input register and a credit loop of four to six cycles a slice
        takes one event every four to six cycles.
@@ -191,8 +199,10 @@ are kept in the same form.
      - serious
      - With ``scan_mode`` set, every domain reset follows the reset pins
        alone.
-     - Not yet covered: the scan shift simulation with a capture cycle is
-       still to be written.
+     - Scan shift simulation with a capture cycle (``make
+       check_scan_shift``). Run F2: two complementary loads capture to
+       different values in 84.9% of the top's flops, and it rejects a slice
+       netlist whose capture loads reset values.
    * - S5
      - A process holds all slots but one. A nack splits and takes the last
        slot, and a second nack that also splits waits for a slot that only

@@ -3,8 +3,20 @@ Runs
 
 Each row is one run that reached the stage given. Timing is at SS for setup
 and at FF for hold, in ps. Runs P1 to T11 were made on netlists of the first
-RTL; F1 is the build of commit ``fffb3ec``, as
-its record says. Area is the die.
+RTL; F1 is the build of commit ``fffb3ec`` and F2 that of commit ``a6e3238``,
+as their records say. Area is the die.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``073a321``, the RTL of run F2. Its last change
+came from a failing test, the four-state simulation of the routed top. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and the run record that shows it. Coverage from the sign-off command's
+bench runs is part of CI from this point.
+
+Table
+-----
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +151,13 @@ its record says. Area is the die.
      - 0
      - 293,232
      - F1_both_levels
+   * - F2
+     - top
+     - GDS, flat timing
+     - +11.1
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 293,232
+     - F2_top_shift
