@@ -48,7 +48,7 @@ equiv: $(EQUIV_DIR)/harq_slice/equivalent
 
 # HAND-OFF VIEWS
 # The GDS, netlist, parasitics, constraints, abstract and timing views of both levels.
-HANDOFF_FILES := final.gds final.v final.spef final.sdc
+HANDOFF_FILES := final.gds final.v final.spef final.sdc final.shift.sdc
 .PHONY: views
 views: harq_slice_views harq_top_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,$(HANDOFF_FILES)))
 

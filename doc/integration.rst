@@ -34,8 +34,8 @@ off as well, because flat timing reads them.
      - one
      - after routing, with scan and clock tree
    * - SPEF
-     - per corner
-     - extracted from the routed database
+     - one
+     - extracted from the routed database with the kit's extraction rules
    * - SDC
      - ``func`` and ``shift``
      - the constraints that the block was closed with

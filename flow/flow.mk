@@ -87,6 +87,10 @@ $(LAYOUT_DIR)/$(1)/final.sdc: $$($(1)_SDC)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+$(LAYOUT_DIR)/$(1)/final.shift.sdc: constraints/$(1).shift.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef: \
     $(LAYOUT_DIR)/$(1)/$$($(1)_LAST_STAGE).odb
 	@test -s $$@
