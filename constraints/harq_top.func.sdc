@@ -93,8 +93,3 @@ set_false_path -hold -from [get_clocks ref_clk] -to $core_clocks
 set_max_delay 1176 -ignore_clock_latency -from $core_clocks -to [get_clocks ref_clk]
 set_false_path -hold -from $core_clocks -to [get_clocks ref_clk]
 
-# The reference domain also asserts the core and AXI resets, which force the port handshakes
-# low at once through the asynchronous set of the reset synchronizers. The release is
-# synchronized, so these paths get the bound of the board resets and no hold check.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks ref_clk] -to [all_outputs]
-set_false_path -hold -from [get_clocks ref_clk] -to [all_outputs]

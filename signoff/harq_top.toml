@@ -31,7 +31,7 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
 [[timing.port]]
-name = ["event_*", "ingress_*", "egress_*", "free_*", "s_axi_*", "scan_*"]
+name = ["event_*", "ingress_*", "egress_*", "free_*", "s_axi_*", "scan_*", "ref_clk"]
 modes = ["shift"]
 input_ns = [2.0, 5.0]
 output_ns = [0.0, 5.0]
