@@ -131,4 +131,37 @@ foreach pattern {*u_ref_clock_mux?u_output *u_axi_clock_mux?u_output} clock {ref
 delete_clock [get_clocks scan_probe]
 detailed_placement
 
+# USEFUL SKEW AT THE EVENT PORTS
+# The event inputs leave about 375 ps inside the block. A register that takes
+# one late in the cycle and sits early on the tree also loses about 60 ps to
+# the variation on its clock, which no sizing wins back. Each such register
+# gets one delay buffer on its clock pin, where the paths that it launches
+# and its own hold leave room for it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set skewed 0
+foreach end [find_timing_paths -from [get_ports $useful_skew_ports] -path_delay max \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max $useful_skew_slack] {
+  set pin [get_property $end endpoint]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {[llength $clock_pin] == 0} {
+    continue
+  }
+  set launched [find_timing_paths -from [get_cells $name] -path_delay max]
+  set held [find_timing_paths -to $pin -path_delay min]
+  if {([llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $useful_skew_room)
+      || ([llength $held] > 0 && [get_property [lindex $held 0] slack] < $useful_skew_room)} {
+    continue
+  }
+  lassign [[$block findInst $name] getLocation] x y
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $clock_pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name useful_skew_$skewed -net_name useful_skew_$skewed
+  incr skewed
+}
+puts "useful skew: $skewed registers behind the event ports get a delay buffer on their clock"
+
 source $::env(FLOW_DIR)/cts_repair.tcl
