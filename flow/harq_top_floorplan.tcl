@@ -149,6 +149,20 @@ set ring_boxes [list \
   [list $x0 [expr {$y0 - $pll_ring}] $x1 $y0] \
   [list $x0 $y1 $x1 [expr {$y1 + $pll_ring}]]]
 set sides {west east south north}
+# The gap is open on the pins' own layer alone. Open on every layer, it let a
+# vertical wire of a lane net run through the ring.
+set pll_pin_layers {}
+foreach mterm [$pll_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      lappend pll_pin_layers [[$geometry getTechLayer] getName]
+    }
+  }
+}
+set pll_pin_layers [lsort -unique $pll_pin_layers]
 foreach ring_box $ring_boxes side $sides {
   lassign $ring_box bx0 by0 bx1 by1
   set pieces [list $ring_box]
@@ -159,9 +173,10 @@ foreach ring_box $ring_boxes side $sides {
       set pieces [list [list $bx0 $by0 $pin_low $by1] [list $pin_high $by0 $bx1 $by1]]
     }
   }
-  foreach piece $pieces {
-    lassign $piece px0 py0 px1 py1
-    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set boxes [expr {$layer in $pll_pin_layers ? $pieces : [list $ring_box]}]
+    foreach piece $boxes {
+      lassign $piece px0 py0 px1 py1
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
         [expr {round($px0 * $dbu)}] [expr {round($py0 * $dbu)}] \
         [expr {round($px1 * $dbu)}] [expr {round($py1 * $dbu)}]

@@ -48,7 +48,7 @@ set clock_delay_step 27        ;# ps, one delay buffer at SS
 set shift_delay_limit 40       ;# delay buffers on each scan clock branch, at most
 set useful_skew_ports {event_*}
 set useful_skew_slack 30       ;# ps at placement, below which a register is delayed
-set useful_skew_room 60        ;# ps that its launched paths and its hold must keep
+set useful_skew_room 40        ;# ps that its launched paths and its hold must keep
 
 # REPAIR
 set setup_margin 20            ;# ps
