@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that reached the stage given. Timing is at SS for setup
 and at FF for hold, in ps. Runs P1 to T11 were made on netlists of the first
-RTL; F1 is the build of commit ``fffb3ec`` and F2 that of commit ``a6e3238``,
-as their records say. Area is the die.
+RTL; F1 is the build of commit ``fffb3ec``, F2 that of ``a6e3238``, F3 that
+of ``24e96fb`` and F4 that of ``d489643``, as their records say. Area is the
+die.
 
 RTL freeze
 ----------
@@ -161,3 +162,23 @@ Table
      - 0
      - 293,232
      - F2_top_shift
+   * - F3
+     - top
+     - GDS, flat timing
+     - +1.5
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 293,232
+     - F4_top_signoff
+   * - F4
+     - top
+     - GDS, sign-off
+     - +2.8 (flat)
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 293,232
+     - F4_top_signoff
