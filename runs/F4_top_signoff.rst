@@ -114,7 +114,8 @@ Sign-off
 
 A whole ``signoff run signoff/harq_top.toml --record`` on F4, from a clean
 tree of commit ``d489643`` with the slice's whole run of F1 beside it, passed
-the function, logic and layout checks and missed one item:
+the function and logic checks and most of the layout checks, and missed two
+items:
 
 .. code-block:: text
 
@@ -122,14 +123,30 @@ the function, logic and layout checks and missed one item:
    PASS  coverage     3 of 3 items passed        PASS  mutants      2 of 2 items passed
    PASS  equiv        6 of 6 items passed        PASS  crossings    7 of 7 items passed
    PASS  lvs          7 of 7 items passed        PASS  electrical   13 of 13 items passed
+   PASS  grid         7 of 7 items passed        PASS  clocks       13 of 13 items passed
+   PASS  power        3 of 3 items passed        PASS  corners      11 of 11 items passed
+   FAIL  drc          3 of 5 items passed
    FAIL  slack        44 of 45 items passed
          fail setup/func/SS: -0.006244 ns (at least 0), event_timeout_valid to
          u_dispatch.older[35]$_DFFE_PP_/D; 4 of 14269 endpoints miss, by 0.01158 ns in all
 
-Sign-off's extraction reads this path 9 ps slower than the flow's, on which
+DRC failed on two rules of the deck, with no other class of error:
+
+.. code-block:: text
+
+   fail rule/M6.W.2: 2237 of 'Max. vertical width of M6 : 640nm' at (460.38, 147.38) ...
+   fail rule/V6.S.1-2-3: 140783 of 'Min. spacing between V6 : 45nm' at (465.78, 152.09) ...
+        (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+
+Both lie in the spine between the lower slice columns, in the top's power
+grid between M6 and M7. They were found at the end of the session and are not
+traced yet. The routing, IR, macro, level and goal checks were still running
+when this record was written, so the run has no verdict line here.
+
+Sign-off's extraction reads the setup path 9 ps slower than the flow's, on which
 our flat timing gave +2.8 ps. The path also carries a 32 ps hold buffer on
 ``event_timeout_valid``, which the routed ECO added for the input's hold at
-the fast corner. The miss stands in ``signoff/pending`` with its figure.
+the fast corner. Both misses stand in ``signoff/pending`` with their figures.
 
 The bench took 149 s and the mutants 1,018 s at 12 jobs. Mutants: 27 of 30
 caught, and 16 of 20 in control logic. The top's coverage is 99.8% of lines
