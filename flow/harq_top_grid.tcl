@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # MESH
 # M8 and M9 cover the die, dense since no signal uses them. The top's own
 # rows reach them through M5 straps that stand in every channel, strip and
-# lane. The V8 cuts need the wider pitch, else their spacing rule fails.
+# lane. The V6 to V8 cuts need a wider pitch than the kit's via rules give,
+# else their spacing rules fail. The stack from M5 to M8 passes M6 across
+# its direction, where the metal may be at most 640 nm tall, so its vias
+# keep to a few rows of cuts each.
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid mesh -layer M2 -width 0.018 -followpins
@@ -18,7 +21,7 @@ add_pdn_stripe -grid mesh -layer M8 -width 1.6 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid mesh -layer M9 -width 1.6 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid mesh -layers {M1 M2}
 add_pdn_connect -grid mesh -layers {M2 M5}
-add_pdn_connect -grid mesh -layers {M5 M8}
+add_pdn_connect -grid mesh -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
