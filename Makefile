@@ -151,11 +151,12 @@ own_check_cases:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the slice first because the top reads its
-# views, then the command on each level and the project's own checks.
+# views, then the command on each level and the project's own checks, whose
+# flat timing then reads the sign-off's extraction.
 .PHONY: signoff
 signoff: harq_slice_final harq_slice_gds harq_slice_views harq_top_final harq_top_gds harq_top_views
 	status=0; \
 	$(SIGNOFF) run signoff/harq_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/harq_top.toml || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory own_checks FLAT_SPEF_DIR=build/signoff || status=1; \
 	exit $$status

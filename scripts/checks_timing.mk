@@ -7,6 +7,9 @@ CHECK_THREADS ?= 4
 CHECK_LEVELS := harq_slice harq_top
 CHECK_MODES := func shift
 CHECK_CORNERS := ss ff
+# The flat timing reads the flow's extraction, unless this names the sign-off
+# command's output folder, whose extraction it then reads.
+FLAT_SPEF_DIR ?=
 
 FLAT_TIMING_INPUTS := $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/final.v $(LAYOUT_DIR)/$(level)/final.spef) \
   $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
@@ -20,7 +23,7 @@ CLOCK_REPORT_INPUTS := $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/fi
 
 # $(1) script, $(2) level, $(3) mode, $(4) corner, $(5) output folder, $(6) more environment
 check_session = CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-  LEVEL=$(2) MODE=$(3) CORNER=$(4) OUTPUT_DIR=$(5) $(6) \
+  LEVEL=$(2) MODE=$(3) CORNER=$(4) OUTPUT_DIR=$(5) SPEF_DIR=$(FLAT_SPEF_DIR) $(6) \
   $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) scripts/$(1).tcl > $(5)/$(2).$(3).$(4).log 2>&1
 
 .PHONY: check_flat_timing check_flat_timing_case clock_report
@@ -40,13 +43,19 @@ check_flat_timing: $(FLAT_TIMING_INPUTS)
 	cat $(CHECKS_DIR)/flat_timing/*.summary; \
 	exit $$status
 
-# The check must fail on a core clock that no path meets.
+# The check must fail on a core clock that no path meets, and on parasitics
+# of another design.
 check_flat_timing_case: $(FLAT_TIMING_INPUTS) tests/cases/flat_timing_fast_core_clock.sdc
 	@rm -rf $(CHECKS_DIR)/flat_timing_case
 	@mkdir -p $(CHECKS_DIR)/flat_timing_case
 	! $(call check_session,flat_timing,flat,func,ss,$(CHECKS_DIR)/flat_timing_case,\
 	  EXTRA_SDC=tests/cases/flat_timing_fast_core_clock.sdc)
 	grep "^FAIL flat timing func ss" $(CHECKS_DIR)/flat_timing_case/flat.func.ss.log
+	@mkdir -p $(CHECKS_DIR)/flat_timing_case/spef/harq_top/parasitics
+	cp $(LAYOUT_DIR)/harq_slice/final.spef $(CHECKS_DIR)/flat_timing_case/spef/harq_top/parasitics/SS.spef
+	! $(call check_session,flat_timing,harq_top,func,ss,$(CHECKS_DIR)/flat_timing_case,\
+	  SPEF_DIR=$(CHECKS_DIR)/flat_timing_case/spef)
+	grep "^FAIL unannotated nets" $(CHECKS_DIR)/flat_timing_case/harq_top.func.ss.log
 
 clock_report: $(CLOCK_REPORT_INPUTS)
 	@rm -rf $(CHECKS_DIR)/clock_report

@@ -39,13 +39,22 @@ if {$level eq "harq_top"} {
 
 # NETLISTS AND PARASITICS
 # The flat design keeps its hierarchy, so that each slice copy takes the
-# slice's own parasitics under its instance name.
+# slice's own parasitics under its instance name. The wires are the flow's
+# extraction, or, where SPEF_DIR names the sign-off command's output, the
+# sign-off's own, which also counts the vias' resistance.
+proc spef_of {level} {
+  global layout corner
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    return [require $::env(SPEF_DIR)/$level/parasitics/[string toupper $corner].spef]
+  }
+  return [require $layout/$level/final.spef]
+}
 if {$level eq "flat"} {
   read_verilog [require $layout/harq_slice/final.v]
   read_verilog [require $layout/harq_top/final.v]
   link_design -hier harq_top
-  read_spef [require $layout/harq_top/final.spef]
-  set slice_spef [require $layout/harq_slice/final.spef]
+  read_spef [spef_of harq_top]
+  set slice_spef [spef_of harq_slice]
   set slices [lmap slice [get_cells -filter "ref_name == harq_slice" *] {get_full_name $slice}]
   foreach slice $slices {
     read_spef -path $slice $slice_spef
@@ -58,7 +67,7 @@ if {$level eq "flat"} {
 } else {
   read_verilog [require $layout/$level/final.v]
   link_design $level
-  read_spef [require $layout/$level/final.spef]
+  read_spef [spef_of $level]
 }
 
 # Every driver with a load must have its wire from the SPEF. A netlist and a
@@ -69,8 +78,27 @@ foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq "" || [llength [get_pins -of_objects $net]] > 1} {
+  # A driver is a cell's output pin or a top input port. A port that drives
+  # no pin has no wire to annotate: the sign-off's extraction leaves such
+  # nets out, the flow's writes them with the port alone.
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] > 0} {
+    set net [get_nets -quiet -of_objects $pin]
+    set own 1
+  } else {
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 0} {
+      lappend bare $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    set own 0
+  }
+  if {[llength $net] == 0} {
+    if {$own} {
+      lappend bare $name
+    }
+  } elseif {[llength [get_pins -of_objects $net]] > $own} {
     lappend bare $name
   }
 }
