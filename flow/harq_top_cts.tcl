@@ -1,5 +1,43 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# PORT BUFFERS
+# Setup repair at placement takes out a port's buffer where that gains, and
+# the port then meets logic. Such a port gets a buffer again, next to its pin,
+# and the wire between the two is left as it is from here on, so that no
+# repair takes the buffer out again; it may still be resized. The outside
+# then sees one known load or driver at every port. The other ports' wires
+# stay free: kept as they stood at placement, they cost the event inputs
+# 15 ps of setup. Clock and constant ports have no buffer.
+proc buffer_cell {iterm} {
+  set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+  return [expr {$cell ne "" && [$cell is_buffer]}]
+}
+proc pin_location {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+set port_buffers 0
+set restored {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0
+      || [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![buffer_cell [lindex $iterms 0]]} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -location [pin_location $bterm] -buffer_name port_buffer -net_name port_buffer
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    lappend restored $name
+  }
+  incr port_buffers
+}
+puts "port buffers: $port_buffers, [llength $restored] of them put back: $restored"
+
 # CLOCK ROOTS
 proc find_inst {block pattern} {
   foreach inst [$block getInsts] {

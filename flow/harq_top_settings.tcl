@@ -31,6 +31,9 @@ set scan_excluded {
 # PLACEMENT
 set place_density 0.55
 
+# PORT BUFFERS
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+
 # CLOCK TREE
 # The core clock runs from the lane along the middle of the spine to the die
 # centre, with a repeater about every 90 um, and fans out from there.
