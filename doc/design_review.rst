@@ -91,8 +91,9 @@ are named by their plusargs.
      - Floorplan and scan target check. Run F2: the scan clock passes delay
        buffers into the ref and AXI trees, and a last ECO stage repairs hold
        in ``shift``. Flat timing in ``shift`` then holds by +17.0 ps at FF and
-       +40.7 ps at SS, against -336 and -508 ps before. The scan shift
-       simulation passes through all 16 chains.
+       +40.7 ps at SS, against -336 and -508 ps before. Run F5, with the
+       sign-off's extraction: +16.5 ps at FF and +37.3 ps at SS. The scan
+       shift simulation passes through all 16 chains.
    * - R10
      - The PLL draws 5.7 mA per rail. A mesh at 1.5% at the tap and five
        squares of M9 strap give 3.1% at the PLL pins.
@@ -102,7 +103,8 @@ are named by their plusargs.
        bumps.
      - IR check of each level. Run F2: the PLL supply drop script reads
        0.27% (VDD) and 0.42% (VSS) at the PLL pins, 0.80% at worst over the
-       top's grid, against 2%.
+       top's grid, against 2%. Run F5, with the grid's new via stacks: the
+       same at the PLL pins, 0.80% (VDD) and 0.62% (VSS) over the grid.
    * - R11
      - Only 4 banks give 48 SRAMs, and hold buffers at the SRAM inputs add
        about 3,500 cells per slice as placed.
@@ -111,8 +113,8 @@ are named by their plusargs.
        placed design.
      - Size check of each level. Run F2 counts 359,396 cells as placed
        (8 x 39,629 in the slices, 42,364 at the top), 74% over the
-       requirement's estimate of about 206,000. Listed as a miss in the
-       README.
+       requirement's estimate of about 206,000; run F5 counts 358,201
+       (41,169 at the top). Listed as a miss in the README.
    * - R12
      - With one input register and a credit loop of four to six cycles a slice
        takes one event every four to six cycles.

@@ -35,7 +35,9 @@ off as well, because flat timing reads them.
      - after routing, with scan and clock tree
    * - SPEF
      - one
-     - extracted from the routed database with the kit's extraction rules
+     - extracted from the routed database with the kit's extraction rules,
+       without the vias' resistance; the sign-off's extraction counts it
+       and reads the top's worst paths about 9 ps slower (run F5)
    * - SDC
      - ``func`` and ``shift``
      - the constraints that the block was closed with
@@ -146,8 +148,8 @@ Scan
 ----
 
 The block has sixteen chains, ``scan_in[k]`` to ``scan_out[k]``, each through
-one slice chain and then a share of the top's registers. In run F2 they hold
-4,476 to 4,528 flops, so one load takes about 45 us at 100 MHz. Every register
+one slice chain and then a share of the top's registers. In run F5 they hold
+4,476 to 4,529 flops, so one load takes about 45 us at 100 MHz. Every register
 is shifted on ``scan_clk`` with ``scan_mode`` at 1 and ``scan_en`` at 1. The
 scan flops have an inverted output only, so chains 1 to 7 leave a bit
 inverted and the others do not.

@@ -145,8 +145,9 @@ when this record was written, so the run has no verdict line here.
 
 Sign-off's extraction reads the setup path 9 ps slower than the flow's, on which
 our flat timing gave +2.8 ps. The path also carries a 32 ps hold buffer on
-``event_timeout_valid``, which the routed ECO added for the input's hold at
-the fast corner. Both misses stand in ``signoff/pending`` with their figures.
+``event_timeout_valid``, which the repair on the global routes added for the
+input's hold at the fast corner (the routed ECO, as first written here, is
+wrong: the buffer is in the database of the route stage). Both misses stand in ``signoff/pending`` with their figures.
 
 The bench took 149 s and the mutants 1,018 s at 12 jobs. Mutants: 27 of 30
 caught, and 16 of 20 in control logic. The top's coverage is 99.8% of lines

@@ -4,7 +4,8 @@ Runs
 Each row is one run that reached the stage given. Timing is at SS for setup
 and at FF for hold, in ps. Runs P1 to T11 were made on netlists of the first
 RTL; F1 is the build of commit ``fffb3ec``, F2 that of ``a6e3238``, F3 that
-of ``24e96fb`` and F4 that of ``d489643``, as their records say. Area is the
+of ``24e96fb``, F4 that of ``d489643``, G that of ``4fce68d`` and F5 that of
+``6ee12f2``, as their records say. Area is the
 die.
 
 RTL freeze
@@ -182,3 +183,23 @@ Table
      - 0
      - 293,232
      - F4_top_signoff
+   * - G
+     - top
+     - GDS, sign-off
+     - +26.6 (flat, sign-off extraction)
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 293,232
+     - F5_top_signoff
+   * - F5
+     - top
+     - GDS, sign-off
+     - +23.6 (flat, sign-off extraction)
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 293,232
+     - F5_top_signoff

@@ -12,42 +12,42 @@ reference to the L2 buffer manager.
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
 **The design is not signed off.** The slice passed a whole sign-off run
-(`SIGNOFF PASS harq_slice`, run F1). The top's whole run on F4 misses setup
-at the slow corner by 6.2 ps on four endpoints behind the event ports, and
-DRC on two rules in its power grid between M6 and M7, as `signoff/pending`
-lists. The project's own checks pass on F4.
+(`SIGNOFF PASS harq_slice`, run F1). The top's whole run on F5 passed every
+check that had reported when this was written; its routing, IR, level and
+goal checks and its record were still running. The project's own checks pass
+on F5.
 
 ## Targets and results
 
-Run F4 is the build of commit `d489643`, whose RTL (frozen at `073a321`) and
+Run F5 is the build of commit `6ee12f2`, whose RTL (frozen at `073a321`) and
 layout scripts are those of this tree. The slice is the one of run F1, rebuilt
 from the same inputs to the same GDS. Bench figures come from the sign-off
 command's bench runs, and run names refer to the records in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +72.3 ps, hold +16.5 ps (sign-off); top setup -6.2 ps on 4 endpoints at SS, a miss, and hold met (sign-off) | F1, F4 |
-| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with extracted parasitics: setup +2.8 ps (func, SS), hold +17.0 ps (FF), shift setup +1,701 ps and hold +17.0 ps | F4, `make check_flat_timing` |
-| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | F4 |
-| Event port budget | 765 ps in and out | in the top's constraints; sign-off's constraint checks pass | F4 |
-| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | F4 |
+| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +72.3 ps, hold +16.5 ps (sign-off); top setup +26.6 ps and hold +16.8 ps (sign-off) | F1, F5 |
+| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with the sign-off's extraction: setup +23.6 ps (func, SS), hold +16.5 ps (FF), shift setup +1,865.7 ps and hold +16.5 ps | F5, `make check_flat_timing` |
+| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | F5 |
+| Event port budget | 765 ps in and out | in the top's constraints; sign-off's constraint checks pass | F5 |
+| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | F5 |
 | Nack to first rebuilt descriptor | at most 12 cycles | 10 cycles | top bench, latency run |
 | Events accepted | 3 per cycle | 3.000 | top bench, burst run |
 | Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | top bench, workload run |
-| Top outline | about 2.5:1 | 853.8 x 343.4 um, 2.49:1 | F4, floorplan check |
-| Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | F4, floorplan check |
+| Top outline | about 2.5:1 | 853.8 x 343.4 um, 2.49:1 | F5, floorplan check |
+| Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | F5, floorplan check |
 | Slice utilization | 53% | 53.4% placed, 54.7% routed | F1 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | F4 |
-| SLVT share | at most 35% | 3.42% of 358,529 cells | F4, `make check_slvt` |
-| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147% (sign-off); top 0.80% worst over the grid in our own analysis, sign-off's IR check still running when this was written | F1, F4 |
-| PLL supply drop | 2% | 0.27% at VDD, 0.42% at VSS | F4, `make check_pll` |
-| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | F4, `make check_pll` |
-| PLL clock load | at most 20 fF at 30 ps | 1.37 fF, 0.47 ps (SS) | F4, `make check_pll` |
-| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,103 flops, top chains of 4,476 to 4,528 | F4, `make check_scan_shift` |
-| No unknown control output after reset | four-state simulation | none at either level | F4, `make check_four_state` |
-| Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | F1, F4 |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 26 and 18; top 27 and 16 | F1, F4 |
-| Cells as placed | about 206,000, 48 SRAMs, 1 PLL | 358,529, 48 SRAMs, 1 PLL | F4, `make check_slvt` |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | F5 |
+| SLVT share | at most 35% | 4.18% of 358,201 cells | F5, `make check_slvt` |
+| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147% (sign-off); top 0.80% worst over the grid in our own analysis; the sign-off's IR check was still running when this was written | F1, F5 |
+| PLL supply drop | 2% | 0.27% at VDD, 0.42% at VSS | F5, `make check_pll` |
+| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | F5, `make check_pll` |
+| PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | F5, `make check_pll` |
+| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,103 flops, top chains of 4,476 to 4,529 | F5, `make check_scan_shift` |
+| No unknown control output after reset | four-state simulation | none at either level | F5, `make check_four_state` |
+| Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | F1, F5 |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 26 and 18; top 27 and 16 | F1, F5 |
+| Cells as placed | about 206,000, 48 SRAMs, 1 PLL | 358,201, 48 SRAMs, 1 PLL | F5, `make check_slvt` |
 
 ## Status
 
@@ -55,37 +55,41 @@ command's bench runs, and run names refer to the records in `runs/`.
   that applies (run F1 in `runs/F1_both_levels.rst`, figures in
   `runs/signoff.csv`). SRAM timing rests on the kit's typical-only SRAM view
   and is an estimate.
-* `harq_top`: routed to GDS. The whole sign-off run on F4 (record
-  `runs/F4_top_signoff.rst`) passed the function and logic checks, LVS,
-  crossings, electrical, clocks, grid and power, and missed two items. DRC
-  finds 2,237 M6 shapes over the 640 nm width rule and 140,783 V6 cuts
-  closer than 45 nm, in the top's power grid between M6 and M7, not yet
-  traced. Functional setup at SS misses by 6.2 ps (TNS -11.6 ps) on paths
-  from the event inputs into `u_dispatch`. The event ports
-  leave about 375 ps inside the block, and the routed ECO, a setup margin in
-  it and useful skew on the capturing registers each left a few ps open. Our
-  own flat timing reads +2.8 ps on the same layout, with the flow's
-  extraction. Shift mode, hold and every other corner pass. The routing,
-  IR, macro, level and goal checks were still running when this was
-  written, and the run's record is not in `runs/signoff.csv` yet.
-* Own checks, all passing on F4 and each seen to reject its bad input
+* `harq_top`: routed to GDS. The whole sign-off run on F5 (record
+  `runs/F5_top_signoff.rst`) passed every check that had reported when this
+  was written: function and logic, timing in both modes at every corner
+  (setup +26.6 ps at SS, hold +16.8 ps at FF), DRC, LVS, grid, crossings,
+  electrical, clocks and power. The routing check, which runs the router's
+  checker strip by strip twice and leaves out the markers at its strips'
+  edges, had found markers on M5 and on M2 to M4 in three strips of its first
+  pass; its verdict, the IR, level and goal checks and the run's record were
+  still to come, so `runs/signoff.csv` holds the slice's figures only. The grid's via stacks from M5 to M8
+  were the cause of the two DRC rules that run F4 broke, and the event-port
+  setup miss of F4 is gone with the new placement.
+* Own checks, all passing on F5 and each seen to reject its bad input
   (`make own_checks`, `make own_check_cases`): flat timing across both levels,
-  the scan shift simulation with a capture cycle, the four-state simulation,
-  the PLL keep-out, clock load and supply drop, the SLVT share, and the
-  floorplan and scan targets. The clock report (`make clock_report`) gives
-  insertion delay and port register skew at both levels.
+  which reads the sign-off's extraction after `make signoff`, the scan shift
+  simulation with a capture cycle, the four-state simulation, the PLL
+  keep-out, clock load and supply drop, the SLVT share, and the floorplan and
+  scan targets. The clock report (`make clock_report`) gives insertion delay
+  and port register skew at both levels.
+* The flow's own extraction leaves out the vias' resistance, which the
+  sign-off's counts; the flow reads the top's worst paths about 9 ps faster
+  than the sign-off (F4 and F5), and so does the SPEF handed off.
+* `make signoff` has not yet been run whole from a clean checkout: each
+  level's layout and sign-off were run separately, from the same scripts.
 * RTL freeze is declared at commit `073a321` (see `runs/index.rst`). From
   there an RTL change needs a reason from a report, a review or a failing
   test. CI runs coverage at both levels.
-* The placed cell count, 358,529, is 74% above the requirement's estimate of
+* The placed cell count, 358,201, is 74% above the requirement's estimate of
   about 206,000. Every slice register has a synchronous reset and a scan
   twin, and the SRAM inputs carry hold buffers. The planned size is to be
   corrected rather than the function.
-* CI took 21 minutes in its last rehearsal from a clean clone (commit
-  `bfc9443`), just over the 20 it aims at. The top's mutants take most of it,
-  beside the other steps.
+* CI took 21 minutes in its last quiet rehearsal from a clean clone (commit
+  `bfc9443`), just over the 20 it aims at, and passed again at commit
+  `afb0698` in 36 minutes beside a sign-off run. The top's mutants take most
+  of it, beside the other steps.
 
-## Building and testing
 ## Building and testing
 
 The flow needs the machine's installed tools and kit: synthesis, layout,
