@@ -104,7 +104,9 @@ are named by their plusargs.
      - IR check of each level. Run F2: the PLL supply drop script reads
        0.27% (VDD) and 0.42% (VSS) at the PLL pins, 0.80% at worst over the
        top's grid, against 2%. Run F5, with the grid's new via stacks: the
-       same at the PLL pins, 0.80% (VDD) and 0.62% (VSS) over the grid.
+       same at the PLL pins, 0.80% (VDD) and 0.62% (VSS) over the grid; the
+       sign-off's IR check reads 2.14% (VDD) and 2.21% (VSS) at worst,
+       inside the slices, against 2.5%.
    * - R11
      - Only 4 banks give 48 SRAMs, and hold buffers at the SRAM inputs add
        about 3,500 cells per slice as placed.

@@ -149,12 +149,28 @@ worst paths in the sign-off's timing, in ps:
      - ``rst_n`` to ``ingress_ready``
      - +16.8
 
-When this record was written the run was still in its routing, IR, level and
-goal checks, and had not written its record. The routing check runs the
-router's checker over the die in strips, once and then again at another tile
-size, and leaves out the markers at the strips' edges. Its first pass had
-found 0, 0, 1, 20 and 52 markers in the first five strips, most of them line
-end rules on M5 along one track at x = 443.9 um in the spine, and a few on M2
-to M4; the flow's own router reported none on the same layout. Whether these
-remain after the second pass is not known yet, so the run has no verdict
-here.
+The run then finished with every remaining check passed:
+
+.. code-block:: text
+
+   PASS  macros       11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        4 of 4 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS harq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop is 2.14% at VDD (15.0 mV, in ``u_slice3``) and 2.21% at VSS
+(15.5 mV, in ``u_slice5``), against 2.5%, with 386 mW over 270 supply points.
+Our own supply-drop analysis of the PLL reads 0.80% at worst over the top's
+grid, at 280 mW from the planned macro powers, and does not descend into the
+slices.
+
+The routing check runs the router's checker over the die in strips, once and
+again at another tile size, and leaves out the markers at the strips' edges.
+Its first pass found 0, 0, 1, 20, 52, 14 and 0 markers in its seven strips,
+mostly line-end rules on M5, and its second pass 0, 0, 0, 5, 9, 0 and 0 at
+other places; none remained.
+
+With the slice's run of F1, on the same GDS, both levels are signed off.

@@ -17,3 +17,20 @@ harq_slice,setup_slack_ns,0.0723
 harq_slice,synth_cells,33420
 harq_slice,timed_endpoints,43098
 harq_slice,wire_length_um,362128
+harq_top,bench_egress_per_cycle,1
+harq_top,bench_events_per_cycle,3
+harq_top,bench_free_per_cycle,1
+harq_top,bench_nack_latency_cycles,10
+harq_top,cell_area_um2,5382.98
+harq_top,core_area_um2,290664
+harq_top,die_area_um2,293246
+harq_top,excepted_endpoints,82
+harq_top,exceptions,9
+harq_top,hold_slack_ns,0.016799
+harq_top,max_delays_ns,3.176
+harq_top,period_ns,10
+harq_top,power_mw,386.293
+harq_top,setup_slack_ns,0.026578
+harq_top,synth_cells,21829
+harq_top,timed_endpoints,35510
+harq_top,wire_length_um,766959

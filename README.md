@@ -11,11 +11,11 @@ reference to the L2 buffer manager.
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**The design is not signed off.** The slice passed a whole sign-off run
-(`SIGNOFF PASS harq_slice`, run F1). The top's whole run on F5 passed every
-check that had reported when this was written; its routing, IR, level and
-goal checks and its record were still running. The project's own checks pass
-on F5.
+**Both levels are signed off.** The slice passed a whole sign-off run
+(`SIGNOFF PASS harq_slice`, run F1), and so did the top on run F5
+(`SIGNOFF PASS harq_top`), with the slice's GDS unchanged between them and
+nothing on the pending list. The project's own checks pass on F5. Open
+points are listed under Status.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ command's bench runs, and run names refer to the records in `runs/`.
 | Slice utilization | 53% | 53.4% placed, 54.7% routed | F1 |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | F5 |
 | SLVT share | at most 35% | 4.18% of 358,201 cells | F5, `make check_slvt` |
-| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147% (sign-off); top 0.80% worst over the grid in our own analysis; the sign-off's IR check was still running when this was written | F1, F5 |
+| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147% (sign-off); top 2.21% (VSS) and 2.14% (VDD) at worst, inside the slices, at 386 mW (sign-off); our own analysis, at 280 mW, reads 0.80% over the top's grid | F1, F5 |
 | PLL supply drop | 2% | 0.27% at VDD, 0.42% at VSS | F5, `make check_pll` |
 | PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | F5, `make check_pll` |
 | PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | F5, `make check_pll` |
@@ -55,17 +55,14 @@ command's bench runs, and run names refer to the records in `runs/`.
   that applies (run F1 in `runs/F1_both_levels.rst`, figures in
   `runs/signoff.csv`). SRAM timing rests on the kit's typical-only SRAM view
   and is an estimate.
-* `harq_top`: routed to GDS. The whole sign-off run on F5 (record
-  `runs/F5_top_signoff.rst`) passed every check that had reported when this
-  was written: function and logic, timing in both modes at every corner
-  (setup +26.6 ps at SS, hold +16.8 ps at FF), DRC, LVS, grid, crossings,
-  electrical, clocks and power. The routing check, which runs the router's
-  checker strip by strip twice and leaves out the markers at its strips'
-  edges, had found markers on M5 and on M2 to M4 in three strips of its first
-  pass; its verdict, the IR, level and goal checks and the run's record were
-  still to come, so `runs/signoff.csv` holds the slice's figures only. The grid's via stacks from M5 to M8
-  were the cause of the two DRC rules that run F4 broke, and the event-port
-  setup miss of F4 is gone with the new placement.
+* `harq_top`: signed off at its level. The whole run on F5 (record
+  `runs/F5_top_signoff.rst`, figures in `runs/signoff.csv`) passed every
+  check that applies: setup +26.6 ps at SS and hold +16.8 ps at FF, DRC on
+  the 602 windows that the command drew, routing, LVS, IR, grid, crossings,
+  electrical, clocks, power, levels and goals. The static drop leaves
+  0.29% of its 2.5% at the top. The grid's via stacks from M5 to M8 were the
+  cause of the two DRC rules that run F4 broke, and the event-port setup miss
+  of F4 is gone with the new placement.
 * Own checks, all passing on F5 and each seen to reject its bad input
   (`make own_checks`, `make own_check_cases`): flat timing across both levels,
   which reads the sign-off's extraction after `make signoff`, the scan shift
