@@ -82,10 +82,9 @@ command's bench runs, and run names refer to the records in `runs/`.
   about 206,000. Every slice register has a synchronous reset and a scan
   twin, and the SRAM inputs carry hold buffers. The planned size is to be
   corrected rather than the function.
-* CI took 21 minutes in its last quiet rehearsal from a clean clone (commit
-  `bfc9443`), just over the 20 it aims at, and passed again at commit
-  `afb0698` in 36 minutes beside a sign-off run. The top's mutants take most
-  of it, beside the other steps.
+* CI took 1,270 s, 21 minutes, in its last rehearsal from a clean clone
+  (commit `6ba71b7`, 8 steps passed), just over the 20 it aims at. The top's
+  mutants take most of it, beside the other steps.
 
 ## Building and testing
 
