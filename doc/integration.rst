@@ -35,9 +35,13 @@ off as well, because flat timing reads them.
      - after routing, with scan and clock tree
    * - SPEF
      - one
-     - extracted from the routed database with the kit's extraction rules,
-       without the vias' resistance; the sign-off's extraction counts it
-       and reads the top's worst paths about 9 ps slower (run F5)
+     - extracted by the layout tool from the routed database with the kit's
+       extraction rules and via resistances. The sign-off command's
+       extraction of the same layout, rules and via resistances reads about
+       13% less capacitance and 2% more resistance per net (medians) and the
+       top's worst path about 9 ps slower (run F5, ``make
+       compare_extraction``); its SPEF, under ``build/signoff`` after ``make
+       signoff``, is the one the sign-off timed
    * - SDC
      - ``func`` and ``shift``
      - the constraints that the block was closed with

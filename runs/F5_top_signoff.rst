@@ -95,8 +95,17 @@ From ``make check_flat_timing``, which reads both routed netlists, in ps:
      - +37.3
      - +16.5
 
-The sign-off command extracts with the kit's via resistances and the flow
-without them, and reads the top's worst paths about 9 ps slower. The flat
+The sign-off command's extraction reads the top's worst paths about 9 ps
+slower than the flow's. An earlier version of this record put that down to via
+resistance missing from the flow; it is not missing. Both extractions use the
+kit's rules and the same via resistances (17.2 ohm on V1 to V3 down to 6.3 on
+V8, which the flow's database carries from the kit's RC settings), and they
+differ net by net: the sign-off's has a median 12.5% less capacitance and
+1.6% more resistance at the top, 12.6% and 2.0% in the slice (``make
+compare_extraction`` on F5's layout and sign-off output). The layout tool
+extracting the slice again, from its database or taken over from its DEF as
+the sign-off takes it, gives the flow's SPEF exactly (``make
+extraction_probe``), so the two extraction engines differ. The flat
 timing now reads the sign-off's extraction when ``FLAT_SPEF_DIR`` names the
 sign-off's output, as ``make signoff`` does.
 

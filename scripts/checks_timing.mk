@@ -71,3 +71,40 @@ clock_report: $(CLOCK_REPORT_INPUTS)
 	done; \
 	cat $(CHECKS_DIR)/clock_report/*.rpt; \
 	exit $$status
+
+# EXTRACTION COMPARISON
+# A report, not a check: how the sign-off command's extraction of each level
+# differs, net by net, from the flow's, on the same routed layout. It needs
+# FLAT_SPEF_DIR to name the sign-off command's output folder.
+.PHONY: compare_extraction
+compare_extraction: $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/final.spef) scripts/spef_compare.py
+	@test -n "$(FLAT_SPEF_DIR)" || { echo "compare_extraction needs FLAT_SPEF_DIR"; exit 1; }
+	@for level in $(CHECK_LEVELS); do \
+	  echo "=== $$level"; \
+	  python3 scripts/spef_compare.py $(LAYOUT_DIR)/$$level/final.spef $(FLAT_SPEF_DIR)/$$level/parasitics/SS.spef || exit 1; \
+	done
+
+# The probe behind that comparison: the slice extracted again by the layout
+# tool, once from the flow's database and once taken over from its DEF as the
+# sign-off command takes it, each with the kit's via resistances; both are
+# compared with the flow's extraction and with the sign-off's.
+.PHONY: extraction_probe
+extraction_probe: $(LAYOUT_DIR)/harq_slice/final.odb $(LAYOUT_DIR)/harq_slice/final.def \
+    $(LAYOUT_DIR)/harq_slice/final.spef scripts/extract_def.tcl scripts/spef_compare.py
+	@test -n "$(FLAT_SPEF_DIR)" || { echo "extraction_probe needs FLAT_SPEF_DIR"; exit 1; }
+	@rm -rf $(CHECKS_DIR)/extraction_probe
+	@mkdir -p $(CHECKS_DIR)/extraction_probe
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="" ODB=$(LAYOUT_DIR)/harq_slice/final.odb \
+	  OUTPUT_SPEF=$(CHECKS_DIR)/extraction_probe/from_db.spef \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_def.tcl \
+	  > $(CHECKS_DIR)/extraction_probe/from_db.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="" DEF=$(LAYOUT_DIR)/harq_slice/final.def \
+	  OUTPUT_SPEF=$(CHECKS_DIR)/extraction_probe/from_def.spef \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_def.tcl \
+	  > $(CHECKS_DIR)/extraction_probe/from_def.log 2>&1
+	@grep -h "as read:\|set:" $(CHECKS_DIR)/extraction_probe/from_db.log | sed 's/^/database /'
+	@grep -h "as read:" $(CHECKS_DIR)/extraction_probe/from_def.log | sed 's/^/DEF /'
+	@for spef in from_db from_def; do \
+	  python3 scripts/spef_compare.py $(LAYOUT_DIR)/harq_slice/final.spef $(CHECKS_DIR)/extraction_probe/$$spef.spef || exit 1; \
+	done
+	python3 scripts/spef_compare.py $(LAYOUT_DIR)/harq_slice/final.spef $(FLAT_SPEF_DIR)/harq_slice/parasitics/SS.spef

@@ -41,7 +41,8 @@ if {$level eq "harq_top"} {
 # The flat design keeps its hierarchy, so that each slice copy takes the
 # slice's own parasitics under its instance name. The wires are the flow's
 # extraction, or, where SPEF_DIR names the sign-off command's output, the
-# sign-off's own, which also counts the vias' resistance.
+# sign-off's own, which reads the same layout with less capacitance and
+# more resistance per net, and the top's worst paths slower.
 proc spef_of {level} {
   global layout corner
   if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {

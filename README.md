@@ -70,9 +70,17 @@ command's bench runs, and run names refer to the records in `runs/`.
   keep-out, clock load and supply drop, the SLVT share, and the floorplan and
   scan targets. The clock report (`make clock_report`) gives insertion delay
   and port register skew at both levels.
-* The flow's own extraction leaves out the vias' resistance, which the
-  sign-off's counts; the flow reads the top's worst paths about 9 ps faster
-  than the sign-off (F4 and F5), and so does the SPEF handed off.
+* The layout tool's extraction and the sign-off command's read different
+  parasitics from the same layout, rules and via resistances: the sign-off's
+  has about 13% less capacitance and 2% more resistance per net (medians,
+  `make compare_extraction`), and reads the top's worst path about 9 ps
+  slower (F4 and F5). The layout tool gives the same SPEF when it takes the
+  slice over from its DEF as the sign-off does (`make extraction_probe`), so
+  the difference lies in the two extraction engines; which is nearer the
+  silicon is not known here. The flow's timing and the SPEF handed off are
+  the layout tool's; the flat timing reads the sign-off's after `make
+  signoff`. An earlier note put the difference down to missing via
+  resistance, which the flow's database in fact carries.
 * `make signoff` has not yet been run whole from a clean checkout: each
   level's layout and sign-off were run separately, from the same scripts.
 * RTL freeze is declared at commit `073a321` (see `runs/index.rst`). From
