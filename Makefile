@@ -125,6 +125,13 @@ check_slvt: harq_slice_final harq_top_final
 check_slvt_case:
 	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v tests/cases/slvt_heavy.v
 
+# A report, not a check: the cells of each level by kind, from synthesis to the
+# routed netlist, behind the placed count.
+.PHONY: cell_breakdown
+cell_breakdown: harq_slice_final harq_top_final
+	python3 scripts/cell_breakdown.py \
+	  $(foreach level,harq_slice harq_top,$(level)=$(SYNTH_DIR)/$(level)/$(level).v,$(LAYOUT_DIR)/$(level)/final.v)
+
 # OWN CHECKS ON THE ROUTED LEVELS
 # What the sign-off command does not measure. Each check also has a case that
 # it must reject, built from a bad input at run time.

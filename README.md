@@ -47,7 +47,7 @@ command's bench runs, and run names refer to the records in `runs/`.
 | No unknown control output after reset | four-state simulation | none at either level | F5, `make check_four_state` |
 | Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | F1, F5 |
 | Mutants | 26 of 30, 14 of 20 in control logic | slice 26 and 18; top 27 and 16 | F1, F5 |
-| Cells as placed | about 206,000, 48 SRAMs, 1 PLL | 358,201, 48 SRAMs, 1 PLL | F5, `make check_slvt` |
+| Cells as placed | about 206,000, 48 SRAMs, 1 PLL | 358,201, 48 SRAMs, 1 PLL (74% over); 289,127 logic cells by the sign-off's count | F5, `make check_slvt`, `make cell_breakdown` |
 
 ## Status
 
@@ -87,9 +87,12 @@ command's bench runs, and run names refer to the records in `runs/`.
   there an RTL change needs a reason from a report, a review or a failing
   test. CI runs coverage at both levels.
 * The placed cell count, 358,201, is 74% above the requirement's estimate of
-  about 206,000. Every slice register has a synchronous reset and a scan
-  twin, and the SRAM inputs carry hold buffers. The planned size is to be
-  corrected rather than the function.
+  about 206,000. In each slice the 8,206 flops, the inverters on their
+  inverted outputs and the AO32 gates at their data pins make about half the
+  cells; at the top, 17,265 buffers come from layout, 9,046 of them
+  for nets into or over the slices (`make cell_breakdown`, design review
+  R11). Clock gating of the enabled register banks is the first remedy and
+  has not been tried.
 * CI took 1,270 s, 21 minutes, in its last rehearsal from a clean clone
   (commit `6ba71b7`, 8 steps passed), just over the 20 it aims at. The top's
   mutants take most of it, beside the other steps.
