@@ -113,24 +113,24 @@ are named by their plusargs.
      - moderate
      - Keep 4 banks unless synthesis is far off, and count cells again on the
        placed design.
-     - Size check of each level. Run F2 counts 359,396 cells as placed
-       (8 x 39,629 in the slices, 42,364 at the top), 74% over the
-       requirement's estimate of about 206,000; run F5 counts 358,201
-       (41,169 at the top). Listed as a miss in the README. Where the cells
-       go (``make cell_breakdown`` on F5): in each slice, 8,206 flops, 4,894
-       inverters on their inverted outputs and 3,023 AO32 gates at their data
-       pins (1,694 of which read the flop's own output, as an enable does)
-       make 16,123 of the 33,420 synthesized cells, and layout adds 2,821 buffers, 2,109 hold buffers and 1,189
-       inverters. At the top, 6,395 flops, 5,620 output inverters and 4,176
-       AO32 gates at data pins (4,038 of them holding the flop's value) make
-       16,191 of 21,829, and layout adds 17,265
-       buffers, 9,046 of them in the repair on global routes, which finds
-       7,929 nets into or over the slices whose edges it sharpens, and 2,046
-       hold buffers. The sign-off's count of logic cells over both levels
-       reads 289,127. The register count and the flop library, whose only
-       small flop has an inverted output and no enable, drive the size;
-       clock gating of the enabled register banks would take out the gates
-       that hold a flop's value, which no run has tried yet.
+     - Size check of each level. Run F2 counts 359,396 cells as placed (8 x
+       39,629 in the slices, 42,364 at the top), 74% over the requirement's
+       estimate of about 206,000; run F5 counts 358,201 (41,169 at the top).
+       Listed as a miss in the README. Where the cells go (``make
+       cell_breakdown`` on F5): in each slice, 8,206 flops, 4,894 inverters on
+       their inverted outputs and 3,023 AO32 gates at their data pins (1,694 of
+       which read the flop's own output, as an enable does) make 16,123 of the
+       33,420 synthesized cells, and layout adds 2,821 buffers, 2,109 hold
+       buffers and 1,189 inverters. At the top, 6,395 flops, 5,620 output
+       inverters and 4,176 AO32 gates at data pins (4,038 of them holding the
+       flop's value) make 16,191 of 21,829, and layout adds 17,265 buffers,
+       9,046 of them in the repair on global routes, which finds 7,929 nets
+       into or over the slices whose edges it sharpens, and 2,046 hold buffers.
+       The sign-off's count of logic cells over both levels reads 289,127. The
+       register count and the flop library, whose flops in use have only an
+       inverted output and no enable, drive the size; clock gating of the
+       enabled register banks would take out the gates that hold a flop's
+       value, which no run has tried yet.
    * - R12
      - With one input register and a credit loop of four to six cycles a slice
        takes one event every four to six cycles.
