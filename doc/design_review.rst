@@ -128,9 +128,10 @@ are named by their plusargs.
        into or over the slices whose edges it sharpens, and 2,046 hold buffers.
        The sign-off's count of logic cells over both levels reads 289,127. The
        register count and the flop library, whose flops in use have only an
-       inverted output and no enable, drive the size; clock gating of the
-       enabled register banks would take out the gates that hold a flop's
-       value, which no run has tried yet.
+       inverted output and no enable, drive the size; the design gates 74
+       register groups in each slice and 27 at the top, and gating more of the
+       enabled registers would take out the gates that hold a flop's value
+       (2,220 of the top's in the egress arbiter), which no run has tried yet.
    * - R12
      - With one input register and a credit loop of four to six cycles a slice
        takes one event every four to six cycles.

@@ -91,8 +91,9 @@ command's bench runs, and run names refer to the records in `runs/`.
   inverted outputs and the AO32 gates at their data pins make about half the
   cells; at the top, 17,265 buffers come from layout, 9,046 of them
   for nets into or over the slices (`make cell_breakdown`, design review
-  R11). Clock gating of the enabled register banks is the first remedy and
-  has not been tried.
+  R11). Clock gates already serve 74 register groups in each slice and 27 at
+  the top. Gating more of the enabled registers is the first remedy and has
+  not been tried.
 * CI took 1,270 s, 21 minutes, in its last rehearsal from a clean clone
   (commit `6ba71b7`, 8 steps passed), just over the 20 it aims at. The top's
   mutants take most of it, beside the other steps.
