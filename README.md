@@ -94,9 +94,9 @@ command's bench runs, and run names refer to the records in `runs/`.
   R11). Clock gates already serve 74 register groups in each slice and 27 at
   the top. Gating more of the enabled registers is the first remedy and has
   not been tried.
-* CI took 1,270 s, 21 minutes, in its last rehearsal from a clean clone
-  (commit `6ba71b7`, 8 steps passed), just over the 20 it aims at. The top's
-  mutants take most of it, beside the other steps.
+* CI passed in 1,150 s, 19 minutes, on the landing of commit `12c6727`,
+  within the 20 it aims at, and took 1,270 s in the rehearsal before it. The
+  top's mutants take most of it, beside the other steps.
 
 ## Building and testing
 
