@@ -394,6 +394,11 @@ every append that reaches a slice finds a slot, and a slice
 never withholds a credit because it is full, so events keep flowing to a
 full slice.
 
+Nacks and appends in flight take the entries of a 16-entry scoreboard in the
+slice. A nack, or an append to a process with nothing in flight, goes ahead
+while an entry is free and waits for one otherwise. Appends that chain onto
+an append in flight share its entry.
+
 A slice holds up to 16 acks and timeouts that wait for the release walker,
 so that a burst of releases waiting for the shared free-return port does not
 stop the nacks queued behind it. Beyond that, later commands to that slice
@@ -417,6 +422,10 @@ Throughput and latency
   other command is queued for that slice and egress is free.
 * One slice appends one segment per cycle for back-to-back segments of one
   process.
+* One slice sends the lists of its queued nacks back to back while egress is
+  free: the first descriptor of a list leaves in the cycle after the last
+  descriptor of the list before it. After a list that a new size cuts at a
+  descriptor boundary, one idle cycle may pass before the next list.
 
 Registers
 ---------

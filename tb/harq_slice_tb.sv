@@ -364,10 +364,19 @@ module harq_slice_tb;
   longint egress_beats = 0;
   longint free_words = 0;
 
+  // Egress beats by cycle, kept while a rate check asks for them
+  bit egress_logging = 1'b0;
+  longint logged_cycle [$];
+  bit logged_last [$];
+
   function automatic void take_egress(logic [136:0] data, logic last);
     int p;
     p = data[136:128];
     egress_beats++;
+    if (egress_logging) begin
+      logged_cycle.push_back(cycle);
+      logged_last.push_back(last === 1'b1);
+    end
     void'(model.check_egress_slice(data, last));
     if (egress_position == 0) begin
       recent_slots[p].delete();
@@ -755,6 +764,69 @@ module harq_slice_tb;
     end
   endtask
 
+  // Nacks waiting for egress_done hold the lowest scoreboard entries, so the first segment of a
+  // burst on an empty process takes the entry above them and the others chain onto it. Each
+  // segment is then stored one cycle after the one before, from the first on.
+  task automatic chain_on_every_entry();
+    localparam int HOLDERS = 15;
+    localparam int SEGMENTS = 6;
+    int unsigned base;
+    int unsigned value;
+    longint first_stored;
+    longint last_stored;
+    longint limit;
+    for (int p = 0; p < HOLDERS; p++) begin
+      append(260 + p, 100 + traffic_below(900));
+    end
+    drain();
+    for (int held = 0; held <= HOLDERS; held++) begin
+      done_withheld = 1'b1;
+      for (int p = 0; p < held; p++) begin
+        nack(260 + p, 0);
+      end
+      wait_sent();
+      limit = cycle + 200;
+      while (model.pending_egress() != 0 && cycle < limit) begin
+        @(negedge clk);
+      end
+      if (model.pending_egress() != 0) begin
+        fail($sformatf("%0d nacks did not leave egress while egress_done was withheld", held));
+      end
+      base = model.counter(COUNTER_APPENDS);
+      @(negedge clk);
+      reg_addr = 3'(COUNTER_APPENDS);
+      wait_cycles(2);
+      for (int i = 0; i < SEGMENTS; i++) begin
+        append(280 + held, 100 + traffic_below(1900));
+      end
+      first_stored = -1;
+      last_stored = -1;
+      limit = cycle + 20 * SEGMENTS;
+      while (last_stored < 0 && cycle < limit) begin
+        @(negedge clk);
+        value = reg_rdata;
+        if (first_stored < 0 && value >= base + 1) begin
+          first_stored = cycle;
+        end
+        if (value >= base + SEGMENTS) begin
+          last_stored = cycle;
+        end
+      end
+      if (first_stored < 0 || last_stored < 0) begin
+        fail($sformatf("process %0d: %0d appends beside %0d nacks in flight not counted", 280 + held, SEGMENTS, held));
+      end else if (last_stored - first_stored > SEGMENTS) begin
+        fail($sformatf("process %0d: %0d back-to-back appends beside %0d nacks in flight stored over %0d cycles",
+                       280 + held, SEGMENTS, held, last_stored - first_stored + 1));
+      end
+      done_withheld = 1'b0;
+      drain();
+    end
+    for (int p = 0; p <= HOLDERS; p++) begin
+      nack(280 + p, 0);
+    end
+    drain();
+  endtask
+
   task automatic test_append_burst();
     measure_append_burst(12, 1, 96, "append_cycles_per_segment");
     measure_append_burst(77, 1, 64, "append_cycles_per_segment_odd");
@@ -816,6 +888,10 @@ module harq_slice_tb;
     nack(121, 0);
     drain();
     check_counters("after appends mixed with walks");
+
+    // Chains from every scoreboard entry
+    chain_on_every_entry();
+    check_counters("after chains from every scoreboard entry");
   endtask
 
   // NACK LATENCY AT THE SLICE PINS
@@ -941,6 +1017,85 @@ module harq_slice_tb;
     end
     drain();
     check_counters("after back-to-back splits");
+
+    // Queued lists back to back, whole and cut at boundaries
+    check_queued_lists(64, '{6, 1, 3, 2, 4, 1, 2, 5}, '{0, 0, 0, 0, 0, 0, 0, 0}, "whole lists");
+    check_queued_lists(72, '{6, 3, 2, 4, 1, 3, 2, 2}, '{0, 1, 1, 0, 0, 1, 1, 0}, "lists cut at boundaries");
+    check_counters("after queued lists");
+  endtask
+
+  // QUEUED LISTS
+  // Nacks of the processes from first upward, sent back to back once every list is stored, with egress always
+  // ready. A cut list gets a size on one of its inner descriptor boundaries, the others a size that
+  // takes the whole list. The first list must be whole and the longest, so that the nacks behind it
+  // are queued in the slice before it ends.
+  task automatic check_queued_lists(int first, int lengths [$], bit cut [$], string what);
+    int lists;
+    int sizes [$];
+    int list_index;
+    int inner_idle;
+    int idle;
+    int allowed;
+    string seen;
+    lists = lengths.size();
+    set_pressure(100, 100);
+    for (int i = 0; i < lists; i++) begin
+      append_list(first + i, lengths[i], 100, 1000);
+    end
+    drain();
+
+    // Nack sizes
+    for (int i = 0; i < lists; i++) begin
+      int p;
+      p = first + i;
+      if (cut[i]) begin
+        sizes.push_back(list_ends[p][traffic_below(lengths[i] - 1)]);
+      end else begin
+        case (i % 3)
+          0: sizes.push_back(0);
+          1: sizes.push_back(list_size[p]);
+          default: sizes.push_back(list_size[p] + 1 + traffic_below(1000));
+        endcase
+      end
+    end
+
+    logged_cycle.delete();
+    logged_last.delete();
+    egress_logging = 1'b1;
+    for (int i = 0; i < lists; i++) begin
+      nack(first + i, sizes[i]);
+    end
+    drain();
+    egress_logging = 1'b0;
+
+    // Idle cycles between lists
+    list_index = 0;
+    inner_idle = 0;
+    seen = "";
+    for (int b = 1; b < logged_cycle.size(); b++) begin
+      idle = int'(logged_cycle[b] - logged_cycle[b - 1]) - 1;
+      if (!logged_last[b - 1]) begin
+        inner_idle += idle;
+      end else begin
+        allowed = cut[list_index] ? 1 : 0;
+        seen = {seen, $sformatf(" %0d", idle)};
+        if (idle > allowed) begin
+          fail($sformatf("%s: %0d idle egress cycles between the lists of processes %0d and %0d (nack size %0d), at most %0d",
+                         what, idle, first + list_index, first + list_index + 1, sizes[list_index], allowed));
+        end
+        list_index++;
+      end
+    end
+    $display("queued lists (%s): idle cycles between lists%s, %0d inside lists, %0d beats", what, seen, inner_idle,
+             logged_cycle.size());
+    if (list_index != lists - 1 || logged_cycle.size() == 0 || !logged_last[logged_cycle.size() - 1]) begin
+      fail($sformatf("%s: %0d lists seen on egress, expected %0d", what, list_index + 1, lists));
+    end
+
+    for (int i = 0; i < lists; i++) begin
+      ack(first + i);
+    end
+    drain();
   endtask
 
   // FULL

@@ -556,6 +556,89 @@ module harq_top_tb;
       check_references_returned();
     endtask
 
+    // APPENDS BESIDE A FULL SCOREBOARD
+    // With egress stopped, thirteen nacks of one slice fill its egress path and rebuild queue and
+    // hold the lowest thirteen scoreboard entries. A segment of one new process and two of another
+    // must still be stored, the last one chained, while events on empty processes keep the process
+    // table's read port busy in every cycle. The counter is read in the middle of that stream.
+    static task automatic check_beside_full_scoreboard();
+      localparam int HOLDERS = 13;
+      localparam int STREAM = 80;
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 0; p < HOLDERS; p++) send_list(make_process_id(c, 140 + p), 1);
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        int segments_before;
+        logic [31:0] stored;
+        egress_ready_percent = 0;
+        for (int p = 0; p < HOLDERS; p++) send_nack(make_process_id(c, 140 + p), 0);
+        wait_cycles(60);
+        segments_before = accept_count[INGRESS];
+        send_segment(make_process_id(c, 170), 500);
+        send_segment(make_process_id(c, 171), 600);
+        send_segment(make_process_id(c, 171), 700);
+        for (int i = 0; i < STREAM; i++) begin
+          command_t command;
+          command = new_command(make_process_id(c, 200 + i));
+          command.after_channel = INGRESS;
+          command.after_count = segments_before + 3;
+          command_queue[ACK].push_back(command);
+        end
+        while (accept_count[INGRESS] < segments_before + 3) @(cycle_done);
+        wait_cycles(20);
+        axi_read(counter_address(c, COUNTER_APPENDS), stored);
+        if (command_queue[ACK].size() == 0)
+          fail($sformatf("cell %0d: the event stream ended before the appends counter was read", c));
+        if (stored !== model.slices[c].counter(COUNTER_APPENDS))
+          fail($sformatf("cell %0d: %0d appends stored beside %0d nacks in flight, expected %0d", c, stored, HOLDERS,
+                         model.slices[c].counter(COUNTER_APPENDS)));
+        egress_ready_percent = 100;
+        wait_quiet();
+      end
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        send_nack(make_process_id(c, 170), 0);
+        send_nack(make_process_id(c, 171), 0);
+      end
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        for (int p = 0; p < HOLDERS; p++) send_ack(make_process_id(c, 140 + p));
+        send_ack(make_process_id(c, 170));
+        send_timeout(make_process_id(c, 171));
+      end
+      wait_quiet();
+      check_references_returned();
+    endtask
+
+    // FOLLOWING APPENDS BESIDE TABLE READS
+    // Segments of processes A, B and A again: the second segment of A follows the older one and
+    // reads A's entry in the append engine once B's segment is written back. Events on empty
+    // processes, offered from a sweep of cycles after the segments, take the process table's read
+    // port in the cycles around that read. A nack of each list then shows an entry read too early
+    // or for the wrong process.
+    static task automatic check_follow_beside_reads(int offsets);
+      for (int c = 0; c < NUM_CELLS; c++) begin
+        for (int offset = 0; offset < offsets; offset++) begin
+          int segments_before;
+          segments_before = accept_count[INGRESS];
+          send_segment(make_process_id(c, 300 + 2 * offset), 400);
+          send_segment(make_process_id(c, 301 + 2 * offset), 500);
+          send_segment(make_process_id(c, 300 + 2 * offset), 600);
+          while (accept_count[INGRESS] < segments_before + 3) @(cycle_done);
+          wait_cycles(offset);
+          for (int i = 0; i < 8; i++) send_ack(make_process_id(c, 400 + i));
+          wait_cycles(40);
+        end
+        wait_quiet();
+      end
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 300; p < 300 + 2 * offsets; p++) send_nack(make_process_id(c, p), 0);
+      wait_quiet();
+      for (int c = 0; c < NUM_CELLS; c++)
+        for (int p = 300; p < 300 + 2 * offsets; p++) send_ack(make_process_id(c, p));
+      wait_quiet();
+      check_references_returned();
+    endtask
+
     // APPEND RATE
     // Back-to-back segments of one process go into an idle slice at one per cycle.
     static task automatic check_append_rate(int segments);
@@ -1329,6 +1412,8 @@ module harq_top_tb;
 
     steps::check_split_then_append();
     steps::check_interleaved_appends();
+    steps::check_follow_beside_reads(6);
+    steps::check_beside_full_scoreboard();
     steps::check_held_acks();
     for (int front = 0; front < 4; front++) steps::check_held_nack(front);
     steps::check_all_counters();
