@@ -203,3 +203,13 @@ Table
      - 0
      - 293,232
      - F5_top_signoff
+   * - M1
+     - both
+     - bench, mutants, gatesim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - M1_mutant_survivors

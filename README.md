@@ -46,7 +46,7 @@ command's bench runs, and run names refer to the records in `runs/`.
 | Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,103 flops, top chains of 4,476 to 4,529 | F5, `make check_scan_shift` |
 | No unknown control output after reset | four-state simulation | none at either level | F5, `make check_four_state` |
 | Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | F1, F5 |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 26 and 18; top 27 and 16 | F1, F5 |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 28 and 19, on the benches of `4c614a9` (F1 and F5: slice 26 and 18, top 27 and 16) | M1 |
 | Cells as placed | about 206,000, 48 SRAMs, 1 PLL | 358,201, 48 SRAMs, 1 PLL (74% over); 289,127 logic cells by the sign-off's count | F5, `make check_slvt`, `make cell_breakdown` |
 
 ## Status
@@ -70,6 +70,13 @@ command's bench runs, and run names refer to the records in `runs/`.
   keep-out, clock load and supply drop, the SLVT share, and the floorplan and
   scan targets. The clock report (`make clock_report`) gives insertion delay
   and port register skew at both levels.
+* The mutants that survived F1 and F5 were answered with new bench checks
+  where they change what the ports show; the six left are two bank-number
+  bits that four banks never set, a long counter, an equivalent mutant whose
+  proof did not finish on the top, and two resets whose values are never
+  read (`runs/M1_mutant_survivors.rst`). The benches of `4c614a9` have passed
+  bench, coverage, gate-level and mutant runs of the sign-off command, but
+  no whole sign-off run.
 * The layout tool's extraction and the sign-off command's read different
   parasitics from the same layout, rules and via resistances: the sign-off's
   has about 13% less capacitance and 2% more resistance per net (medians,
