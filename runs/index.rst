@@ -5,7 +5,8 @@ Each row is one run that reached the stage given. Timing is at SS for setup
 and at FF for hold, in ps. Runs P1 to T11 were made on netlists of the first
 RTL; F1 is the build of commit ``fffb3ec``, F2 that of ``a6e3238``, F3 that
 of ``24e96fb``, F4 that of ``d489643``, G that of ``4fce68d`` and F5 that of
-``6ee12f2``, as their records say. Area is the
+``6ee12f2``, as their records say. C1 is ``make signoff`` on a clean
+checkout of ``12c6727``, which rebuilt F1 and F5. Area is the
 die.
 
 RTL freeze
@@ -203,6 +204,16 @@ Table
      - 0
      - 293,232
      - F5_top_signoff
+   * - C1
+     - both
+     - GDS, sign-off
+     - +23.6 (flat, sign-off extraction)
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 293,232
+     - C1_make_signoff
    * - M1
      - both
      - bench, mutants, gatesim

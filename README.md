@@ -11,17 +11,19 @@ reference to the L2 buffer manager.
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**Both levels are signed off.** The slice passed a whole sign-off run
-(`SIGNOFF PASS harq_slice`, run F1), and so did the top on run F5
-(`SIGNOFF PASS harq_top`), with the slice's GDS unchanged between them and
-nothing on the pending list. The project's own checks pass on F5. Open
-points are listed under Status.
+**Both levels are signed off.** `make signoff` on a clean checkout of commit
+`12c6727` rebuilt both levels to GDS, gave `SIGNOFF PASS harq_slice` and
+`SIGNOFF PASS harq_top`, and passed the project's own checks (run C1, in
+`runs/C1_make_signoff.rst`), with nothing on the pending list. Its layouts are
+those of runs F1 (slice) and F5 (top), rebuilt to the same netlists, DEF and
+GDS content. Open points are listed under Status.
 
 ## Targets and results
 
 Run F5 is the build of commit `6ee12f2`, whose RTL (frozen at `073a321`) and
 layout scripts are those of this tree. The slice is the one of run F1, rebuilt
-from the same inputs to the same GDS. Bench figures come from the sign-off
+from the same inputs to the same GDS. Run C1 rebuilt both levels from a clean
+checkout and gave the same sign-off figures. Bench figures come from the sign-off
 command's bench runs, and run names refer to the records in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -88,8 +90,12 @@ command's bench runs, and run names refer to the records in `runs/`.
   the layout tool's; the flat timing reads the sign-off's after `make
   signoff`. An earlier note put the difference down to missing via
   resistance, which the flow's database in fact carries.
-* `make signoff` has not yet been run whole from a clean checkout: each
-  level's layout and sign-off were run separately, from the same scripts.
+* `make signoff` ran whole from a clean checkout of `12c6727` in 209
+  minutes (run C1). The commits after it change benches, documents, report
+  scripts and a comment in the flat timing script, not the RTL, constraints
+  or layout scripts; their benches
+  have passed the sign-off command's bench, coverage, gate-level and mutant
+  runs (M1) but not a whole run.
 * RTL freeze is declared at commit `073a321` (see `runs/index.rst`). From
   there an RTL change needs a reason from a report, a review or a failing
   test. CI runs coverage at both levels.
