@@ -180,7 +180,7 @@ slice instead of three, ``harq_interlock`` does not show the bypass fault
 (873,941 states, no error), and the chaining fault needs three appends in the
 slice, so three is its smallest useful size.
 
-We also ran ``harq_interlock`` with the held descriptor written only when
+``harq_interlock`` was also run with the held descriptor written only when
 another append is queued. The liveness property then fails (128,568 states),
 because the last segment of a block never retires and every later command on
 its process waits for it.

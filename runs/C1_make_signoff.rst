@@ -107,12 +107,13 @@ More DRC windows
 
 The sign-off command runs the DRC deck on a draw of windows. Two more draws of
 the slice (``--only drc --seed 2`` and ``--seed 3``, 54 windows each) passed
-on C1's layout. A draw of the top with ``--seed 2`` is listed below when it
-has finished.
+on C1's layout. A draw of the top with ``--seed 2`` on C1's layout was cut
+off when the machine stopped, before it reported; the same draw passed on the
+layout of run C2.
 
 What was not run
 ----------------
 
 The run did not use ``--record``, so ``runs/signoff.csv`` keeps the figures of
-F1 and F5, which are the same. No whole run has been made on the benches of
-run M1.
+F1 and F5, which are the same. The benches of run M1 came after C1; run C2
+ran them whole.

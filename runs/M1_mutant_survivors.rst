@@ -2,10 +2,10 @@ M1: tests for the surviving mutants
 ===================================
 
 The whole sign-off runs of F1 (slice) and F5 (top) passed their mutant bars
-with 13 survivors between them: 6 of the slice's draw and 7 of the top's. We
-went through each one against the RTL, added checks to the benches where the
-mutant changes what the ports show, and wrote down why the others can't be
-caught by a short run. The RTL and the draw are unchanged. The runs below are
+with 13 survivors between them: 6 of the slice's draw and 7 of the top's.
+Each was read against the RTL; the benches gained checks where the mutant
+changes what the ports show, and the others are listed with the reason a
+short run can't catch them. The RTL and the draw are unchanged. The runs below are
 ``signoff run --only`` runs of the sign-off command on the new benches, each
 with its own output folder, on the RTL frozen at ``073a321``.
 
@@ -155,5 +155,6 @@ Runs
 
 M1-a was made before the slice's queued-lists check was added, which does not
 touch the top's bench. M1-b and M1-c ran on the slice netlists of F1, and M1-d
-on the top netlists of F5. No whole sign-off run has been made on the new
-benches.
+on the top netlists of F5. Run C2, ``make signoff`` on a clean checkout of
+``c7c6029``, then ran the new benches in whole sign-off runs of both levels,
+with the same mutant figures (``runs/C2_make_signoff.rst``).

@@ -16,7 +16,9 @@ reference to the L2 buffer manager.
 `SIGNOFF PASS harq_top`, and passed the project's own checks (run C1, in
 `runs/C1_make_signoff.rst`), with nothing on the pending list. Its layouts are
 those of runs F1 (slice) and F5 (top), rebuilt to the same netlists, DEF and
-GDS content. Open points are listed under Status.
+GDS content. `make signoff` on a clean checkout of `c7c6029`, which adds the
+stronger benches of run M1, passed the same way in 198 minutes (run C2, in
+`runs/C2_make_signoff.rst`). Open points are listed under Status.
 
 ## Targets and results
 
@@ -48,7 +50,7 @@ command's bench runs, and run names refer to the records in `runs/`.
 | Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,103 flops, top chains of 4,476 to 4,529 | F5, `make check_scan_shift` |
 | No unknown control output after reset | four-state simulation | none at either level | F5, `make check_four_state` |
 | Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | F1, F5 |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 28 and 19, on the benches of `4c614a9` (F1 and F5: slice 26 and 18, top 27 and 16) | M1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 28 and 19, on the benches of `4c614a9` (F1 and F5: slice 26 and 18, top 27 and 16) | M1, C2 |
 | Cells as placed | about 206,000, 48 SRAMs, 1 PLL | 358,201, 48 SRAMs, 1 PLL (74% over); 289,127 logic cells by the sign-off's count | F5, `make check_slvt`, `make cell_breakdown` |
 
 ## Status
@@ -76,9 +78,8 @@ command's bench runs, and run names refer to the records in `runs/`.
   where they change what the ports show; the six left are two bank-number
   bits that four banks never set, a long counter, an equivalent mutant whose
   proof did not finish on the top, and two resets whose values are never
-  read (`runs/M1_mutant_survivors.rst`). The benches of `4c614a9` have passed
-  bench, coverage, gate-level and mutant runs of the sign-off command, but
-  no whole sign-off run.
+  read (`runs/M1_mutant_survivors.rst`). Run C2 ran these benches in whole
+  sign-off runs of both levels, which passed.
 * The layout tool's extraction and the sign-off command's read different
   parasitics from the same layout, rules and via resistances: the sign-off's
   has about 13% less capacitance and 2% more resistance per net (medians,
@@ -91,11 +92,18 @@ command's bench runs, and run names refer to the records in `runs/`.
   signoff`. An earlier note put the difference down to missing via
   resistance, which the flow's database in fact carries.
 * `make signoff` ran whole from a clean checkout of `12c6727` in 209
-  minutes (run C1). The commits after it change benches, documents, report
-  scripts and a comment in the flat timing script, not the RTL, constraints
-  or layout scripts; their benches
-  have passed the sign-off command's bench, coverage, gate-level and mutant
-  runs (M1) but not a whole run.
+  minutes (run C1), and of `c7c6029` in 198 minutes (run C2). The commits
+  between them change benches, documents, report scripts and a comment in
+  the flat timing script, not the RTL, constraints or layout scripts. C2's
+  clone had no locked limits beside it, so its whole runs report the lock
+  check as not applicable; the lock check run alone on that clone passed at
+  both levels. In C2 the top's power reads 385.0 mW and its drop 2.13% (VDD)
+  and 2.20% (VSS), against C1's 386.3 mW, 2.14% and 2.21%, since the power
+  check's activity comes from the new benches.
+* DRC is judged on a draw of windows. Besides the whole runs' draws, the
+  slice passed two more (`--seed 2` and `--seed 3`, 54 windows each, on C1)
+  and the top one more (`--seed 2`, 602 windows, on C2); windows that no
+  draw took were not checked.
 * RTL freeze is declared at commit `073a321` (see `runs/index.rst`). From
   there an RTL change needs a reason from a report, a review or a failing
   test. CI runs coverage at both levels.
@@ -108,7 +116,9 @@ command's bench runs, and run names refer to the records in `runs/`.
   the top. Gating more of the enabled registers is the first remedy and has
   not been tried.
 * CI passed in 1,150 s, 19 minutes, on the landing of commit `12c6727`,
-  within the 20 it aims at, and took 1,270 s in the rehearsal before it. The
+  within the 20 it aims at, and took 1,270 s in the rehearsal before it. A
+  rehearsal on a clean clone of `c7c6029`, with an empty home, passed in
+  1,038 s beside run C2's layout. The
   top's mutants take most of it, beside the other steps.
 
 ## Building and testing
