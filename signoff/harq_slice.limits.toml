@@ -27,3 +27,9 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE
+# The slice at 53% utilization: 187.5 x 131.8 um at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 24950

@@ -67,6 +67,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# OUTLINE
+# Eight slices at 53% utilization in two rows around the spine: 853.8 x 343.4 um at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 296200
+
 [[goal]]
 figure = "bench_nack_latency_cycles"
 max = 12
