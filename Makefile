@@ -47,10 +47,10 @@ layout: harq_slice_place harq_top_place
 equiv: $(EQUIV_DIR)/harq_slice/equivalent
 
 # HAND-OFF VIEWS
-# The GDS, netlist, parasitics, constraints, abstract and timing views of both levels.
-HANDOFF_FILES := final.gds final.v final.spef final.sdc final.shift.sdc
+# The GDS, abstract, timing views, netlist, parasitics and constraints of both
+# levels, gathered in build/views.
 .PHONY: views
-views: harq_slice_views harq_top_views $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,$(HANDOFF_FILES)))
+views: harq_slice_views harq_top_views handoff_views
 
 # CONTINUOUS INTEGRATION
 # The benches of both levels with their mutants and coverage, the slice through placement,
@@ -135,9 +135,10 @@ cell_breakdown: harq_slice_final harq_top_final
 # OWN CHECKS ON THE ROUTED LEVELS
 # What the sign-off command does not measure. Each check also has a case that
 # it must reject, built from a bad input at run time.
-OWN_CHECKS := check_slvt check_flat_timing clock_report check_pll check_scan_shift check_four_state
+OWN_CHECKS := check_slvt check_flat_timing clock_report check_pll check_scan_shift check_four_state \
+  check_handoff_timing
 OWN_CHECK_CASES := check_slvt_case check_flat_timing_case check_pll_case check_scan_shift_case \
-  check_four_state_case
+  check_four_state_case check_handoff_timing_case
 
 .PHONY: own_checks own_check_cases
 own_checks:
@@ -159,11 +160,13 @@ own_check_cases:
 # SIGN-OFF
 # Every level from its sources to GDS, the slice first because the top reads its
 # views, then the command on each level and the project's own checks, whose
-# flat timing then reads the sign-off's extraction.
+# flat timing then reads the sign-off's extraction. SIGNOFF_FLAGS passes
+# --record, which writes runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: harq_slice_final harq_slice_gds harq_slice_views harq_top_final harq_top_gds harq_top_views
+signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds views pll_views
 	status=0; \
-	$(SIGNOFF) run signoff/harq_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/harq_top.toml || status=1; \
+	$(SIGNOFF) run signoff/harq_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/harq_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks FLAT_SPEF_DIR=build/signoff || status=1; \
 	exit $$status

@@ -75,20 +75,10 @@ $(call layout_stage,$(1),eco,10,$(LAYOUT_DIR)/$(1)/9_route.odb,CORNERS="$(REPAIR
 $(if $($(1)_SHIFT_SDC),$(call layout_stage,$(1),shift_eco,11,$(LAYOUT_DIR)/$(1)/10_eco.odb,\
   CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$($(1)_SHIFT_SDC) MODE=shift,flow/eco.tcl $($(1)_SHIFT_SDC)))
 
-# The last ECO stage writes the final database's DEF, netlist and SPEF. The
-# constraints handed off are the level's functional ones, not the flow's, which
-# leave the scan enable free.
+# The last ECO stage writes the final database's DEF, netlist and SPEF.
 $(1)_LAST_STAGE := $(if $($(1)_SHIFT_SDC),11_shift_eco,10_eco)
 
 $(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/$$($(1)_LAST_STAGE).odb
-	cp $$< $$@
-
-$(LAYOUT_DIR)/$(1)/final.sdc: $$($(1)_SDC)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(LAYOUT_DIR)/$(1)/final.shift.sdc: constraints/$(1).shift.sdc
-	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef: \
@@ -157,6 +147,88 @@ $(1)_views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_abstracts,$(level))))
+
+# HAND-OFF VIEWS
+# build/views holds what the chip takes for each level, and the PLL's views,
+# which the top's timing views read. The parasitics handed off are those that
+# the sign-off times, from the open extractor on the routed DEF with the kit's
+# rules and via resistances. The layout tool's extraction of the same layout
+# reads about 13% more capacitance per net and cannot stand in for it, so it is
+# handed off beside them under its own name. The kit has one RC set, so the
+# three corners' files hold the same extraction. The constraints are the
+# project's, read once with all three corners and written again with every
+# variable, collection and reference pin resolved.
+VIEWS_DIR := build/views
+VIEW_MODES := func shift
+PLL_VIEWS := core_pll.lef $(foreach corner,$(LAYOUT_CORNERS),core_pll_$(corner).lib)
+EXTRACTOR ?= openroad
+
+# The PLL's committed views are generated again under build/pll, where the
+# sign-off compares them with the committed ones.
+.PHONY: pll_views
+pll_views: pll/make_views.py
+	python3 pll/make_views.py build/pll
+
+$(VIEWS_DIR)/core_pll/%: pll/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# $(1) level
+define handoff_views
+$(LAYOUT_DIR)/$(1)/rcx.inputs: $(LAYOUT_DIR)/$(1)/final.def scripts/extract_def.tcl $$($(1)_BLOCK_LEFS)
+	$$(content_stamp)
+
+$(VIEWS_DIR)/$(1)/$(1).ss.rcx.spef: $(LAYOUT_DIR)/$(1)/rcx.inputs
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" DEF=$(LAYOUT_DIR)/$(1)/final.def \
+	  OUTPUT_SPEF=$$@ $(EXTRACTOR) -exit -no_init -no_splash -threads 1 scripts/extract_def.tcl \
+	  > $(LAYOUT_DIR)/$(1)/logs/rcx.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/logs/rcx.log; exit 1; }
+
+$(VIEWS_DIR)/$(1)/$(1).tt.rcx.spef $(VIEWS_DIR)/$(1)/$(1).ff.rcx.spef: $(VIEWS_DIR)/$(1)/$(1).ss.rcx.spef
+	cp $$< $$@
+
+$(LAYOUT_DIR)/$(1)/handoff_sdc_%.inputs: $(foreach corner,$(LAYOUT_CORNERS),$(VIEWS_DIR)/$(1)/$(1).$(corner).rcx.spef) \
+    constraints/$(1).%.sdc flow/handoff_sdc.tcl $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS)
+	$$(content_stamp)
+
+$(VIEWS_DIR)/$(1)/$(1).%.sdc: $(LAYOUT_DIR)/$(1)/handoff_sdc_%.inputs
+	DESIGN=$(1) MODE=$$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
+	  BLOCK_LIBS="$$($(1)_VIEW_LIBS)" DEF=$(LAYOUT_DIR)/$(1)/final.def \
+	  SPEF=$(VIEWS_DIR)/$(1)/$(1).CORNER.rcx.spef SDC=constraints/$(1).$$*.sdc OUTPUT_SDC=$$@ \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff_sdc.tcl \
+	  > $(LAYOUT_DIR)/$(1)/logs/handoff_sdc_$$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(1)/$(1).gds: $(LAYOUT_DIR)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).v: $(LAYOUT_DIR)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).flow.spef: $(LAYOUT_DIR)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(LAYOUT_DIR)/$(1)/handoff_sdc_$(mode).inputs)
+
+$(1)_HANDOFF := $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1).flow.spef \
+  $(foreach corner,$(LAYOUT_CORNERS),$(1)_$(corner).lib $(1).$(corner).rcx.spef) \
+  $(foreach mode,$(VIEW_MODES),$(1).$(mode).sdc))
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_views,$(level))))
+
+.PHONY: handoff_views
+handoff_views: $(foreach level,$(LAYOUT_LEVELS),$($(level)_HANDOFF)) $(addprefix $(VIEWS_DIR)/core_pll/,$(PLL_VIEWS))
 
 # BOTH LEVELS TO GDS
 # The slice first, since the top reads its views and its GDS.

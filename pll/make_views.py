@@ -1,5 +1,9 @@
 import os
-root = os.path.dirname(os.path.abspath(__file__))
+import sys
+
+# The views are written beside this script, or into the folder given.
+root = sys.argv[1] if len(sys.argv) > 1 else os.path.dirname(os.path.abspath(__file__))
+os.makedirs(root, exist_ok=True)
 
 # LEF
 pins = ["out_div[1]", "out_div[0]", "fb_div[5]", "fb_div[4]", "fb_div[3]", "fb_div[2]", "fb_div[1]", "fb_div[0]",

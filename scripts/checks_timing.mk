@@ -108,3 +108,45 @@ extraction_probe: $(LAYOUT_DIR)/harq_slice/final.odb $(LAYOUT_DIR)/harq_slice/fi
 	  python3 scripts/spef_compare.py $(LAYOUT_DIR)/harq_slice/final.spef $(CHECKS_DIR)/extraction_probe/$$spef.spef || exit 1; \
 	done
 	python3 scripts/spef_compare.py $(LAYOUT_DIR)/harq_slice/final.spef $(FLAT_SPEF_DIR)/harq_slice/parasitics/SS.spef
+
+# HAND-OFF TIMING
+# A plain timing session with nothing but the hand-off views of one level, in
+# each mode and corner. The check fails where a constraint file reads another
+# file, or where a level's worst setup or hold slack lies more than the
+# tolerance from the sign-off's figure for the same mode and corner.
+HANDOFF_TIMER ?= sta
+HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_CORNERS := ss tt ff
+SIGNOFF_DIR ?= build/signoff
+
+# $(1) views folder, $(2) level, $(3) mode, $(4) corner, $(5) output folder
+handoff_session = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(1) LEVEL=$(2) MODE=$(3) CORNER=$(4) \
+  $(HANDOFF_TIMER) -no_init -exit scripts/handoff_timing.tcl > $(5)/$(2).$(3).$(4).log 2>&1
+
+.PHONY: check_handoff_timing check_handoff_timing_case
+check_handoff_timing: handoff_views scripts/handoff_timing.tcl scripts/handoff_compare.py
+	@rm -rf $(CHECKS_DIR)/handoff_timing
+	@mkdir -p $(CHECKS_DIR)/handoff_timing
+	@for level in $(CHECK_LEVELS); do \
+	  for mode in $(CHECK_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      ( $(call handoff_session,$(VIEWS_DIR),$$level,$$mode,$$corner,$(CHECKS_DIR)/handoff_timing) \
+	        || tail -3 $(CHECKS_DIR)/handoff_timing/$$level.$$mode.$$corner.log ) & \
+	    done; \
+	  done; \
+	  wait; \
+	done
+	python3 scripts/handoff_compare.py $(HANDOFF_TOLERANCE_PS) $(SIGNOFF_DIR) $(VIEWS_DIR) \
+	  $(CHECKS_DIR)/handoff_timing/*.log
+
+# The check must fail on constraints whose port budgets count from the ideal
+# clock edge instead of the reference pins.
+check_handoff_timing_case: handoff_views scripts/handoff_timing.tcl scripts/handoff_compare.py
+	@rm -rf $(CHECKS_DIR)/handoff_timing_case
+	@mkdir -p $(CHECKS_DIR)/handoff_timing_case/views
+	cp -r $(VIEWS_DIR)/harq_slice $(CHECKS_DIR)/handoff_timing_case/views/
+	sed -E -i 's/ -reference_pin \[get_pins (\{[^}]*\}|[^] ]*)\]//' \
+	  $(CHECKS_DIR)/handoff_timing_case/views/harq_slice/harq_slice.func.sdc
+	$(call handoff_session,$(CHECKS_DIR)/handoff_timing_case/views,harq_slice,func,ss,$(CHECKS_DIR)/handoff_timing_case)
+	! python3 scripts/handoff_compare.py $(HANDOFF_TOLERANCE_PS) $(SIGNOFF_DIR) \
+	  $(CHECKS_DIR)/handoff_timing_case/views $(CHECKS_DIR)/handoff_timing_case/harq_slice.func.ss.log

@@ -253,6 +253,16 @@ lef = "pll/core_pll.lef"
 lib = { slow = "pll/core_pll_ss.lib", typical = "pll/core_pll_tt.lib", fast = "pll/core_pll_ff.lib" }
 model = ["pll/core_pll.v"]
 
+# COMMITTED VIEWS
+# make signoff generates the PLL's committed views again under build/pll.
+[[rebuilt]]
+committed = "pll/core_pll.lef"
+built = "build/pll/core_pll.lef"
+
+[[rebuilt]]
+committed = "pll/core_pll_*.lib"
+built = "build/pll/core_pll_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
