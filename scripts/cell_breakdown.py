@@ -6,7 +6,8 @@ count of both netlists by kind (the cell name without drive strength and
 threshold flavour), the eight kinds that changed most between them, and, on the
 synthesized netlist, how many inverters read a flop's inverted output and how
 many AO32 gates drive a flop's data pin and how many of those read that
-flop's own output, as an enable does. Fillers and tap cells are counted
+flop's own output, as an enable does, and, on the routed netlist, where the
+chain of delay cells and buffers behind each delay cell ends. Fillers and tap cells are counted
 apart, since the placed count leaves them out. Fails on a netlist without any
 kit cell, or on an instance line it can't read.
 """
@@ -18,6 +19,9 @@ INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+(\S+)\s*\((.*?)\);", re
 KIND = re.compile(r"^(.+?)(x\d+\w*|xp\d+)?_ASAP7_75t_(?:R|L|SL)$")
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 PHYSICAL = ("FILLER", "FILLERxp5", "TAPCELL", "DECAP")
+MACRO = re.compile(r"^\s*(fakeram_\w+)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+MACRO_PIN = re.compile(r"\.(\w+)\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 
 
 def read(path):
@@ -33,6 +37,56 @@ def read(path):
     if not cells:
         sys.exit(f"{path}: no kit cell")
     return cells
+
+
+def sram_inputs(path):
+    nets = set()
+    for match in MACRO.finditer(open(path).read()):
+        for pin, value in MACRO_PIN.findall(match.group(3)):
+            if pin == "rd_out":
+                continue
+            for net in value.strip("{}").split(","):
+                nets.add(net.strip())
+    return nets
+
+
+def delay_cell_ends(cells, srams):
+    # SRAM inputs first, then scan inputs, flop data pins and other pins
+    sinks = collections.defaultdict(list)
+    for kind, pins in cells:
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                sinks[net].append((kind, pin, pins))
+    ends = collections.Counter()
+    for kind, pins in cells:
+        if not kind.startswith("HB"):
+            continue
+        found = set()
+        pending = [pins.get("Y")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen or net is None:
+                continue
+            seen.add(net)
+            if net in srams:
+                found.add("SRAM inputs")
+            for sink_kind, pin, sink_pins in sinks.get(net, []):
+                if sink_kind.startswith("HB") or sink_kind.startswith("BUF"):
+                    pending.append(sink_pins.get("Y"))
+                elif pin == "SI":
+                    found.add("scan inputs")
+                elif pin == "D":
+                    found.add("flop data pins")
+                else:
+                    found.add("other pins")
+        for end in ("SRAM inputs", "scan inputs", "flop data pins", "other pins"):
+            if end in found:
+                ends[end] += 1
+                break
+        else:
+            ends["ports"] += 1
+    return ends
 
 
 def physical(kind):
@@ -79,6 +133,9 @@ def main():
                     holding += 1
         print(f"  synthesized: {inverters} inverters read a flop's QN; {muxes} AO32 drive a flop's D, "
               f"{holding} of them reading that flop's own output")
+        ends = delay_cell_ends(routed, sram_inputs(routed_path))
+        print(f"  routed: {sum(ends.values())} delay cells, by where their chain ends: "
+              + ", ".join(f"{count} at {end}" for end, count in ends.most_common()))
 
 
 if __name__ == "__main__":
