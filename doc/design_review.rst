@@ -126,10 +126,15 @@ are named by their plusargs.
        flop's value) make 16,191 of 21,829, and layout adds 17,265 buffers,
        9,046 of them in the repair on global routes, which finds 7,929 nets
        into or over the slices whose edges it sharpens, and 2,046 hold buffers.
-       The sign-off's count of logic cells over both levels reads 289,127. The
-       register count and the flop library, whose flops in use have only an
-       inverted output and no enable, drive the size; the design gates 74
-       register groups in each slice and 27 at the top, and gating more of the
+       Of the delay cells, 1,428 in a slice and 962 at the top lead to scan
+       inputs, where hold repair lengthens the shift paths between
+       neighbouring flops, and only 297 of a slice's lead to its SRAM inputs
+       (run C2). The sign-off's count of logic cells over both levels reads
+       289,127. The register count and the flop library, whose flops in use have only an
+       inverted output and no enable, drive the size. The design note (*HARQ buffer
+       manager design*, section Cell count) now gives the corrected plan,
+       about 358,000 cells as placed. The design gates 74 register groups in
+       each slice and 27 at the top, and gating more of the
        enabled registers would take out the gates that hold a flop's value
        (2,220 of the top's in the egress arbiter), which no run has tried yet.
    * - R12

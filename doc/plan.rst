@@ -46,8 +46,9 @@ The design has two levels. The slice is hardened once and placed eight times.
      - 21,923
      - 8 ``harq_slice``, 1 ``core_pll``
 
-The planned counts are as placed, with hold buffers and the clock tree, so
-the synthesized counts will still grow. All 48 SRAMs sit in the slices. ``NUM_BANKS`` is a parameter of ``harq_slice``
+The planned counts are the requirements' estimate as placed, with hold
+buffers and the clock tree. Section Cell count under Floorplan corrects them
+from the placed design. All 48 SRAMs sit in the slices. ``NUM_BANKS`` is a parameter of ``harq_slice``
 with a default of 4 (1,024 descriptor slots). The top never overrides it,
 because only 4 banks give 48 SRAMs.
 
@@ -257,6 +258,136 @@ cells as flops and averages 0.165 um2, and it has 30% more cells than
 planned. The floorplan script takes the cell area from the netlist, so the
 outline follows synthesis.
 
+Cell count
+~~~~~~~~~~
+
+The requirements estimated about 206,000 cells as placed, 24,000 in each
+slice and 14,000 at the top, with 48 SRAMs and one PLL (*estimate*). The
+placed design has 358,201 cells, counting the top once and the slice eight
+times, without fillers and taps (runs F5 and C2, ``make check_slvt``). That is
+74% over the estimate. ``NUM_BANKS`` stays at 4 with 1,024 slots, the only
+value that gives 48 SRAMs, so we correct the estimate and keep the design. The
+corrected plan below is derived from the synthesized and routed netlists of
+the frozen RTL, with nothing added for margin and no function taken out. The
+first synthesis in the table above came before the 16-entry release queue,
+which took the slice to its present count (run F1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Estimate
+     - Corrected plan
+     - Derivation (run C2)
+   * - Slice, synthesized
+     - not estimated
+     - 33,400
+     - 8,206 registers, 7,917 cells for the flop library and 17,297 other
+       cells, 33,420 in all
+   * - Slice, placed
+     - 24,000
+     - 39,600
+     - 33,420 synthesized and 6,209 added by layout, 39,629 in all
+   * - Top, synthesized
+     - not estimated
+     - 21,800
+     - 6,407 registers, 9,796 cells for the flop library and 5,626 other
+       cells, 21,829 in all
+   * - Top, placed
+     - 14,000
+     - 41,200
+     - 21,829 synthesized and 19,340 added by layout, 41,169 in all
+   * - Total placed, top and 8 slices
+     - 206,000
+     - 358,000
+     - 41,169 + 8 x 39,629 = 358,201
+
+The parts come from ``make cell_breakdown`` on the netlists of run C2, which
+are the same as those of F5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slice
+     - Top
+   * - Registers
+     - 8,206
+     - 6,407
+   * - Inverters that read a flop's inverted output
+     - 4,894
+     - 5,620
+   * - AO32 gates that drive a flop's data pin
+     - 3,023
+     - 4,176
+   * - Other cells
+     - 17,297
+     - 5,626
+   * - Synthesized
+     - 33,420
+     - 21,829
+   * - Buffers added by layout
+     - +2,821
+     - +17,265
+   * - Delay cells added by layout (HB1, HB2, HB3, HB4)
+     - +2,109 (+1,844, +214, +37, +14)
+     - +2,046 (+1,786, +242, +12, +6)
+   * - Inverters added by layout
+     - +1,189
+     - 0
+   * - Other changes by layout
+     - +90 (ties, clock inverters and logic rebuilt by repair)
+     - +29 (19 lock-up latches, 10 ties)
+   * - Placed
+     - 39,629
+     - 41,169
+
+The excess over the estimate has three parts.
+
+* Registers. The function needs 8,206 flops in each slice and 6,407 at the
+  top, 12 of which are reset synchronizer flops. The estimate took a fifth of
+  24,000 cells, about 4,800, as the flops of a slice.
+* The flop library. The kit's flop in use (``DFFHQNx1``, swapped to
+  ``SDFHx1`` for scan) has only an inverted output and no enable. Synthesis
+  therefore puts an inverter behind many flops (4,894 in a slice and 5,620 at
+  the top read a flop's inverted output) and builds each enable as an AO32
+  hold multiplexer at the data pin. In a slice 3,023 AO32 gates drive a
+  flop's data pin, and 1,694 of them read that flop's own output, as an enable
+  does. At the top the figures are 4,176 and 4,038. This part is 7,917 cells
+  per slice and 9,796 at the top.
+* Layout repair. Layout adds 6,209 cells to a slice and 19,340 to the top.
+  Of the top's 17,265 buffers, 9,046 come from the repair after global
+  routing, which finds 7,929 nets into or over the slices that need faster
+  transitions. Most delay cells sit on scan connections from one flop to the
+  next, where hold repair lengthens the short paths of the shift (1,428 of a
+  slice's 2,109 and 962 of the top's 2,046). Only 297 delay cells of a slice
+  lead to its SRAM inputs, and 946 of the top's lead to flop data pins
+  (``make cell_breakdown`` on run C2).
+
+The sign-off command counts 289,127 logic cells over both levels (run C2).
+It counts the synthesized netlists with buffers and ties left out, 33,417 per
+slice and 21,791 at the top, so it leaves out what layout adds.
+
+Area and power recovery is left for later work on the released design, and no
+run has tried it. The design review (*HARQ buffer manager design review*, row
+R11) points to three parts. Their figures are taken from the cell counts of
+run C2 and are *estimates* of what could be removed:
+
+* Gating more of the enabled registers would remove most of the AO32 gates
+  that hold a flop's own value, 1,694 per slice and 4,038 at the top (2,220 of
+  them in the egress arbiter), about 17,600 in all (*estimate*). The design
+  now gates 74 register groups in each slice and 27 at the top (clock gate
+  cells in the synthesized netlists of run C2).
+* The flop output inverters number 4,894 per slice and 5,620 at the top,
+  about 44,800 in all. Logic that takes a flop's inverted output directly
+  would remove part of them (*estimate*).
+* The top's 9,046 buffers from the repair after global routing sit mostly on
+  nets into or over the slices, and fewer such nets would need fewer of them
+  (*estimate*).
+
+A removed gate no longer switches, so these changes lower power as well as
+area. Run C2 measured 46.9 mW for a slice and 385.0 mW for the die.
+
 Slice outline
 ~~~~~~~~~~~~~
 
@@ -284,8 +415,9 @@ F1).
 * The macros obstruct M1 to M4 only, so wires from a pin channel can also run
   on M5 and M6 over the macros. A channel leads out 2 x 267 SRAM pins against
   about 580 vertical tracks on M3 and M5 of its own, and the macros beside it
-  add M5 tracks. The hold buffers at the SRAM inputs, about five per input,
-  take about 80 um2 of a channel.
+  add M5 tracks. Hold repair puts 297 delay cells at the SRAM inputs of a
+  slice (run C2), far fewer than the five per input first assumed, so they
+  take little of a channel.
 * The slice pins sit on the spine edge on M5, with ``clk`` in the middle. About
   420 signal pins on a 185 um edge use an eighth of the M5 tracks there.
 * The slice is routed on M1 to M6, and its supply pins are on M6.
