@@ -12,7 +12,7 @@ harq_slice,excepted_endpoints,0
 harq_slice,exceptions,1
 harq_slice,hold_slack_ns,0.016521
 harq_slice,period_ns,1.17647
-harq_slice,power_mw,47.0774
+harq_slice,power_mw,46.9131
 harq_slice,setup_slack_ns,0.0723
 harq_slice,synth_cells,33420
 harq_slice,timed_endpoints,43098
@@ -29,7 +29,7 @@ harq_top,exceptions,9
 harq_top,hold_slack_ns,0.016799
 harq_top,max_delays_ns,3.176
 harq_top,period_ns,10
-harq_top,power_mw,386.293
+harq_top,power_mw,384.978
 harq_top,setup_slack_ns,0.026578
 harq_top,synth_cells,21829
 harq_top,timed_endpoints,35510
