@@ -5,8 +5,10 @@ HARQ buffer manager integration notes
 in ASAP7. It contains the eight hardened ``harq_slice`` partitions
 (``u_slice0`` to ``u_slice7``) with their 48 SRAMs, and the ``core_pll``. It
 runs on its own PLL at 850 MHz from a 100 MHz reference. Both levels were
-signed off in run C2, the latest whole ``make signoff``, and figures below are
-from that run unless another run is named. What the ports and registers do is
+signed off against the locked limits in run C3, the latest whole ``make
+signoff``, which rebuilt the netlists and DEF of run C2 byte for byte and gave
+the same figures. Figures below are from C2 or C3 unless another run is
+named. What the ports and registers do is
 specified in the interface specification (*HARQ buffer manager interface*).
 These notes give what the chip must provide and respect around the macro.
 

@@ -7,7 +7,10 @@ RTL; F1 is the build of commit ``fffb3ec``, F2 that of ``a6e3238``, F3 that
 of ``24e96fb``, F4 that of ``d489643``, G that of ``4fce68d`` and F5 that of
 ``6ee12f2``, as their records say. C1 is ``make signoff`` on a clean
 checkout of ``12c6727``, which rebuilt F1 and F5, and C2 the same on
-``c7c6029``, with the benches of M1. Area is the die. The top's rows up to C1
+``c7c6029``, with the benches of M1. H1 times the hand-off views of C2's
+layouts on their own, at ``ad76c26``. C3 is ``make signoff`` on a clean
+checkout of ``60235a4`` with the locked limits beside it and the outline
+goals, which wrote ``signoff.csv``. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -236,3 +239,23 @@ Table
      - 0
      - 293,246
      - C2_make_signoff
+   * - H1
+     - both
+     - hand-off views
+     - +24.9 (top, views alone)
+     - 
+     - +16.8 (top, views alone)
+     - 
+     - 
+     - 
+     - H1_handoff_views
+   * - C3
+     - both
+     - GDS, sign-off, views
+     - +23.6 (flat, sign-off extraction)
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 293,246
+     - C3_make_signoff
