@@ -125,8 +125,12 @@ Not run
 -------
 
 * The sign-off's release runs (``signoff run --release``) were not part of
-  this run, and the top's has not been run at all. The slice's was run
-  after C3 on its build (see the run table).
+  this run, since a run that writes the record cannot be a release run. The
+  slice's was run afterwards on C3's clone and build, with the record that C3
+  wrote, in an output folder of its own, and passed in 14 minutes:
+  ``SIGNOFF PASS harq_slice: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``, with ``record`` at 20 of 20 items. The top's
+  release run, about two and a half hours, has not been run.
 * DRC covered the windows that the whole runs drew, 54 of the slice's 266 and
   602 of the top's 3,010. Other draws are listed in the README.
 * The cases of the own checks (``make own_check_cases``) were not part of

@@ -19,8 +19,8 @@ rebuilt checks passed, wrote the hand-off views and passed every own check
 (run C3, in `runs/C3_make_signoff.rst`; figures in `runs/signoff.csv`). Its
 layouts are those of runs F1 (slice) and F5 (top), rebuilt to the same
 netlists, DEF and GDS content, as in runs C1 and C2. Release 1.0 is not made
-yet: the sign-off's release runs have not been run. Open points are listed
-under Status.
+yet: the sign-off's release run has passed on the slice and has not been run
+on the top. Open points are listed under Status.
 
 ## Targets and results
 
@@ -65,8 +65,9 @@ from the sign-off command's bench runs, and run names refer to the records in
   lock and goals at the slice, and nothing is on the pending list. The run
   wrote `runs/signoff.csv`. SRAM timing rests on the kit's typical-only SRAM
   view and is an estimate.
-* Release 1.0 is not made. The sign-off's release runs (`signoff run
-  --release`) on both levels have not been run, and no tag is set.
+* Release 1.0 is not made. The sign-off's release run (`signoff run
+  --release`) passed on the slice, on C3's build with the record C3 wrote
+  (29 passed), and has not been run on the top. No tag is set.
 * `make views` gathers the hand-off views of both levels in `build/views`:
   GDS, LEF, Liberty at SS, TT and FF, the routed netlist, the sign-off's
   extraction under each corner's name beside the layout tool's, and one SDC
