@@ -47,7 +47,7 @@ from the sign-off command's bench runs, and run names refer to the records in
 | Slice utilization | 53% | 53.4% placed, 54.7% routed | F1 |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | F5 |
 | SLVT share | at most 35% | 4.18% of 358,201 cells | C3, `make check_slvt` |
-| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147%; top 2.13% (VDD) and 2.20% (VSS) at worst, inside the slices, at 385 mW (sign-off); our own analysis, at 280 mW, reads 0.80% over the top's grid (F5) | C3 |
+| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147%; top 2.13% (VDD) and 2.20% (VSS) at worst, inside the slices, at 385 mW (sign-off); our own analysis, at 279 mW, reads 0.79% (VDD) over the top's grid (`make check_pll`) | C3 |
 | PLL supply drop | 2% | 0.27% at VDD, 0.42% at VSS | C3, `make check_pll` |
 | PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | C3, `make check_pll` |
 | PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | C3, `make check_pll` |
