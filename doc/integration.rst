@@ -4,11 +4,12 @@ HARQ buffer manager integration notes
 ``harq_top`` is handed to the chip as one hard macro of 853.848 x 343.440 um
 in ASAP7. It contains the eight hardened ``harq_slice`` partitions
 (``u_slice0`` to ``u_slice7``) with their 48 SRAMs, and the ``core_pll``. It
-runs on its own PLL at 850 MHz from a 100 MHz reference. Both levels were
-signed off against the locked limits in run C3, the latest whole ``make
-signoff``, which rebuilt the netlists and DEF of run C2 byte for byte and gave
-the same figures. Figures below are from C2 or C3 unless another run is
-named. What the ports and registers do is
+runs on its own PLL at 850 MHz from a 100 MHz reference. The views to
+integrate are those of release 1.0, commit ``aad70da``: run R1, a whole
+``make signoff`` under the sign-off's release bars on a clean checkout of it,
+signed off both levels against the locked limits and rebuilt the netlists and
+DEF of runs C2 and C3 byte for byte, with the same figures. Figures below are
+from C2, C3 or R1 unless another run is named. What the ports and registers do is
 specified in the interface specification (*HARQ buffer manager interface*).
 These notes give what the chip must provide and respect around the macro.
 

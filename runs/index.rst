@@ -10,7 +10,9 @@ checkout of ``12c6727``, which rebuilt F1 and F5, and C2 the same on
 ``c7c6029``, with the benches of M1. H1 times the hand-off views of C2's
 layouts on their own, at ``ad76c26``. C3 is ``make signoff`` on a clean
 checkout of ``60235a4`` with the locked limits beside it and the outline
-goals, which wrote ``signoff.csv``. Area is the die. The top's rows up to C1
+goals, which wrote ``signoff.csv``. R1 is the release run, ``make signoff``
+with the sign-off's release bars on a clean checkout of ``aad70da``, release
+1.0, which rebuilt C3's layouts. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -259,3 +261,13 @@ Table
      - 0
      - 293,246
      - C3_make_signoff
+   * - R1
+     - both
+     - GDS, release sign-off, views
+     - +23.6 (flat, sign-off extraction)
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 293,246
+     - R1_release

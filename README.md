@@ -11,63 +11,69 @@ reference to the L2 buffer manager.
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**Both levels are signed off against the locked limits, outline goals
-included.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-`60235a4`, with the locked limits beside it, rebuilt both levels to GDS, gave
-`SIGNOFF PASS harq_slice` and `SIGNOFF PASS harq_top` with the lock, goals and
-rebuilt checks passed, wrote the hand-off views and passed every own check
-(run C3, in `runs/C3_make_signoff.rst`; figures in `runs/signoff.csv`). Its
-layouts are those of runs F1 (slice) and F5 (top), rebuilt to the same
-netlists, DEF and GDS content, as in runs C1 and C2. Release 1.0 is not made
-yet: the sign-off's release run has passed on the slice and has not been run
-on the top. Open points are listed under Status.
+**Release 1.0 is commit `aad70da`, signed off at both levels against the
+locked limits, outline goals included.** `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of that commit, with the locked limits beside it, rebuilt
+both levels to GDS, gave `SIGNOFF PASS harq_slice` and `SIGNOFF PASS harq_top`
+under the sign-off's release bars, with the lock, goals, rebuilt and record
+checks passed, wrote the hand-off views and passed every own check (run R1, in
+`runs/R1_release.rst`). The record it was held to, `runs/signoff.csv`, is that
+of run C3, the last `make signoff --record`. R1's layouts are C3's and those of
+runs F1 (slice) and F5 (top), rebuilt to the same netlists, DEF and GDS
+content. The tag `v1.0` marks the commit. Open points are listed under Status.
 
 ## Targets and results
 
-The figures are those of run C3, the whole `make signoff` on a clean checkout
-of `60235a4`, unless a row names another run. Its RTL is frozen at `073a321`,
-and its layouts are those of runs F1 (slice) and F5 (top). Bench figures come
-from the sign-off command's bench runs, and run names refer to the records in
-`runs/`.
+The figures are those of run R1, the release run: `make signoff` with the
+sign-off's release bars on a clean checkout of `aad70da`, unless a row names
+another run. They equal those of run C3 to the digits given. The RTL is frozen
+at `073a321`, and the layouts are those of runs F1 (slice) and F5 (top). Bench
+figures come from the sign-off command's bench runs, and run names refer to
+the records in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +72.3 ps, hold +16.5 ps; top setup +26.6 ps, hold +16.8 ps (sign-off) | C3 |
-| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with the sign-off's extraction: setup +23.6 ps (func, SS), hold +16.5 ps (FF), shift setup +1,865.7 ps and hold +16.5 ps | C3, `make check_flat_timing` |
-| Hand-off views time as signed off | a plain timing session reads them alone | 24 figures of both levels, modes and corners within 1.7 ps of the sign-off's | H1, C3, `make check_handoff_timing` |
-| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | C3 |
-| Event port budget | 765 ps in and out | in the top's constraints; sign-off's constraint checks pass | C3 |
-| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | C3 |
-| Nack to first rebuilt descriptor | at most 12 cycles | 10 cycles | C3, top bench, latency run |
-| Events accepted | 3 per cycle | 3.000 | C3, top bench, burst run |
-| Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | C3, top bench, workload run |
-| Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,703 um2 (187.488 x 131.760 um), top 293,246 um2 (853.848 x 343.440 um) | C3, goals |
+| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +72.3 ps, hold +16.5 ps; top setup +26.6 ps, hold +16.8 ps (sign-off) | R1 |
+| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with the sign-off's extraction: setup +23.6 ps (func, SS), hold +16.5 ps (FF), shift setup +1,865.7 ps and hold +16.5 ps | R1, `make check_flat_timing` |
+| Hand-off views time as signed off | a plain timing session reads them alone | 24 figures of both levels, modes and corners within 1.7 ps of the sign-off's | H1, R1, `make check_handoff_timing` |
+| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | R1 |
+| Event port budget | 765 ps in and out | in the top's constraints; sign-off's constraint checks pass | R1 |
+| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | R1 |
+| Nack to first rebuilt descriptor | at most 12 cycles | 10 cycles | R1, top bench, latency run |
+| Events accepted | 3 per cycle | 3.000 | R1, top bench, burst run |
+| Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | R1, top bench, workload run |
+| Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,703 um2 (187.488 x 131.760 um), top 293,246 um2 (853.848 x 343.440 um) | R1, goals |
 | Top outline | about 2.5:1 | 853.8 x 343.4 um, 2.49:1 | F5, floorplan check |
 | Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | F5, floorplan check |
 | Slice utilization | 53% | 53.4% placed, 54.7% routed | F1 |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | F5 |
-| SLVT share | at most 35% | 4.18% of 358,201 cells | C3, `make check_slvt` |
-| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147%; top 2.13% (VDD) and 2.20% (VSS) at worst, inside the slices, at 385 mW (sign-off); our own analysis, at 279 mW, reads 0.79% (VDD) over the top's grid (`make check_pll`) | C3 |
-| PLL supply drop | 2% | 0.27% at VDD, 0.42% at VSS | C3, `make check_pll` |
-| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | C3, `make check_pll` |
-| PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | C3, `make check_pll` |
-| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,103 flops, top chains of 4,476 to 4,529 | C3, `make check_scan_shift` |
-| No unknown control output after reset | four-state simulation | none at either level | C3, `make check_four_state` |
-| Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | C3 |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 28 and 19 | M1, C3 |
-| Cells as placed | about 206,000 (estimate); corrected plan about 358,000 (top 41,200 and 8 slices of 39,600), 48 SRAMs, 1 PLL | 358,201 (top 41,169 and 8 slices of 39,629), 48 SRAMs, 1 PLL; 289,127 synthesized logic cells by the sign-off's count | C3, `make check_slvt`, `make cell_breakdown` |
+| SLVT share | at most 35% | 4.18% of 358,201 cells | R1, `make check_slvt` |
+| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.147%; top 2.13% (VDD) and 2.20% (VSS) at worst, inside the slices, at 385 mW (sign-off); our own analysis, at 279 mW, reads 0.79% (VDD) over the top's grid (`make check_pll`) | R1 |
+| PLL supply drop | 2% | 0.27% at VDD, 0.42% at VSS | R1, `make check_pll` |
+| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | R1, `make check_pll` |
+| PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | R1, `make check_pll` |
+| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,103 flops, top chains of 4,476 to 4,529 | R1, `make check_scan_shift` |
+| No unknown control output after reset | four-state simulation | none at either level | R1, `make check_four_state` |
+| Coverage | 90% of lines and branches at each level | slice 100% and 99.1%; top 99.8% and 97.9% | R1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 28 and 19 | M1, R1 |
+| Cells as placed | about 206,000 (estimate); corrected plan about 358,000 (top 41,200 and 8 slices of 39,600), 48 SRAMs, 1 PLL | 358,201 (top 41,169 and 8 slices of 39,629), 48 SRAMs, 1 PLL; 289,127 synthesized logic cells by the sign-off's count | R1, `make check_slvt`; C3, `make cell_breakdown` |
 
 ## Status
 
-* Both levels are signed off in run C3 (`runs/C3_make_signoff.rst`), a whole
-  `make signoff` on a clean checkout with the locked limits beside it. The
-  lock, goals (die area included) and rebuilt checks passed at the top, and
-  lock and goals at the slice, and nothing is on the pending list. The run
-  wrote `runs/signoff.csv`. SRAM timing rests on the kit's typical-only SRAM
-  view and is an estimate.
-* Release 1.0 is not made. The sign-off's release run (`signoff run
-  --release`) passed on the slice, on C3's build with the record C3 wrote
-  (29 passed), and has not been run on the top. No tag is set.
+* Release 1.0 is commit `aad70da`, tagged `v1.0`. Run R1
+  (`runs/R1_release.rst`), a whole `make signoff` with the sign-off's release
+  bars on a clean checkout of it with the locked limits beside it, passed at
+  both levels (slice 29 checks, top 31), the record check included (20 and 19
+  figures held to `runs/signoff.csv`), and every own check passed. The lock,
+  goals (die area included) and rebuilt checks passed, and nothing is on the
+  pending list. The record is run C3's (`runs/C3_make_signoff.rst`), the last
+  run that wrote it; R1 rebuilt C3's layouts byte for byte. CI passed in
+  1,102 s on the landing of the release commit. SRAM timing rests on the
+  kit's typical-only SRAM view and is an estimate. Open at release 1.0, each
+  in a row below: area and power recovery, the DRC windows that no draw took,
+  the SRAM timing estimate, six surviving mutants, two integration points and
+  the IR margin. The size estimate is corrected in the design note (Cell
+  count); the placed count stays above the requirement's estimate.
 * `make views` gathers the hand-off views of both levels in `build/views`:
   GDS, LEF, Liberty at SS, TT and FF, the routed netlist, the sign-off's
   extraction under each corner's name beside the layout tool's, and one SDC
@@ -107,7 +113,8 @@ from the sign-off command's bench runs, and run names refer to the records in
   from the hand-off constraints or flat.
 * DRC is judged on a draw of windows. Besides the whole runs' draws, the
   slice passed two more (`--seed 2` and `--seed 3`, 54 windows each, on C1)
-  and the top one more (`--seed 2`, 602 windows, on C2); windows that no
+  and the top two more (`--seed 2`, 602 windows, on C2; `--seed 3`, 602
+  windows, on C3's GDS, beside R1); the draws overlap, and windows that no
   draw took were not checked.
 * Six mutants survive: two bank-number bits that four banks never set, a long
   counter, an equivalent mutant whose proof did not finish on the top, and
@@ -115,7 +122,7 @@ from the sign-off command's bench runs, and run names refer to the records in
 * RTL freeze is declared at commit `073a321` (see `runs/index.rst`). From
   there an RTL change needs a reason from a report, a review or a failing
   test. CI runs coverage at both levels.
-* CI passed in 1,163 s on the landing of commit `acb0c61`, within the 20
+* CI passed in 1,102 s on the landing of commit `aad70da`, within the 20
   minutes it aims at. The top's mutants take most of it, beside the other
   steps.
 
@@ -134,7 +141,7 @@ project's sign-off and is required.
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make gds` | both levels from the RTL to GDS, the slice first because the top reads its views |
 | `make views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode) |
-| `make signoff` | everything to GDS, then `signoff run` on each level and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | everything to GDS, then `signoff run` on each level and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which hold the figures to it |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
