@@ -70,7 +70,7 @@ the records in `runs/`.
   run that wrote it; R1 rebuilt C3's layouts byte for byte. CI passed in
   1,102 s on the landing of the release commit. SRAM timing rests on the
   kit's typical-only SRAM view and is an estimate. Open at release 1.0, each
-  in a row below: area and power recovery, the DRC windows that no draw took,
+  in an item below: area and power recovery, the DRC windows that no draw took,
   the SRAM timing estimate, six surviving mutants, two integration points and
   the IR margin. The size estimate is corrected in the design note (Cell
   count); the placed count stays above the requirement's estimate.
