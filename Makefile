@@ -16,6 +16,7 @@ TOP_RTL := $(call design_files,design.json)
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks_timing.mk scripts/checks_pll.mk
+include eco/eco1.mk
 -include model/model.mk
 
 # SYNTHESIS
