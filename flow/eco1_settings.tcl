@@ -1,0 +1,19 @@
+# FORWARDED CORE CLOCK PIN
+# West edge on M4, two tracks above axi_clk, so that the tracks on either side stay empty.
+set core_clk_pin_layer M4
+set core_clk_pin_y 141.900     ;# um
+set core_clk_pin_buffer_x 2.0  ;# um
+set core_clk_root_buffer BUFx8_ASAP7_75t_L
+set core_clk_pin_buffer BUFx4_ASAP7_75t_L
+
+# REPAIR
+# The chip's window takes 15 ps of hold from the ports. What is left is kept
+# to the margin of the release's shift repair, so that the ECO adds buffers
+# only where hold would be lost.
+set eco_hold_margin 5          ;# ps
+
+# PORT GATES
+# The gates on the event inputs sit on paths that the chip's window leaves
+# with little slack, so they are of the fastest flavour.
+set port_gate_cell AND2x2_ASAP7_75t_SL
+set port_gate_inverted_cell OR2x2_ASAP7_75t_SL
