@@ -1,6 +1,7 @@
 # SIMULATION CHECKS
-# The routed netlists run from all-X without delays. The kit has Verilog models of its RVT
-# cells only, so scripts/cell_models.py writes the LVT and SLVT cells as renamed copies.
+# The routed netlists of the release run from all-X without delays, with the release's
+# benches. The kit has Verilog models of its RVT cells only, so scripts/cell_models.py
+# writes the LVT and SLVT cells as renamed copies.
 SIM_CHECK_DIR := build/sim_checks
 SIM_THREADS ?= 2
 SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
@@ -8,8 +9,8 @@ SIM_CELL_LIBRARY = $(PLATFORM_DIR)/verilog/stdcell
 SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 SIM_TOP_MODELS := $(SIM_MODELS) pll/core_pll.v
 
-SIM_SLICE_NETLISTS = $(LAYOUT_DIR)/harq_slice/final.v
-SIM_TOP_NETLISTS = $(LAYOUT_DIR)/harq_top/final.v $(LAYOUT_DIR)/harq_slice/final.v
+SIM_SLICE_NETLISTS = $(RELEASE_LAYOUT)/harq_slice/final.v
+SIM_TOP_NETLISTS = $(RELEASE_LAYOUT)/harq_top/final.v $(RELEASE_LAYOUT)/harq_slice/final.v
 
 # $(call sim_cells,FOLDER,NETLISTS)
 sim_cells = mkdir -p $(1) && python3 scripts/cell_models.py --models $(SIM_CELL_LIBRARY) --out $(1)/cells.v $(2) \
@@ -18,7 +19,7 @@ sim_cells = mkdir -p $(1) && python3 scripts/cell_models.py --models $(SIM_CELL_
 # $(call sim_bench,LOG,BENCH,TOP,FILES,PLUSARGS)
 # A run passes with exit status 0 and BENCH PASS as its last verdict line.
 sim_bench = start=$$SECONDS; \
-  $(SIM_RUN) -G TOP=$(3) tb/$(2).sv $(4) --top $(2) $(5) > $(1) 2>&1; \
+  $(SIM_RUN) -G TOP=$(3) $(RELEASE_TB)/$(2).sv $(4) --top $(2) $(5) > $(1) 2>&1; \
   run_status=$$?; \
   grep -E '^(PASS|FAIL|BENCH|capture|shift|ports open|register|poppy: error)|samples' $(1); \
   echo "$(2) on $(4): exit $$run_status, $$((SECONDS - start)) s"; \
@@ -36,7 +37,7 @@ scan_trace = python3 scripts/scan_chains.py --top $(2) --plusargs $(1)/chains.ar
 # to the testbench. The slice runs alone, then the top with the routed slice in every slice.
 .PHONY: check_scan_shift check_scan_shift_case
 
-check_scan_shift: $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_top/final.v tb/scan_shift_tb.sv \
+check_scan_shift: $(SIM_TOP_NETLISTS) $(RELEASE_TB)/scan_shift_tb.sv \
     scripts/scan_chains.py scripts/cell_models.py
 	@status=0; \
 	folder=$(SIM_CHECK_DIR)/scan_shift/harq_slice; \
@@ -73,19 +74,19 @@ scan_case = echo "=== $(1) $(2)"; \
   folder=$(SCAN_CASE_DIR)/$(1); \
   netlist=$$folder/$(1)_$(2).v; \
   mkdir -p $$folder/$(2); \
-  python3 scripts/scan_fault.py $(2) --report $$folder/chains.json --module $(1) $(LAYOUT_DIR)/$(1)/final.v $$netlist \
+  python3 scripts/scan_fault.py $(2) --report $$folder/chains.json --module $(1) $(RELEASE_LAYOUT)/$(1)/final.v $$netlist \
     || exit 1; \
   python3 scripts/scan_chains.py --top $(1) --plusargs $$folder/$(2)/chains.args --report $$folder/$(2)/chains.json \
-    $(patsubst $(LAYOUT_DIR)/$(1)/final.v,$$netlist,$($(1)_SIM_NETLISTS)) | grep -E '^(PASS|FAIL)'; \
+    $(patsubst $(RELEASE_LAYOUT)/$(1)/final.v,$$netlist,$($(1)_SIM_NETLISTS)) | grep -E '^(PASS|FAIL)'; \
   if { $(call sim_bench,$$folder/$(2)/sim.log,scan_shift_tb,$($(1)_SIM_TOP),$$folder/cells.v \
-      $(patsubst $(LAYOUT_DIR)/$(1)/final.v,$$netlist,$($(1)_SIM_NETLISTS)) $($(1)_SIM_MODELS),\
+      $(patsubst $(RELEASE_LAYOUT)/$(1)/final.v,$$netlist,$($(1)_SIM_NETLISTS)) $($(1)_SIM_MODELS),\
       $$(cat $$folder/chains.args)); }; then \
     echo "FAIL the scan shift check accepted the $(2) case of $(1)"; status=1; \
   else \
     echo "PASS the scan shift check rejected the $(2) case of $(1)"; \
   fi
 
-check_scan_shift_case: $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_top/final.v tb/scan_shift_tb.sv \
+check_scan_shift_case: $(SIM_TOP_NETLISTS) $(RELEASE_TB)/scan_shift_tb.sv \
     scripts/scan_chains.py scripts/scan_fault.py scripts/cell_models.py
 	@status=0; \
 	$(call scan_reference,harq_slice); \
@@ -101,7 +102,7 @@ check_scan_shift_case: $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_top/f
 # 0 or 1 once the reset is released: idle cycles, a few register accesses and a short shift.
 .PHONY: check_four_state check_four_state_case
 
-check_four_state: $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_top/final.v tb/four_state_tb.sv \
+check_four_state: $(SIM_TOP_NETLISTS) $(RELEASE_TB)/four_state_tb.sv \
     scripts/cell_models.py
 	@status=0; \
 	folder=$(SIM_CHECK_DIR)/four_state/harq_slice; \
@@ -116,7 +117,7 @@ check_four_state: $(LAYOUT_DIR)/harq_slice/final.v $(LAYOUT_DIR)/harq_top/final.
 	exit $$status
 
 # A copy of the slice netlist whose egress_valid register has lost its reset must be rejected.
-check_four_state_case: $(LAYOUT_DIR)/harq_slice/final.v tb/four_state_tb.sv scripts/reset_fault.py \
+check_four_state_case: $(SIM_SLICE_NETLISTS) $(RELEASE_TB)/four_state_tb.sv scripts/reset_fault.py \
     scripts/cell_models.py
 	@folder=$(SIM_CHECK_DIR)/four_state_case; \
 	netlist=$$folder/harq_slice_unreset.v; \
