@@ -287,7 +287,7 @@
  
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
-@@ -139,6 +147,30 @@
+@@ -139,6 +147,32 @@
    bit clock_running;
    int clock_stops;
  
@@ -310,6 +310,8 @@
 +  realtime forward_stop_time;                 // the last rise before the latest stop
 +  realtime ports_open_time;                   // first edge after the latest stop with every north ready high
 +  bit      ports_were_open;
++  realtime ports_closed_time;                 // clk_core edge at which every data port last closed
++  realtime stop_closed_time;                  // ports_closed_time at the latest stop
 +  realtime last_edge_time;                    // the last edge seen by the chip side
 +  bit      last_edge_open;                    // a ready or valid output high in the cycle before that edge
 +  string   last_edge_text;
@@ -318,7 +320,7 @@
    typedef struct {
      logic [11:0]  id;
      int           size;                       // -1 picks a nack size when driven
-@@ -776,7 +808,10 @@
+@@ -776,7 +810,10 @@
      period_ns = 10.0;
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
      ref_clk = 0;
@@ -330,7 +332,7 @@
    end
  
    // Every edge of the forwarded axi_clk stands for a clk_core rising edge.
-@@ -831,6 +866,57 @@
+@@ -831,6 +868,62 @@
      end
    end
  
@@ -385,10 +387,15 @@
 +    ports_were_open = open;
 +  endfunction
 +
++  function automatic void note_ports_closed();
++    if (sampled_port_open()) ports_closed_time = -1;
++    else if (ports_closed_time < 0) ports_closed_time = last_core_edge_time;
++  endfunction
++
    // SAMPLING
    function automatic void resample_outputs();
      ready_sampled[ACK] = event_ack_ready;
-@@ -881,9 +967,10 @@
+@@ -881,9 +974,10 @@
    endfunction
  
    // TRANSFERS AT THE EDGE JUST PASSED
@@ -401,7 +408,7 @@
          command_t command;
          command = current_command[channel];
          case (channel)
-@@ -898,6 +985,7 @@
+@@ -898,6 +992,7 @@
          endcase
          accept_cycle[channel] = cycle;
          accept_count[channel]++;
@@ -409,7 +416,7 @@
          channel_valid[channel] = 0;
        end
      end
-@@ -905,15 +993,17 @@
+@@ -905,15 +1000,17 @@
      if (egress_window_open) egress_window_cycles++;
      if (free_window_open) free_window_cycles++;
  
@@ -429,7 +436,7 @@
        free_words++;
        if (free_window_open) free_window_words++;
        if (!reference_state.exists(address)) fail($sformatf("reference %h returned but not held", address));
-@@ -990,7 +1080,12 @@
+@@ -990,7 +1087,12 @@
    endfunction
  
    // DRIVING
@@ -443,7 +450,7 @@
      for (int channel = 0; channel < 4; channel++) begin
        if (!channel_valid[channel] && !channel_hold[channel] && command_queue[channel].size() > 0 &&
            (command_queue[channel][0].after_channel < 0 ||
-@@ -1013,8 +1108,6 @@
+@@ -1013,8 +1115,6 @@
  
      egress_ready = ($urandom_range(99) < egress_ready_percent);
      free_ready = ($urandom_range(99) < free_ready_percent);
@@ -452,7 +459,7 @@
    endfunction
  
    function automatic void drive_axi();
-@@ -1032,14 +1125,21 @@
+@@ -1032,14 +1132,24 @@
    endfunction
  
    // CYCLE LOOP
@@ -469,14 +476,17 @@
 +      if (forward_checks) check_forward_cycle(chip_edge);
 +      account_transfers(chip_edge);
        sample_outputs();
-+      if (forward_checks) note_ports_open();
++      if (forward_checks) begin
++        note_ports_open();
++        note_ports_closed();
++      end
        update_windows();
 -      drive_inputs();
 +      drive_inputs(chip_edge);
        -> cycle_done;
      end
    end
-@@ -1120,6 +1220,7 @@
+@@ -1120,6 +1230,7 @@
      if (!handshake_outputs_low()) fail({"outputs not forced low by rst_n before any clock edge: ", handshake_text()});
      #99;
      if (!handshake_outputs_low()) fail({"outputs not low while rst_n is low: ", handshake_text()});
@@ -484,7 +494,7 @@
      rst_n = 1;
      axi_rst_n = 1;
      release_time = $realtime;
-@@ -1809,6 +1910,314 @@
+@@ -1809,6 +1920,347 @@
      steps::check_all_counters();
    endtask
  
@@ -577,6 +587,23 @@
 +    $display("%s: core_clk edges from the last transfer to the last edge:%s", at, text);
 +  endfunction
 +
++  // The gate closes one cycle after the ports, so core_clk's last rise must end the one closed
++  // cycle. Note that the ports count as closed from the last edge at which every ready and valid
++  // went low, so the feed must keep some port open up to the close.
++  function automatic void check_stop_after_close(string at);
++    realtime late;
++    if (stop_closed_time < 0) begin
++      fail($sformatf("%s: a data port was open at core_clk's last rise", at));
++      return;
++    end
++    late = forward_stop_time - stop_closed_time;
++    $display("%s: data ports closed at %0.3f ns, core_clk's last rise %0.3f ns (%0.2f clk_core cycles) later", at,
++             stop_closed_time, late, late / CORE_PERIOD_NS);
++    if (late < CORE_PERIOD_NS - PHASE_TOLERANCE_NS || late > CORE_PERIOD_NS + PHASE_TOLERANCE_NS)
++      fail($sformatf("%s: core_clk's last rise came %0.2f clk_core cycles after the data ports closed, not at the first edge after",
++                     at, late / CORE_PERIOD_NS));
++  endfunction
++
 +  task automatic wait_forward_stop(int stops_before, real limit_ns, string after);
 +    realtime start;
 +    start = $realtime;
@@ -638,6 +665,7 @@
 +    wait_forward_stop(forward_stops_before, RELOCK_START_NS, "relock");
 +    forward_feeding = 0;
 +    check_ports_active("relock");
++    check_stop_after_close("relock");
 +    held = 0;
 +    for (int channel = 0; channel < 4; channel++) held += channel_valid[channel];
 +    if (held < 4) fail($sformatf("relock: the chip side held only %0d of four offers across the stop", held));
@@ -658,31 +686,38 @@
 +    release_lists();
 +  endtask
 +
-+  // Loss of lock: ref_clk is held past the PLL model's watchdog. The block sees the loss once
-+  // ref_clk returns, and must then close the ports at once and stop core_clk within three
-+  // cycles. The chip side is not reset and keeps its offers.
++  // Loss of lock: ref_clk is held past the PLL model's watchdog, which drops lock while the
++  // reference is still held. clk_core runs on, and the core domain sees the loss two clk_core
++  // cycles later. The ports must then close, and core_clk's last rise must be the first edge
++  // after, all before ref_clk returns. The chip side is not reset and keeps its offers, and each
++  // is taken once after the restart.
 +  task automatic forward_lock_loss();
 +    int forward_stops_before;
-+    realtime returned_at;
++    int held;
++    realtime reference_stop;
 +    realtime closed_at;
 +    start_feeding(200);
 +    wait_every_port_active("loss of lock");
 +    forward_stops_before = forward_stops;
++    @(posedge ref_clk);
++    reference_stop = $realtime;
 +    @(negedge ref_clk);
 +    reference_held = 1;
-+    #(REFERENCE_GAP_NS);
-+    reference_held = 0;
-+    returned_at = $realtime;
-+
-+    // Outputs forced low between edges must not be counted as transfers at the next edge.
-+    closed_at = -1;
-+    while (forward_stops == forward_stops_before && $realtime - returned_at < RELOCK_START_NS) begin
-+      if (!datapath_closed()) begin
-+        closed_at = -1;
-+      end else if (closed_at < 0) begin
-+        closed_at = $realtime;
-+        resample_outputs();
++    fork
++      begin
++        #(REFERENCE_GAP_NS);
++        reference_held = 0;
 +      end
++    join_none
++
++    // The ports close at a clk_core edge, so the cycle loop samples them as at any other edge.
++    closed_at = -1;
++    while (forward_stops == forward_stops_before &&
++           $realtime - reference_stop < REFERENCE_GAP_NS + RELOCK_START_NS) begin
++      if (!datapath_closed())
++        closed_at = -1;
++      else if (closed_at < 0)
++        closed_at = $realtime;
 +      #0.02;
 +    end
 +    forward_feeding = 0;
@@ -690,15 +725,23 @@
 +      fail("core_clk did not stop after the loss of lock");
 +      finish_run();
 +    end
++    if (!reference_held) fail("loss of lock: core_clk still ran when ref_clk returned");
++    check_ports_active("loss of lock");
++    held = 0;
++    for (int channel = 0; channel < 4; channel++) held += channel_valid[channel];
++    if (held < 4) fail($sformatf("loss of lock: the chip side held only %0d of four offers across the stop", held));
 +    forget_traffic();
++
++    // closed before the last rise
 +    if (closed_at < 0) begin
 +      fail("loss of lock: the ports were not closed when core_clk stopped");
 +    end else begin
-+      $display("loss of lock: ports closed %0.1f ns after ref_clk returned, core_clk's last rise %0.2f cycles later",
-+               closed_at - returned_at, (forward_stop_time - closed_at) / CORE_PERIOD_NS);
-+      if (forward_stop_time - closed_at > 3.0 * CORE_PERIOD_NS + PHASE_TOLERANCE_NS)
-+        fail("loss of lock: core_clk ran more than three cycles after the ports closed");
++      $display("loss of lock: ports closed %0.1f ns after the last ref_clk rise, %0d commands held",
++               closed_at - reference_stop, held);
++      if (closed_at >= forward_stop_time)
++        fail("loss of lock: the ports closed only after core_clk's last rise");
 +    end
++    check_stop_after_close("loss of lock");
 +
 +    wait_for_readys(5000.0);
 +    check_forward_start("loss of lock");
@@ -799,7 +842,7 @@
    // REGISTER MAP
    task automatic run_registers();
      logic [31:0] data;
-@@ -1999,6 +2408,24 @@
+@@ -1999,6 +2451,26 @@
      aw_accept_count = 0;
      egress_beats = 0;
      free_words = 0;
@@ -818,13 +861,15 @@
 +    forward_stop_time = -1;
 +    ports_open_time = -1;
 +    ports_were_open = 0;
++    ports_closed_time = -1;
++    stop_closed_time = -1;
 +    last_edge_time = -1;
 +    last_edge_open = 0;
 +    for (int port = 0; port < 6; port++) port_transfer_edge[port] = -1000;
      skip_stability = 1;
      b_waiting = 0;
      r_waiting = 0;
-@@ -2027,6 +2454,7 @@
+@@ -2027,6 +2499,7 @@
        current_command[channel] = steps::new_command(12'h0);
      end
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -832,7 +877,7 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
-@@ -2042,9 +2470,59 @@
+@@ -2042,9 +2515,60 @@
        "relock": run_relock();
        "registers": run_registers();
        "full": run_full();
@@ -878,6 +923,7 @@
 +        forward_running = 0;
 +        forward_stops++;
 +        forward_stop_time = forward_rise_time;
++        stop_closed_time = ports_closed_time;
 +        if (ports_open_time < 0)
 +          fail($sformatf("core_clk ran from %0.3f ns to %0.3f ns with the ports never open", forward_start_time,
 +                         forward_stop_time));
