@@ -8,6 +8,13 @@ LAYOUT_DIR := build/layout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF ?= signoff
 
+# Release 1.1: the released slice under the top of the ECO eco1, gathered by eco/eco1.mk.
+RELEASE_DIR := build/release
+RELEASE_LAYOUT := $(RELEASE_DIR)/layout
+RELEASE_CONSTRAINTS := $(RELEASE_DIR)/constraints
+RELEASE_SIGNOFF := $(RELEASE_DIR)/signoff
+RELEASE_TB := $(RELEASE_DIR)/tb
+
 # SOURCES
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SLICE_RTL := $(call design_files,designs/harq_slice.json)
@@ -15,8 +22,9 @@ TOP_RTL := $(call design_files,design.json)
 
 include tools/tools.mk
 include flow/flow.mk
-include scripts/checks_timing.mk scripts/checks_pll.mk
 include eco/eco1.mk
+include scripts/checks_timing.mk scripts/checks_pll.mk
+include scripts/checks_chip.mk
 -include model/model.mk
 
 # SYNTHESIS
@@ -54,12 +62,12 @@ equiv: $(EQUIV_DIR)/harq_slice/equivalent
 views: harq_slice_views harq_top_views handoff_views
 
 # CONTINUOUS INTEGRATION
-# The benches of both levels with their mutants and coverage, the slice through placement,
-# equivalence of the placed slice against the RTL, each level's constraints on its placed or
-# synthesized design, and the floorplan targets. The top's bench and mutants take longest, so
-# they run beside the other steps, which follow one another. Each step runs on its own, so one
-# failure does not hide another.
-CI_STEPS := ci_bench_slice ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan ci_bad_cases
+# The benches of both levels with their mutants and coverage, the bench of the ECO eco1 on its
+# patched RTL, the slice through placement, equivalence of the placed slice against the RTL,
+# each level's constraints on its placed or synthesized design, and the floorplan targets. The
+# top's bench and mutants take longest, so they run beside the other steps, which follow one
+# another. Each step runs on its own, so one failure does not hide another.
+CI_STEPS := ci_bench_slice ci_bench_eco1 ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan ci_bad_cases
 CI_BESIDE := ci_bench_top
 CI_LOGS := build/ci_logs
 .PHONY: ci $(CI_STEPS) $(CI_BESIDE)
@@ -98,6 +106,10 @@ ci_bench_slice:
 ci_bench_top:
 	$(SIGNOFF) run signoff/harq_top.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
 
+# The ECO's top: its patched RTL and bench, applied to a copy.
+ci_bench_eco1: eco1_source
+	$(SIGNOFF) run signoff/harq_top_eco1.toml --only lock,design,bench -j $(CI_JOBS)
+
 ci_place: harq_slice_place
 
 ci_equiv: equiv
@@ -117,10 +129,10 @@ ci_bad_cases: check_slvt_case
 	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 
 # OWN CHECKS
-# The SLVT share counts the top once and the slice eight times, from the routed netlists.
+# The SLVT share counts the top once and the slice eight times, from the release's routed netlists.
 .PHONY: check_slvt check_slvt_case
-check_slvt: harq_slice_final harq_top_final
-	python3 scripts/slvt_share.py $(LAYOUT_DIR)/harq_top/final.v $(LAYOUT_DIR)/harq_slice/final.v
+check_slvt: $(RELEASE_LAYOUT)/harq_top/final.v $(RELEASE_LAYOUT)/harq_slice/final.v
+	python3 scripts/slvt_share.py $(RELEASE_LAYOUT)/harq_top/final.v $(RELEASE_LAYOUT)/harq_slice/final.v
 
 # The check must reject a netlist with too many SLVT cells.
 check_slvt_case:
@@ -137,9 +149,9 @@ cell_breakdown: harq_slice_final harq_top_final
 # What the sign-off command does not measure. Each check also has a case that
 # it must reject, built from a bad input at run time.
 OWN_CHECKS := check_slvt check_flat_timing clock_report check_pll check_scan_shift check_four_state \
-  check_handoff_timing
-OWN_CHECK_CASES := check_slvt_case check_flat_timing_case check_pll_case check_scan_shift_case \
-  check_four_state_case check_handoff_timing_case
+  check_handoff_timing check_chip_clock check_pin_tracks
+OWN_CHECK_CASES := check_slvt_case check_flat_timing_case clock_report_case check_pll_case check_scan_shift_case \
+  check_four_state_case check_handoff_timing_case check_chip_clock_case check_pin_tracks_case
 
 .PHONY: own_checks own_check_cases
 own_checks:
@@ -159,15 +171,26 @@ own_check_cases:
 	exit $$status
 
 # SIGN-OFF
-# Every level from its sources to GDS, the slice first because the top reads its
-# views, then the command on each level and the project's own checks, whose
-# flat timing then reads the sign-off's extraction. SIGNOFF_FLAGS passes
-# --record, which writes runs/signoff.csv, or --release.
+# Every level from its sources to GDS, release 1.0's top and the ECO eco1 on it included, the
+# slice first because the tops read its views, then the command on each level and the
+# project's own checks on release 1.1, whose flat timing then reads the sign-off's extraction.
+# The two tops' sign-offs run side by side with a fixed share of the cores each.
+# SIGNOFF_FLAGS passes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE_JOBS ?= 14
+SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_LOGS := build/signoff_logs
 .PHONY: signoff
-signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds views pll_views
+signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds eco1_synth eco1_final eco1_gds views pll_views
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(SIGNOFF) run signoff/harq_slice.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/harq_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks FLAT_SPEF_DIR=build/signoff || status=1; \
+	$(SIGNOFF) run signoff/harq_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SLICE_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/harq_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/harq_top.log 2>&1 & \
+	released=$$!; \
+	$(SIGNOFF) run signoff/harq_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/harq_top_eco1.log 2>&1 & \
+	eco=$$!; \
+	wait $$released || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/harq_top.log $(SIGNOFF_LOGS)/harq_top_eco1.log; \
+	$(MAKE) --no-print-directory own_checks FLAT_SPEF_DIR=$(RELEASE_SIGNOFF) || status=1; \
 	exit $$status

@@ -101,3 +101,65 @@ $(ECO1_LAYOUT)/final.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl
 .PHONY: eco1_final eco1_gds
 eco1_final: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.def
 eco1_gds: $(ECO1_LAYOUT)/final.gds $(ECO1_LAYOUT)/final.png
+
+# ABSTRACT AND TIMING VIEWS OF THE ECO'S TOP
+# As the release's, one corner a session, from the ECO's constraints without the driving cells.
+$(ECO1_LAYOUT)/views.sdc: $(ECO1_SDC)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+
+$(ECO1_LAYOUT)/views_%.inputs: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.spef $(ECO1_LAYOUT)/views.sdc \
+    flow/views.tcl flow/load.tcl flow/harq_top_settings.tcl $(harq_top_BLOCK_LEFS) $(harq_top_VIEW_LIBS) $(LAYOUT_HOOKS)
+	$(content_stamp)
+
+$(ECO1_LAYOUT)/harq_top_%.lib: $(ECO1_LAYOUT)/views_%.inputs
+	DESIGN=harq_top STAGE_INPUT=$(ECO1_LAYOUT)/final.odb CORNER=$* CLOCK_TREE_BUILT=1 \
+	  SDC=$(ECO1_LAYOUT)/views.sdc BLOCK_LEFS="$(harq_top_BLOCK_LEFS)" BLOCK_LIBS="$(harq_top_VIEW_LIBS)" \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  RESULTS_DIR=$(ECO1_LAYOUT) REPORTS_DIR=$(ECO1_LAYOUT)/reports \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) flow/views.tcl \
+	  > $(ECO1_LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(ECO1_LAYOUT)/logs/views_$*.log; exit 1; }
+
+$(ECO1_LAYOUT)/harq_top.lef: $(ECO1_LAYOUT)/harq_top_ss.lib
+
+.SECONDARY: $(foreach corner,$(LAYOUT_CORNERS),$(ECO1_LAYOUT)/views_$(corner).inputs)
+
+# RELEASE 1.1
+# The release is the routed slice of release 1.0 under the ECO's top. build/release gathers
+# each level's layout, constraints, bench and sign-off output under the level's name, so that
+# the hand-off views and the own checks read release 1.1 by the same paths at both levels. The
+# build folder may be a link, so the links to the sources are absolute.
+RELEASE_LINKS := $(RELEASE_DIR)/links
+
+$(RELEASE_LINKS): eco/eco1.mk
+	@mkdir -p $(RELEASE_LAYOUT) $(RELEASE_CONSTRAINTS) $(RELEASE_SIGNOFF)
+	ln -sfn ../../layout/harq_slice $(RELEASE_LAYOUT)/harq_slice
+	ln -sfn ../../eco1/layout $(RELEASE_LAYOUT)/harq_top
+	for mode in func shift; do \
+	  ln -sfn $(CURDIR)/constraints/harq_slice.$$mode.sdc $(RELEASE_CONSTRAINTS)/harq_slice.$$mode.sdc; \
+	  ln -sfn $(CURDIR)/constraints/harq_top_eco1.$$mode.sdc $(RELEASE_CONSTRAINTS)/harq_top.$$mode.sdc; \
+	done
+	ln -sfn ../../signoff/harq_slice $(RELEASE_SIGNOFF)/harq_slice
+	ln -sfn ../../signoff/harq_top_eco1 $(RELEASE_SIGNOFF)/harq_top
+	ln -sfn ../eco1/src/tb $(RELEASE_TB)
+	touch $@
+
+$(RELEASE_LAYOUT)/harq_slice/%: $(LAYOUT_DIR)/harq_slice/% | $(RELEASE_LINKS)
+	@test -e $@
+
+$(RELEASE_LAYOUT)/harq_top/%: $(ECO1_LAYOUT)/% | $(RELEASE_LINKS)
+	@test -e $@
+
+$(RELEASE_CONSTRAINTS)/%.sdc: | $(RELEASE_LINKS)
+	@test -e $@
+
+$(RELEASE_TB)/%.sv: $(ECO1_SRC)/applied | $(RELEASE_LINKS)
+	@test -e $@
+
+.PHONY: release_links
+release_links: $(RELEASE_LINKS)
+
+# Files reached through the links are the levels' own, never intermediate.
+.PRECIOUS: $(RELEASE_LAYOUT)/harq_slice/% $(RELEASE_LAYOUT)/harq_top/% $(ECO1_LAYOUT)/harq_top_%.lib \
+  $(ECO1_LAYOUT)/harq_top.lef $(ECO1_LAYOUT)/views.sdc

@@ -149,7 +149,8 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_abstracts,$(level))))
 
 # HAND-OFF VIEWS
-# build/views holds what the chip takes for each level, and the PLL's views,
+# build/views holds what the chip takes for each level of the release (the routed slice, and
+# the top after the ECO eco1), and the PLL's views,
 # which the top's timing views read. The parasitics handed off are those that
 # the sign-off times, from the open extractor on the routed DEF with the kit's
 # rules and via resistances. The layout tool's extraction of the same layout
@@ -175,50 +176,50 @@ $(VIEWS_DIR)/core_pll/%: pll/%
 
 # $(1) level
 define handoff_views
-$(LAYOUT_DIR)/$(1)/rcx.inputs: $(LAYOUT_DIR)/$(1)/final.def scripts/extract_def.tcl $$($(1)_BLOCK_LEFS)
+$(RELEASE_LAYOUT)/$(1)/rcx.inputs: $(RELEASE_LAYOUT)/$(1)/final.def scripts/extract_def.tcl $$($(1)_BLOCK_LEFS)
 	$$(content_stamp)
 
-$(VIEWS_DIR)/$(1)/$(1).ss.rcx.spef: $(LAYOUT_DIR)/$(1)/rcx.inputs
+$(VIEWS_DIR)/$(1)/$(1).ss.rcx.spef: $(RELEASE_LAYOUT)/$(1)/rcx.inputs
 	@mkdir -p $$(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" DEF=$(LAYOUT_DIR)/$(1)/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" DEF=$(RELEASE_LAYOUT)/$(1)/final.def \
 	  OUTPUT_SPEF=$$@ $(EXTRACTOR) -exit -no_init -no_splash -threads 1 scripts/extract_def.tcl \
-	  > $(LAYOUT_DIR)/$(1)/logs/rcx.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/logs/rcx.log; exit 1; }
+	  > $(RELEASE_LAYOUT)/$(1)/logs/rcx.log 2>&1 || { tail -20 $(RELEASE_LAYOUT)/$(1)/logs/rcx.log; exit 1; }
 
 $(VIEWS_DIR)/$(1)/$(1).tt.rcx.spef $(VIEWS_DIR)/$(1)/$(1).ff.rcx.spef: $(VIEWS_DIR)/$(1)/$(1).ss.rcx.spef
 	cp $$< $$@
 
-$(LAYOUT_DIR)/$(1)/handoff_sdc_%.inputs: $(foreach corner,$(LAYOUT_CORNERS),$(VIEWS_DIR)/$(1)/$(1).$(corner).rcx.spef) \
-    constraints/$(1).%.sdc flow/handoff_sdc.tcl $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS)
+$(RELEASE_LAYOUT)/$(1)/handoff_sdc_%.inputs: $(foreach corner,$(LAYOUT_CORNERS),$(VIEWS_DIR)/$(1)/$(1).$(corner).rcx.spef) \
+    $(RELEASE_CONSTRAINTS)/$(1).%.sdc flow/handoff_sdc.tcl $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS)
 	$$(content_stamp)
 
-$(VIEWS_DIR)/$(1)/$(1).%.sdc: $(LAYOUT_DIR)/$(1)/handoff_sdc_%.inputs
+$(VIEWS_DIR)/$(1)/$(1).%.sdc: $(RELEASE_LAYOUT)/$(1)/handoff_sdc_%.inputs
 	DESIGN=$(1) MODE=$$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
-	  BLOCK_LIBS="$$($(1)_VIEW_LIBS)" DEF=$(LAYOUT_DIR)/$(1)/final.def \
-	  SPEF=$(VIEWS_DIR)/$(1)/$(1).CORNER.rcx.spef SDC=constraints/$(1).$$*.sdc OUTPUT_SDC=$$@ \
+	  BLOCK_LIBS="$$($(1)_VIEW_LIBS)" DEF=$(RELEASE_LAYOUT)/$(1)/final.def \
+	  SPEF=$(VIEWS_DIR)/$(1)/$(1).CORNER.rcx.spef SDC=$(RELEASE_CONSTRAINTS)/$(1).$$*.sdc OUTPUT_SDC=$$@ \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) flow/handoff_sdc.tcl \
-	  > $(LAYOUT_DIR)/$(1)/logs/handoff_sdc_$$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
+	  > $(RELEASE_LAYOUT)/$(1)/logs/handoff_sdc_$$*.log 2>&1 || { tail -20 $(RELEASE_LAYOUT)/$(1)/logs/handoff_sdc_$$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(1)/$(1).gds: $(LAYOUT_DIR)/$(1)/final.gds
+$(VIEWS_DIR)/$(1)/$(1).gds: $(RELEASE_LAYOUT)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1).v: $(LAYOUT_DIR)/$(1)/final.v
+$(VIEWS_DIR)/$(1)/$(1).v: $(RELEASE_LAYOUT)/$(1)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1).flow.spef: $(LAYOUT_DIR)/$(1)/final.spef
+$(VIEWS_DIR)/$(1)/$(1).flow.spef: $(RELEASE_LAYOUT)/$(1)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/$(1).lef
+$(VIEWS_DIR)/$(1)/$(1).lef: $(RELEASE_LAYOUT)/$(1)/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/$(1)_%.lib
+$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(RELEASE_LAYOUT)/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-.SECONDARY: $(foreach mode,$(VIEW_MODES),$(LAYOUT_DIR)/$(1)/handoff_sdc_$(mode).inputs)
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(RELEASE_LAYOUT)/$(1)/handoff_sdc_$(mode).inputs)
 
 $(1)_HANDOFF := $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1).flow.spef \
   $(foreach corner,$(LAYOUT_CORNERS),$(1)_$(corner).lib $(1).$(corner).rcx.spef) \

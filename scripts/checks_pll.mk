@@ -1,8 +1,8 @@
 # PLL CHECKS
 CHECKS_PLL_DIR ?= build/checks_pll
 PLL_CHECK_THREADS ?= 2
-PLL_CHECK_ODB ?= $(LAYOUT_DIR)/harq_top/final.odb
-PLL_CHECK_SPEF ?= $(LAYOUT_DIR)/harq_top/final.spef
+PLL_CHECK_ODB ?= $(RELEASE_LAYOUT)/harq_top/final.odb
+PLL_CHECK_SPEF ?= $(RELEASE_LAYOUT)/harq_top/final.spef
 PLL_CHECK_SOURCES ?= signoff/harq_top.toml
 PLL_POWER_MW ?= 4.0
 
@@ -12,7 +12,7 @@ PLL_SLICE_POWER ?= build/signoff/harq_slice/power/instances.tsv
 # $(call pll_check,ODB,SPEF,SOURCES,PLL_MW,OUTPUT_DIR)
 pll_check = DESIGN=harq_top STAGE_INPUT=$(1) SPEF=$(2) POWER_SOURCES=$(3) PLL_POWER_MW=$(4) \
   CHECK_DIR=$(5) SLICE_POWER=$(PLL_SLICE_POWER) CORNERS="ss ff tt" CLOCK_TREE_BUILT=1 \
-  SDC=$(harq_top_SDC) BLOCK_LIBS="$(harq_top_VIEW_LIBS)" FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC=$(RELEASE_CONSTRAINTS)/harq_top.func.sdc BLOCK_LIBS="$(harq_top_VIEW_LIBS)" FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   LAYOUT_THREADS=$(PLL_CHECK_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT_TOOL) -exit -no_init -threads $(PLL_CHECK_THREADS) scripts/pll_checks.tcl > $(5)/check.log 2>&1
 

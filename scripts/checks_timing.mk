@@ -1,7 +1,8 @@
 # FLAT TIMING AND CLOCK REPORT
-# Each session holds one mode at one corner and runs on its own, because a flat
-# session holds both levels. The flat run fails on negative slack. Each level
-# is also timed alone beside it, so that the flat figures can be compared.
+# On the levels of the release. Each session holds one mode at one corner and
+# runs on its own, because a flat session holds both levels. The flat run fails
+# on negative slack. Each level is also timed alone beside it, so that the flat
+# figures can be compared.
 CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_LEVELS := harq_slice harq_top
@@ -11,18 +12,22 @@ CHECK_CORNERS := ss ff
 # command's output folder, whose extraction it then reads.
 FLAT_SPEF_DIR ?=
 
-FLAT_TIMING_INPUTS := $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/final.v $(LAYOUT_DIR)/$(level)/final.spef) \
-  $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
-  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),constraints/$(level).$(mode).sdc)) \
+FLAT_TIMING_INPUTS := $(foreach level,$(CHECK_LEVELS),$(RELEASE_LAYOUT)/$(level)/final.v $(RELEASE_LAYOUT)/$(level)/final.spef) \
+  $(foreach corner,$(CHECK_CORNERS),$(RELEASE_LAYOUT)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
+  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(RELEASE_CONSTRAINTS)/$(level).$(mode).sdc)) \
   scripts/flat_timing.tcl
 
-CLOCK_REPORT_INPUTS := $(foreach level,$(CHECK_LEVELS),$(LAYOUT_DIR)/$(level)/final.odb $(LAYOUT_DIR)/$(level)/final.spef) \
-  $(foreach corner,$(CHECK_CORNERS),$(LAYOUT_DIR)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
-  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),constraints/$(level).$(mode).sdc)) \
+# The clock report also holds the forwarded clocks' slew to its limit at TT.
+CLOCK_REPORT_CORNERS := ss tt ff
+FORWARDED_SLEW_LIMIT_PS := 60
+CLOCK_REPORT_INPUTS := $(foreach level,$(CHECK_LEVELS),$(RELEASE_LAYOUT)/$(level)/final.odb $(RELEASE_LAYOUT)/$(level)/final.spef) \
+  $(foreach corner,$(CLOCK_REPORT_CORNERS),$(RELEASE_LAYOUT)/harq_slice/harq_slice_$(corner).lib pll/core_pll_$(corner).lib) \
+  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(RELEASE_CONSTRAINTS)/$(level).$(mode).sdc)) \
   scripts/clock_report.tcl
 
 # $(1) script, $(2) level, $(3) mode, $(4) corner, $(5) output folder, $(6) more environment
-check_session = CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+check_session = CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(RELEASE_LAYOUT) \
+  CONSTRAINTS_DIR=$(RELEASE_CONSTRAINTS) \
   LEVEL=$(2) MODE=$(3) CORNER=$(4) OUTPUT_DIR=$(5) SPEF_DIR=$(FLAT_SPEF_DIR) $(6) \
   $(LAYOUT_TOOL) -exit -no_init -threads $(CHECK_THREADS) scripts/$(1).tcl > $(5)/$(2).$(3).$(4).log 2>&1
 
@@ -52,7 +57,7 @@ check_flat_timing_case: $(FLAT_TIMING_INPUTS) tests/cases/flat_timing_fast_core_
 	  EXTRA_SDC=tests/cases/flat_timing_fast_core_clock.sdc)
 	grep "^FAIL flat timing func ss" $(CHECKS_DIR)/flat_timing_case/flat.func.ss.log
 	@mkdir -p $(CHECKS_DIR)/flat_timing_case/spef/harq_top/parasitics
-	cp $(LAYOUT_DIR)/harq_slice/final.spef $(CHECKS_DIR)/flat_timing_case/spef/harq_top/parasitics/SS.spef
+	cp $(RELEASE_LAYOUT)/harq_slice/final.spef $(CHECKS_DIR)/flat_timing_case/spef/harq_top/parasitics/SS.spef
 	! $(call check_session,flat_timing,harq_top,func,ss,$(CHECKS_DIR)/flat_timing_case,\
 	  SPEF_DIR=$(CHECKS_DIR)/flat_timing_case/spef)
 	grep "^FAIL unannotated nets" $(CHECKS_DIR)/flat_timing_case/harq_top.func.ss.log
@@ -63,14 +68,24 @@ clock_report: $(CLOCK_REPORT_INPUTS)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  for mode in $(CHECK_MODES); do \
-	    for corner in $(CHECK_CORNERS); do \
-	      $(call check_session,clock_report,$$level,$$mode,$$corner,$(CHECKS_DIR)/clock_report) \
+	    for corner in $(CLOCK_REPORT_CORNERS); do \
+	      $(call check_session,clock_report,$$level,$$mode,$$corner,$(CHECKS_DIR)/clock_report,\
+	        FORWARDED_SLEW_LIMIT_PS=$(FORWARDED_SLEW_LIMIT_PS)) \
 	        || { status=1; tail -3 $(CHECKS_DIR)/clock_report/$$level.$$mode.$$corner.log; }; \
 	    done; \
 	  done; \
 	done; \
 	cat $(CHECKS_DIR)/clock_report/*.rpt; \
 	exit $$status
+
+# The report must fail on a forwarded clock pin whose load slows its edges past the limit.
+.PHONY: clock_report_case
+clock_report_case: $(CLOCK_REPORT_INPUTS) tests/cases/forwarded_clock_heavy_load.sdc
+	@rm -rf $(CHECKS_DIR)/clock_report_case
+	@mkdir -p $(CHECKS_DIR)/clock_report_case
+	! $(call check_session,clock_report,harq_top,func,tt,$(CHECKS_DIR)/clock_report_case,\
+	  FORWARDED_SLEW_LIMIT_PS=$(FORWARDED_SLEW_LIMIT_PS) EXTRA_SDC=tests/cases/forwarded_clock_heavy_load.sdc)
+	grep "FAIL slew at core_clk" $(CHECKS_DIR)/clock_report_case/harq_top.func.tt.log
 
 # EXTRACTION COMPARISON
 # A report, not a check: how the sign-off command's extraction of each level
@@ -117,7 +132,7 @@ extraction_probe: $(LAYOUT_DIR)/harq_slice/final.odb $(LAYOUT_DIR)/harq_slice/fi
 HANDOFF_TIMER ?= sta
 HANDOFF_TOLERANCE_PS ?= 5
 HANDOFF_CORNERS := ss tt ff
-SIGNOFF_DIR ?= build/signoff
+SIGNOFF_DIR ?= $(RELEASE_SIGNOFF)
 
 # $(1) views folder, $(2) level, $(3) mode, $(4) corner, $(5) output folder
 handoff_session = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(1) LEVEL=$(2) MODE=$(3) CORNER=$(4) \

@@ -63,7 +63,10 @@ if {[llength $bare] > 0} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc [require constraints/$level.$mode.sdc]
+read_sdc [require $::env(CONSTRAINTS_DIR)/$level.$mode.sdc]
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc [require $::env(EXTRA_SDC)]
+}
 set_propagated_clock [all_clocks]
 
 # ARRIVALS
@@ -158,6 +161,38 @@ foreach clock [all_clocks] {
   if {[llength $registers] == 0 && [dict size $macros] == 0 && [llength $forwarded] == 0} {
     line "  FAIL no sinks"
     incr failures
+  }
+}
+
+# FORWARDED CLOCK PINS
+# Slew at each forwarded clock's pin with the port load, and its high and low
+# times from the late rise and the early fall, and the other way round. The
+# slew is held to its limit at the typical corner.
+line ""
+line "$level $mode $corner: forwarded clock pins in ps"
+line [format "  %-34s %9s %9s %9s" "pin, clock" "slew" "high" "low"]
+set slew_limit $::env(FORWARDED_SLEW_LIMIT_PS)
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach port [get_ports -quiet -filter "direction == output" \
+      [lmap source [get_property $clock sources] {get_full_name $source}]] {
+    with_output_to_variable text {report_arrival -digits 3 $port}
+    set rise "\\($name \\^\\) r (\\S+):(\\S+) f"
+    set fall "\\($name v\\) r \\S+:\\S+ f (\\S+):(\\S+)"
+    if {![regexp -line $rise $text -> rise_early rise_late] || ![regexp -line $fall $text -> fall_early fall_late]} {
+      line "  FAIL no edges at [get_full_name $port] for $name"
+      incr failures
+      continue
+    }
+    set period [get_property $clock period]
+    set high [expr {$fall_early - $rise_late}]
+    set low [expr {$period - ($fall_late - $rise_early)}]
+    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+    line [format "  %-34s %9.1f %9.1f %9.1f" "[get_full_name $port], $name" $slew $high $low]
+    if {$corner eq "tt" && $slew > $slew_limit} {
+      line "  FAIL slew at [get_full_name $port] above $slew_limit ps"
+      incr failures
+    }
   }
 }
 

@@ -130,7 +130,7 @@ if {$level eq "flat"} {
     return $pins
   }
 }
-read_sdc [require constraints/$design.$mode.sdc]
+read_sdc [require $::env(CONSTRAINTS_DIR)/$design.$mode.sdc]
 if {$level eq "flat"} {
   rename all_registers {}
   rename all_registers_flat all_registers
