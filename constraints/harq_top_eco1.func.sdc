@@ -14,9 +14,10 @@ create_generated_clock -name axi_clk -source [get_pins u_clock_reset.u_axi_clock
     -divide_by 1 [get_ports axi_clk]
 
 # FORWARDED CORE CLOCK
-# core_clk is taken from the root of the core tree through a clock gate of its own.
+# core_clk is taken from the root of the core tree through a clock gate of its own. Its
+# master is named, because the timer's own search for it behind the gate takes hours.
 create_generated_clock -name core_clk -source [get_pins u_clock_reset.u_forward_gate.u_icg/GCLK] \
-    -divide_by 1 [get_ports core_clk]
+    -master_clock clk_core -divide_by 1 [get_ports core_clk]
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 35 [all_clocks]
