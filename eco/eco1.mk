@@ -98,9 +98,19 @@ $(ECO1_LAYOUT)/final.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl
 	  openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/picture.tcl \
 	  > $(ECO1_LAYOUT)/logs/picture.log 2>&1
 
+# The forwarded clock's branch from the gate round the PLL ring to the pin. The
+# highlights need the viewer's own session, off screen.
+ECO1_BRANCH_AREA := 0 120 130 210
+$(ECO1_LAYOUT)/branch.png: $(ECO1_LAYOUT)/final.def flow/picture_branch.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(ECO1_BRANCH_AREA)" \
+	  PICTURE_NETS="core_clk eco1_core_clk_*" PICTURE_CELLS="eco1_core_clk_* u_clock_reset.u_forward_gate.u_icg" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(harq_top_BLOCK_LEFS)" \
+	  openroad -gui -no_init -no_splash -threads $(LAYOUT_THREADS) flow/picture_branch.tcl < /dev/null \
+	  > $(ECO1_LAYOUT)/logs/branch.log 2>&1
+
 .PHONY: eco1_final eco1_gds
 eco1_final: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.def
-eco1_gds: $(ECO1_LAYOUT)/final.gds $(ECO1_LAYOUT)/final.png
+eco1_gds: $(ECO1_LAYOUT)/final.gds $(ECO1_LAYOUT)/final.png $(ECO1_LAYOUT)/branch.png
 
 # ABSTRACT AND TIMING VIEWS OF THE ECO'S TOP
 # As the release's, one corner a session, from the ECO's constraints without the driving cells.
