@@ -265,3 +265,99 @@ are kept in the same form.
      - moderate
      - The write buffer's bypass serves the read.
      - Murphi model of the interlock, ``harq_slice_tb +test=collide``
+
+Release 1.1
+-----------
+
+Release 1.1 forwards ``clk_core`` on the output ``core_clk`` as the ECO
+``eco1`` of release 1.0. Its plan was reviewed in the same way before the ECO
+was written, and the rows below keep the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The chip's tree must add about 500 ps from the pin to its registers.
+       Buffers scale by about 0.55 from SS to FF and the block's tree by
+       about 0.60, so a chain sized at SS is about 25 ps early at FF against
+       0 ps of minimum delay, and one sized at FF about 45 ps late at SS
+       against +23.6 ps of event setup.
+     - serious
+     - The ECO times every data port with the chip's clock anywhere from
+       15 ps early to 15 ps late against the reference (``-max`` of the
+       budget plus 15 ps, ``-min`` of -15 ps, inputs and outputs, every
+       corner). The chip sizes its tree at TT.
+     - The ECO's whole sign-off (``harq_top_eco1``, both modes, every
+       corner), flat timing on release 1.1 (``make check_flat_timing``), and
+       the stand-in chip check (``make check_chip_clock``) at SS, TT and FF
+       with the chain's arrival inside the window. Runs E1 and C4.
+   * - E2
+     - The budgets count from the mean arrival over all of ``clk_core``'s
+       registers, and a port register may sit up to 30 ps from it. A chip
+       tree matched to the event registers, 25 ps after the mean, launches
+       25 ps later than was timed, and ``event_timeout_id[3]`` goes from
+       +23.6 ps to about -1 ps.
+     - serious
+     - The reference is the sign-off's mean arrival, the hand-off
+       constraints' reference pin. The integration notes give the pin's
+       offset from it at each corner.
+     - The stand-in chip check, timed against that reference pin from the
+       hand-off views alone. Runs E1 and C4.
+   * - E3
+     - A clock forwarded without a gate carries the block's mode changes
+       into chip logic that is not in reset. The PLL reset cuts
+       ``clk_out`` at any phase at a relock, so a runt reaches the chip, and
+       on loss of lock the chip keeps an off-frequency clock. With the
+       chip's clock stopped by a gate alone, a valid that it holds would be
+       taken again on every block edge until the block's reset.
+     - serious
+     - ``core_clk`` runs through a clock gate of its own, opened with the
+       core domain's release. On a relock command the data ports' ready and
+       valid go low for a cycle, then the gate closes, and the controller
+       waits for that stop, synchronized, before it resets the PLL. A
+       synchronized loss of lock closes the gate in the same way.
+       ``scan_mode`` holds it open, and only ``rst_n`` stops it at once.
+     - ``harq_top_tb +test=forward``: relock and loss of lock with traffic
+       at every port, ``rst_n`` at two phases of the reference, and
+       ``scan_mode``. It checks that the pin gives no partial pulse, stops
+       with the ports closed on its last edge, restarts with the ports, and
+       that no transfer is taken twice. The scan shift and four-state
+       simulations run on the ECO's netlist.
+   * - E4
+     - A frozen table that keeps only placement and outline lets an ECO move
+       pins or rebuild the clock tree unseen.
+     - moderate
+     - The ``[frozen]`` table keeps placement, outline, pins, pin order and
+       the clock tree of release 1.0, with exceptions only for the new pin,
+       the gate and the new registers, each with its reason.
+     - The sign-off's frozen check on ``harq_top_eco1``, with goals on its
+       figures. Runs E1 and C4.
+   * - E5
+     - Nothing in the sign-off relates ``core_clk`` to the data ports, and
+       the top's Liberty has no arc for it.
+     - moderate
+     - The stand-in chip check runs in ``make signoff`` among the own
+       checks. The integration notes give a clock definition for the chip
+       with its latency at each corner.
+     - ``make check_chip_clock`` and its bad case, ``make
+       check_chip_clock_case`` (a chain two buffers longer, outside the
+       window). Runs E1 and C4.
+   * - E6
+     - The pin sits beside the asynchronous reset and reference pins, and
+       crosstalk is outside the sign-off. The clock mux ahead of the gate is
+       not glitch-free.
+     - moderate
+     - The pin stands on M4 on the west edge beside ``axi_clk`` with the
+       tracks next to it left empty. ``scan_mode`` changes only with the
+       clocks stopped, as the integration notes say.
+     - ``make check_pin_tracks``, which finds no other pin or wire on the
+       two tracks either side of the pin along its wire (and rejects
+       ``axi_clk``, whose neighbour is two tracks away), the frozen check
+       (pins and pin order), and the clock report's slew at the pin (at most
+       60 ps at TT, ``make clock_report``). Runs E1 and C4.

@@ -4,13 +4,17 @@ HARQ buffer manager integration notes
 ``harq_top`` is handed to the chip as one hard macro of 853.848 x 343.440 um
 in ASAP7. It contains the eight hardened ``harq_slice`` partitions
 (``u_slice0`` to ``u_slice7``) with their 48 SRAMs, and the ``core_pll``. It
-runs on its own PLL at 850 MHz from a 100 MHz reference. The views to
-integrate are those of release 1.0, commit ``aad70da``: run R1, a whole
-``make signoff`` under the sign-off's release bars on a clean checkout of it,
-signed off both levels against the locked limits and rebuilt the netlists and
-DEF of runs C2 and C3 byte for byte, with the same figures. Figures below are
-from C2, C3 or R1 unless another run is named. What the ports and registers do is
-specified in the interface specification (*HARQ buffer manager interface*).
+runs on its own PLL at 850 MHz from a 100 MHz reference, and forwards its core
+clock on ``core_clk`` for the chip's side of the data ports. The views to
+integrate are those of release 1.1, the ECO ``eco1`` of release 1.0 (commit
+``aad70da``), which adds ``core_clk`` and changes nothing else in the function.
+Its slices are release 1.0's, and its top is release 1.0's routed top with the
+ECO's cells and wires added. The README names the release commit and its
+sign-off run. Figures below are from run E1 (the ECO) and the release 1.1 runs
+where they concern the top, and from release 1.0's runs C2, C3 and R1 where
+they concern the slice or are unchanged by the ECO. What the ports and
+registers do is specified in the interface specification (*HARQ buffer
+manager interface*).
 These notes give what the chip must provide and respect around the macro.
 
 Pins
@@ -139,6 +143,12 @@ west edge.
      - 1
      - y 141.7
    * - West
+     - ``core_clk`` (release 1.1)
+     - out
+     - M4
+     - 1
+     - y 141.9, with the two tracks on either side empty
+   * - West
      - ``s_axi_araddr[11:0]``
      - in
      - M4
@@ -190,7 +200,7 @@ west edge.
      - 158 straps each
      - whole die, see Supply
 
-That makes 202 pins on the north edge, 209 on the south edge and 145 on the
+That makes 202 pins on the north edge, 209 on the south edge and 146 on the
 west edge.
 
 * The north and south pins sit west of and over the middle channel of each
@@ -236,6 +246,13 @@ Clocks
      - 2,352.94 ps
      - 35 ps, 8 ps
      - the AXI master in the chip
+   * - ``core_clk``
+     - output port ``core_clk``, forwarding ``clk_core`` through a clock gate
+       of its own
+     - 1,176.47 ps in ``func``, 10 ns in ``shift``
+     - 35 ps, 8 ps
+     - the chip's logic on the data ports, through a tree that it sizes
+       (see Forwarded core clock)
    * - ``scan_clk``
      - port ``scan_clk``, from the tester
      - 10 ns (100 MHz)
@@ -248,13 +265,11 @@ late), and 10% on the SRAMs, whose view is typical-only.
 * ``ref_clk`` must run whenever ``rst_n`` is released, because the PLL
   controller runs on it and brings the PLL up. The reference's jitter and duty
   cycle are not stated.
-* ``clk_core`` has no pin. Every data port (event, ingress, egress,
-  free-return) is timed against ``clk_core`` at the block's port registers.
-  At SS the core clock reaches the top's registers on average 568.7 ps after
-  the PLL output (run C2's clock report). The chip's logic on these ports
-  must therefore run on a clock that is the same as ``clk_core`` at those
-  registers. The block forwards only ``axi_clk``, at half the frequency, and
-  how the chip derives a clock for its side of the data ports is not stated.
+* Every data port (event, ingress, egress, free-return) is timed against
+  ``clk_core`` at the block's reference, the mean arrival at its registers.
+  ``core_clk`` forwards ``clk_core`` from the root of the core tree, so the
+  chip's logic on these ports runs on ``core_clk`` through a tree that adds
+  the insertion from the pin to the reference (see Forwarded core clock).
 * ``axi_clk`` is ``clk_axi`` forwarded to the west edge. The AXI master must
   run on it, and its budgets count from ``axi_clk`` at the pin. It stops while
   the PLL is held in reset or unlocked, that is while ``rst_n`` is low and
@@ -265,6 +280,132 @@ late), and 10% on the SRAMs, whose view is typical-only.
   inside the block, through a two-flop synchronizer or a handshake with held
   data.
 
+Forwarded core clock
+--------------------
+
+``core_clk`` is taken at the root of the core tree, after the clock mux,
+through the clock gate ``u_clock_reset.u_forward_gate`` and two buffers of
+its own (``BUFx8_ASAP7_75t_L`` beside the gate, ``BUFx4_ASAP7_75t_L`` beside
+the pin), and runs round the south side of the PLL's keep-out ring to the
+west edge. The chip gets the earliest edge of the core clock, and its load
+stays off the block's tree.
+
+The data ports count from the reference, the mean arrival of ``clk_core``
+over the block's registers, which the hand-off constraints name as a register
+clock pin (``u_free_arbiter.g_spine[3].head[20]$_DFFE_PP_/CLK``). The chip's
+tree from ``core_clk`` to its registers on these ports must add the
+difference between the two arrivals. From the PLL output ``u_pll/clk_out``,
+timed on the hand-off views alone with the sign-off's extraction and 10 fF at
+the pin (run E1, ``make check_chip_clock``; mean of early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` pin
+     - Reference
+     - Insertion the chip adds
+   * - SS
+     - 157.2 ps
+     - 584.5 ps
+     - 427.3 ps
+   * - TT
+     - 110.8 ps
+     - 443.8 ps
+     - 333.0 ps
+   * - FF
+     - 84.6 ps
+     - 366.5 ps
+     - 281.9 ps
+
+At the pin, with 10 fF, the slew and the high and low times are as follows
+(run E1, ``make clock_report``, on the layout tool's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slew
+     - High
+     - Low
+   * - SS
+     - 39.6 ps
+     - 563.5 ps
+     - 551.3 ps
+   * - TT
+     - 26.8 ps
+     - 570.5 ps
+     - 564.6 ps
+   * - FF
+     - 19.9 ps
+     - 574.6 ps
+     - 571.3 ps
+
+A chip tree does not track the block's tree exactly across corners, so the
+block leaves the chip a window. Release 1.1's constraints time every data port
+with the chip's edge anywhere from 15 ps early to 15 ps late against the
+reference: each input and output has ``-max`` of its budget plus 15 ps and
+``-min`` of -15 ps, at every corner. The chip should size its tree at TT,
+with buffers whose delay scales across corners as the block's tree does. From
+TT, ``BUFx4_ASAP7_75t_SL`` scales by 1.30 to SS and 0.83 to FF, and the
+block's tree from the pin to the reference by 1.28 and 0.85. Our stand-in for
+the chip, 21 of those buffers in a chain from the pin to a launch and a
+capture register for each interface, lands 12.1 ps late at SS, 4.3 ps late at
+TT and 1.8 ps early at FF, and meets setup by 16.0 ps (SS, into
+``u_dispatch.older[35]``) and hold by 27.5 ps (FF) with the budgets as outside
+delay (run E1).
+
+Clock definitions that the chip can use, with ``U`` the block's instance and
+the TT figures (the table above gives SS and FF):
+
+.. code-block:: tcl
+
+   create_clock -name core_clk -period 1176.47 [get_pins U/core_clk]
+   set_clock_latency -source 110.8 [get_clocks core_clk]
+   set_propagated_clock [get_clocks core_clk]
+
+   # the block's side of the data ports, at the reference
+   create_clock -name core_clk_block -period 1176.47
+   set_clock_latency -source 443.8 [get_clocks core_clk_block]
+
+The chip's registers on the data ports, clocked by ``core_clk`` through its
+tree, must arrive within 15 ps of ``core_clk_block``. The block's data inputs
+then take ``set_output_delay -clock core_clk_block`` with ``-max`` of the
+period less their budget and ``-min`` of 15 ps, because the block takes data
+that reaches its pins from 15 ps before the reference edge. Its data outputs
+take ``set_input_delay -clock core_clk_block`` with ``-max`` of the period less
+their budget and ``-min`` of 15 ps, because the block holds them until 15 ps
+after the reference edge.
+
+What the pin does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``core_clk``
+   * - ``rst_n`` low
+     - stops at once, low, with every ready and valid. The PLL reset follows
+       one ``ref_clk`` cycle later, so the last pulse ends whole
+   * - core domain released, 16 ``clk_core`` cycles after lock
+     - starts, its first rising edge ending the first cycle in which the
+       readys may rise or coming at most two cycles before it
+   * - relock
+     - once the relock starts, every ready and valid of the data ports is low
+       for one cycle, and the first edge after that is the last. The PLL is
+       reset only once the block has seen the stop. It restarts with the core
+       domain's release
+   * - loss of lock
+     - as at a relock, two ``clk_core`` cycles after the PLL drops ``lock``,
+       also when the reference has stopped
+   * - ``scan_mode`` at 1
+     - carries ``scan_clk``, the gate held open
+
+Every pulse at the pin is whole, and a valid that the chip holds across a
+stop is taken once, after the restart (``harq_top_tb +test=forward``). The
+clock mux ahead of the gate is not glitch-free, so ``scan_mode`` must change
+only while ``ref_clk``, ``scan_clk`` and the PLL are stopped or held.
+
 Port budgets
 ------------
 
@@ -273,7 +414,10 @@ pin, as input or output delay. Every data port counts from ``clk_core`` at the
 mean arrival at the block's port registers, and the AXI ports count from
 ``axi_clk`` at its pin. For the ports that count from the registers, the
 stand-alone constraints name a register clock pin near that mean arrival (see
-Hand-off views). Minimum delays are 0 on every port in ``func``. The block
+Hand-off views). In release 1.1 the data ports carry the chip clock window on
+top of the budgets below (``-max`` of the budget plus 15 ps, ``-min`` of
+-15 ps, see Forwarded core clock), and the other ports keep minimum delays of
+0 in ``func``. The block
 was closed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each
 output, ``axi_clk`` included, and heavier loads are outside its sign-off.
 
@@ -416,7 +560,7 @@ width is stated for either. The chip brings the block up in this order:
 
 #. Hold ``rst_n`` low with ``ref_clk`` running. Every ready and valid output
    is low from the moment ``rst_n`` falls, before any clock edge, and the PLL
-   is held in reset, so ``clk_core`` and ``axi_clk`` stand still.
+   is held in reset, so ``clk_core``, ``axi_clk`` and ``core_clk`` stand still.
 #. Release ``rst_n``. The reference domain leaves reset after two ``ref_clk``
    edges, and the PLL controller holds the PLL in reset for 16 more
    ``ref_clk`` cycles, then releases it and waits for ``lock``.
@@ -446,7 +590,8 @@ What each reset does at the ports is given in the interface specification
      - Survives
    * - ``rst_n``
      - every data port and the AXI port, at once
-     - ``clk_core`` and ``axi_clk`` stop
+     - ``core_clk`` stops at once, ``clk_core`` and ``axi_clk`` a reference
+       cycle later
      - nothing
    * - ``axi_rst_n``
      - the AXI port, at once. An access in progress is dropped without a
@@ -460,7 +605,8 @@ What each reset does at the ports is given in the interface specification
    * - relock, or loss of lock
      - every data port and the AXI port, until 16 ``clk_core`` cycles after
        lock returns
-     - ``clk_core`` and ``axi_clk`` stop while the PLL is in reset
+     - ``core_clk`` stops one cycle after the data ports close, ``clk_core``
+       and ``axi_clk`` while the PLL is in reset
      - registers, ``PLL_CONFIG`` included
 
 Every reset except ``axi_rst_n`` clears the lists of every process, the
@@ -488,8 +634,9 @@ A new setting is applied as follows (interface specification, section
 #. Take the responses of that write and of every access before it. The
    relock then starts, or at once if ``axi_rst_n`` is asserted while it
    waits.
-#. The PLL controller holds the PLL in reset for 16 ``ref_clk`` cycles and
-   waits for ``lock``. The core and AXI domains stay in reset until 16
+#. The data ports close for a cycle and ``core_clk`` stops. Once the PLL
+   controller has seen that stop, it holds the PLL in reset for 16
+   ``ref_clk`` cycles and waits for ``lock``. The core and AXI domains stay in reset until 16
    ``clk_core`` cycles after lock returns, and ``axi_clk`` stops meanwhile.
 #. Wait for the AXI ready outputs to rise, then read ``STATUS.pll_lock``.
 
@@ -604,7 +751,8 @@ For test, ``scan_mode`` is held at 1 throughout. It selects ``scan_clk`` for
 every register, the PLL reference pin included, bypasses the divider and
 makes every domain reset follow ``rst_n`` alone, so that a capture sees the
 functional logic. ``scan_en`` at 1 shifts the chains and at 0 captures.
-``axi_clk`` then forwards the scan clock.
+``axi_clk`` and ``core_clk`` then forward the scan clock. The clock muxes are
+not glitch-free, so ``scan_mode`` changes only with the clocks stopped.
 
 The ``shift`` constraints assume this tester timing:
 

@@ -55,6 +55,12 @@ Top ports
      - 1
      - 
      - 425 MHz AXI clock, forwarded to the AXI master
+   * - ``core_clk``
+     - out
+     - 1
+     - 
+     - 850 MHz core clock, forwarded to the chip's logic on the data ports
+       (release 1.1)
    * - ``event_ack_valid``, ``event_ack_ready``
      - in, out
      - 1
@@ -507,6 +513,32 @@ A write that reaches the register file acts exactly once: the AXI slave hands
 it over as a strobe of one ``clk_core`` cycle, in the cycle after the
 ``clk_axi`` edge that took it.
 
+Forwarded core clock
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 ``core_clk`` forwards ``clk_core`` through a clock gate of
+its own, so that the chip can clock its side of the event, ingress, egress and
+free-return ports. Every pulse at the pin is whole, and a transfer can only
+happen on a rising edge of ``core_clk``.
+
+* The gate opens with the core domain's release, 16 ``clk_core`` cycles after
+  lock, in the cycle in which the data ports' readys may first rise. The
+  first rising edge at the pin ends that cycle or comes at most two cycles
+  before it.
+* On a relock, once the relock starts, every ready and valid of the data
+  ports is held low for one cycle and the gate then closes. The last rising
+  edge at the pin is the first edge after the ports close, and carries no
+  transfer. The PLL controller puts the PLL into reset only after it has seen
+  that stop, through a synchronizer.
+* On a loss of lock, seen two ``clk_core`` cycles after the PLL drops
+  ``lock``, the ports close and the gate stops the pin in the same way, while
+  ``clk_core`` may still run.
+* ``rst_n`` closes the gate at once, with the ports. The PLL reset follows
+  one ``ref_clk`` cycle later, so that a pulse in progress ends whole.
+* A valid that the chip holds across a stop is taken once, after the restart.
+* With ``scan_mode`` at 1 the gate is held open and ``core_clk`` carries
+  ``scan_clk``. ``scan_mode`` changes only with the clocks stopped.
+
 Resets
 ------
 
@@ -552,8 +584,10 @@ A new PLL setting is written to ``PLL_CONFIG`` and applied by writing 1 to
 ``CONTROL.relock``. From that write the AXI slave accepts no new address. The
 relock starts once the responses of that write and of every read and write
 accepted before it have been taken, or at once if ``axi_rst_n`` is asserted
-while it waits. The PLL controller drives the PLL
-``reset`` for 16 ``ref_clk`` cycles, then waits for ``lock``. The core and AXI
+while it waits. From release 1.1 the data ports then close for a cycle and
+``core_clk`` stops (see Forwarded core clock), and the PLL controller, once it
+has seen the stop, drives the PLL ``reset`` for 16 ``ref_clk`` cycles, then
+waits for ``lock``. The core and AXI
 domains are in reset from the start of the relock until 16 ``clk_core``
 cycles after lock returns. ``STATUS.relock_pending`` is 1 from the write until
 the relock starts.

@@ -821,6 +821,99 @@ and to the top registers in the strips, the spine and the west column.
   ports against the scan clock. It keeps a margin of 5 ps only, since a
   buffer on an event input that both modes share costs functional setup.
 
+Release 1.1: forwarded core clock
+---------------------------------
+
+Release 1.0 forwards only ``axi_clk``, yet every event, ingress, egress and
+free-return port counts from ``clk_core`` at the block's mean register
+arrival. Release 1.1 forwards ``clk_core`` on the output ``core_clk`` and
+changes nothing else in the function. It is the functional ECO ``eco1`` of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - output port ``core_clk``, generated from ``u_forward_gate``'s output,
+       divide by 1
+     - 1.17647 ns in ``func``, 10 ns in ``shift``
+     - the chip's logic on the data ports
+
+Gate and its control
+~~~~~~~~~~~~~~~~~~~~
+
+* ``core_clk`` is taken at the root of the core tree, after
+  ``u_core_clock_mux``, through the clock gate ``u_forward_gate`` and two
+  clock buffers of its own, so the chip gets the earliest edge and the block's
+  tree does not carry the chip's load.
+* The gate opens with the core domain's release. On a relock the core domain
+  first closes every ready and valid of the data ports for a cycle, then the
+  gate, and only then sends the request to the PLL controller, which resets
+  the PLL once it has seen it through ``u_request_sync``. Loss of lock, taken
+  straight from the PLL through ``u_forward_lock_sync`` in the core domain,
+  closes ports and gate in the same way, also when the reference has stopped.
+  ``rst_n`` closes the gate at once, and the PLL reset follows one reference
+  cycle later, so the last pulse at the pin is whole.
+* The ports open through one register in each port strip (``north_open``,
+  ``south_open``), reset with the strip, which gates the handshakes at the
+  pins.
+* ``scan_mode`` holds the gate open, so the pin carries ``scan_clk`` in
+  ``shift``. The clock mux ahead of the gate is not glitch-free, so
+  ``scan_mode`` changes only with the clocks stopped.
+* The new registers join the scan chains next to a released register, except
+  the first stage of ``u_forward_lock_sync``, which stays off the chains as
+  the release's synchronizer first stages do.
+
+Chip clock window
+~~~~~~~~~~~~~~~~~
+
+The chip's tree from the pin must add the insertion from the pin to the
+reference, the sign-off's mean arrival of ``clk_core``, which is about 330 ps
+at TT. The kit's buffers and the block's tree scale by different amounts
+between SS and FF, so a chip tree sized at one corner does not track the
+block's at the others. We therefore time every data port in the ECO's
+constraints with the chip's edge anywhere from 15 ps early to 15 ps late
+against the reference: ``-max`` of the budget plus 15 ps and ``-min`` of
+-15 ps, inputs and outputs, at every corner. This is tighter than the locked
+limits, which stay as they are. The chip sizes its tree at TT.
+
+A stand-in for the chip checks that these figures serve. On the hand-off views
+alone, a chip register for each interface direction is clocked from the pin
+through a chain of ``BUFx4_ASAP7_75t_SL``, sized to the reference at TT, with
+the budgets as outside delay, and timed at SS, TT and FF (``make
+check_chip_clock``). That buffer's delay scales from TT to SS and FF as the
+block's tree does, within a few percent.
+
+Pin
+~~~
+
+``core_clk`` stands on M4 on the west edge, at y 141.900 um, two pin places
+above ``axi_clk``, so that the two tracks on either side are left empty
+(``make check_pin_tracks``). Crosstalk is outside the sign-off. At the pin,
+with the 10 fF of the port limits, the slew is held to 60 ps at TT, as at the
+block's own clock pins (``make clock_report``).
+
+ECO
+~~~
+
+Release 1.0's RTL, testbenches, constraints and scripts stay as they are, so
+make rebuilds its netlists, DEF and GDS. The RTL and testbench change is the
+patch ``eco/eco1.patch``, which make applies to a copy under
+``build/eco1/src``. The slices are not touched. The ECO stage
+(``flow/eco1.tcl``) runs on the rebuilt routed top: it adds the port and its
+pin, the gate, the registers, the port gates and the buffers, places only the
+new cells, repairs the new wires, and routes again only the nets whose pins
+changed. The hold of ``shift`` is then repaired as in the release's flow.
+``signoff/harq_top_eco1.toml`` signs the result off with the same limits and
+a ``[frozen]`` table against the release's routed top that keeps placement,
+outline, pins, pin order and clock tree. Its own goals bound what was moved,
+resized, removed, added and routed again to the estimate of the ECO's run
+record. The final netlist is proved equal to the patched RTL, synthesized.
+
 Model checking
 --------------
 

@@ -12,7 +12,9 @@ layouts on their own, at ``ad76c26``. C3 is ``make signoff`` on a clean
 checkout of ``60235a4`` with the locked limits beside it and the outline
 goals, which wrote ``signoff.csv``. R1 is the release run, ``make signoff``
 with the sign-off's release bars on a clean checkout of ``aad70da``, release
-1.0, which rebuilt C3's layouts. Area is the die. The top's rows up to C1
+1.0, which rebuilt C3's layouts. E1 is the ECO ``eco1`` of release 1.0,
+which forwards the core clock, on release 1.0 rebuilt from its sources, at
+the commit that its record names. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -271,3 +273,13 @@ Table
      - 0
      - 293,246
      - R1_release
+   * - E1
+     - top
+     - ECO to GDS, views, trial sign-off
+     - +14.9 (layout tool)
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 293,246
+     - E1_eco1
