@@ -317,8 +317,8 @@ reason = "board resets and the PLL controller's release, asserted at once and re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.forward_stopped", "u_clock_reset.ack_q", "u_clock_reset.lock_q"]
-reason = "relock request into the reference domain, sent once the forwarded clock has stopped, its acknowledge and the lock status back into the core, each a level held until the other side answers"
+from = ["u_clock_reset.forward_stopped", "u_clock_reset.ack_q", "u_clock_reset.lock_q", "u_pll.lock"]
+reason = "relock request into the reference domain, sent once the forwarded clock has stopped, its acknowledge and the lock status back into the core, each a level held until the other side answers, and the PLL's own lock into the core, which closes the forwarded clock's gate"
 
 [[crossing]]
 scheme = "qualified"
