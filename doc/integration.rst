@@ -774,8 +774,9 @@ handed off.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels into ``build/views/``. The chip
-needs those of ``harq_top``. The slice views are handed off as well, because
+``make views`` writes the views of both levels of release 1.1 into
+``build/views/``: the slice's from release 1.0's routed slice, and the top's
+from the ECO's routed database. The chip needs those of ``harq_top``. The slice views are handed off as well, because
 flat timing across the macro reads them. In the table, L stands for
 ``harq_top`` or ``harq_slice``.
 
@@ -815,7 +816,9 @@ flat timing across the macro reads them. In the table, L stands for
      - stand-alone constraints that a plain timing session reads with nothing
        else. Port delays count from a named register clock pin whose clock
        arrival is near the mean of the clock's registers, resolved once over
-       the three corners. Exceptions keep their reasons as comments
+       the three corners. Exceptions keep their reasons as comments. The
+       top's define ``core_clk`` and carry the chip clock window on the data
+       ports
      - SS, TT, FF
    * - ``core_pll/core_pll.lef``, ``core_pll/core_pll_ss.lib``,
        ``core_pll/core_pll_tt.lib``, ``core_pll/core_pll_ff.lib``

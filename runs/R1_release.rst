@@ -184,8 +184,8 @@ CI in 1,102 s.
 Not run
 -------
 
-* The tag ``v1.0`` is set on ``aad70da`` in the repository; whether the
-  landing keeps tags was not seen here, and the README names the commit.
+* A tag ``v1.0`` was set on ``aad70da`` in the working repository, but the
+  landed repository holds no tag. Release 1.0 is named by its commit.
 * SRAM timing rests on the kit's typical-only SRAM view, so paths through the
   SRAMs are estimates, as the sign-off notes.
 * Windows that no DRC draw took were not checked.
