@@ -197,5 +197,6 @@ and along its south side, to the pin buffer and the pin at the west edge.
 Not run here
 ------------
 
-The sign-off's whole runs of release 1.1 and the record are runs C4 and R2
-(``runs/index.rst``).
+No whole sign-off of release 1.1 has been run: neither the record run nor
+the release run. Run E2 (``runs/E2_eco1_partial.rst``) repeated part of the
+ECO's sign-off on a rebuild of the same commit.

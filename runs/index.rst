@@ -283,3 +283,13 @@ Table
      - 0
      - 293,246
      - E1_eco1
+   * - E2
+     - top
+     - ECO's partial sign-off (lock, structure, design, frozen, crossings, electrical, slack, clocks, sdc; goals failed on figures of checks left out)
+     - +6.1 (sign-off)
+     - 0
+     - +16.2
+     - 
+     - 
+     - 293,246
+     - E2_eco1_partial

@@ -7,24 +7,36 @@ SRAMs) per cell, under a top (`harq_top`) that holds event dispatch, ingress
 distribution, the egress and free-return arbiters, the AXI4-Lite registers and
 the PLL. A nack rebuilds a list for the retransmission and streams it to the
 downlink DMA; an ack or a timeout frees the list and returns every payload
-reference to the L2 buffer manager.
+reference to the L2 buffer manager. From release 1.1 the block forwards its
+core clock on `core_clk`, so that the chip can clock its side of the data
+ports.
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**Release 1.0 is commit `aad70da`, signed off at both levels against the
-locked limits, outline goals included.** `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of that commit, with the locked limits beside it, rebuilt
-both levels to GDS, gave `SIGNOFF PASS harq_slice` and `SIGNOFF PASS harq_top`
-under the sign-off's release bars, with the lock, goals, rebuilt and record
-checks passed, wrote the hand-off views and passed every own check (run R1, in
-`runs/R1_release.rst`). The record it was held to, `runs/signoff.csv`, is that
-of run C3, the last `make signoff --record`. R1's layouts are C3's and those of
-runs F1 (slice) and F5 (top), rebuilt to the same netlists, DEF and GDS
-content. The tag `v1.0` marks the commit. Open points are listed under Status.
+**Release 1.1 is release 1.0 with the forwarded core clock, built as the
+functional ECO `eco1` on release 1.0's routed top. It is built but not yet
+signed off:** its sources stand at commit `0f8ef09` (later commits change
+only the README and the run records), and no whole `make signoff` of it has
+been made, neither the record run nor the release run. Run P1
+(`runs/E2_eco1_partial.rst`), a partial sign-off of the ECO's top on a build
+of that commit, passed these checks (lock, structure, design, frozen, crossings, electrical, slack, clocks and sdc; its goals check failed only on the five goals whose figures come from checks it left out), and the project's
+own checks of the forwarded clock and the flat timing passed on the same
+build. What changed from release 1.0 is in run E1 (`runs/E1_eco1.rst`): the
+output `core_clk` through a clock gate of its own, the port handshakes and
+the PLL reset that close and open with it, and a window of 15 ps either side
+of the reference on every data port's constraints. Nothing else in the
+function changed, and the slices are release 1.0's.
+
+Release 1.0 is commit `aad70da` (run R1, `runs/R1_release.rst`). Its RTL,
+benches, constraints and scripts are unchanged, so make still rebuilds its
+netlists, DEF and GDS; `signoff run signoff/harq_top.toml` on its top is
+part of `make signoff`, which has not been run whole since. The repository
+holds no tag for it. Open points are listed
+under Status.
 
 ## Targets and results
 
-The figures are those of run R1, the release run: `make signoff` with the
+The figures of release 1.0 are those of run R1, the release run: `make signoff` with the
 sign-off's release bars on a clean checkout of `aad70da`, unless a row names
 another run. They equal those of run C3 to the digits given. The RTL is frozen
 at `073a321`, and the layouts are those of runs F1 (slice) and F5 (top). Bench
@@ -58,22 +70,55 @@ the records in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 28 and 19 | M1, R1 |
 | Cells as placed | about 206,000 (estimate); corrected plan about 358,000 (top 41,200 and 8 slices of 39,600), 48 SRAMs, 1 PLL | 358,201 (top 41,169 and 8 slices of 39,629), 48 SRAMs, 1 PLL; 289,127 synthesized logic cells by the sign-off's count | R1, `make check_slvt`; C3, `make cell_breakdown` |
 
+### Release 1.1 (ECO `eco1`), not yet signed off
+
+These figures come from run E1 (the ECO's build and trial sign-off), from
+run E2 (a partial sign-off of the ECO's top) and from the project's own
+checks on E2's build of commit `0f8ef09`. No whole sign-off of release 1.1
+has been run, so none of them is a release figure yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Top timing with the chip clock window | no negative slack, both modes, every corner | func setup +6.1 ps (SS), hold +16.2 ps (FF); shift setup +1,894.6 ps (SS), hold +16.8 ps (FF); release 1.0 had +26.6 ps of func setup | E2, slack |
+| Both modes across the levels, with the window | no negative slack | flat timing with the flow's extraction: func setup +14.6 ps (SS), hold +14.8 ps (FF); shift setup +1,770.9 ps (SS), hold +17.0 ps (FF) | E2 build, `make check_flat_timing` |
+| Layout tool's timing of the top, before and after the ECO | no negative slack | func setup at SS +26.1 to +14.9 ps, hold at FF +17.2 to +17.2 ps | E1 |
+| `core_clk` slew at the pin, 10 fF | at most 60 ps at TT | 26.8 ps (SS 39.6, FF 19.9); high and low 563.5 and 551.3 ps at SS, 574.6 and 571.3 ps at FF | E1, E2 build, `make clock_report` |
+| Chip clock window | the chip's registers within 15 ps of the mean arrival | stand-in chip registers after 21 x `BUFx4_ASAP7_75t_SL`: offsets +12.1, +4.3, -1.8 ps at SS, TT, FF; worst setup +16.0 ps (SS), hold +27.5 ps (FF); its bad case fails | E1, E2 build, `make check_chip_clock` |
+| Pin of `core_clk` | M4, west edge beside `axi_clk`, next tracks empty | y 141.900 um, two tracks either side empty along 2.3 um of wire | E1, E2 build, `make check_pin_tracks` |
+| Frozen layout | no cell of release 1.0 moved, removed or resized; added cells and rerouted nets within the ECO record's estimate | 0 moved, removed, resized; 72 added (goal at most 80), 185 nets rerouted (goal at most 200) | E1, E2, frozen and goals |
+
 ## Status
 
-* Release 1.0 is commit `aad70da`, tagged `v1.0`. Run R1
-  (`runs/R1_release.rst`), a whole `make signoff` with the sign-off's release
-  bars on a clean checkout of it with the locked limits beside it, passed at
-  both levels (slice 29 checks, top 31), the record check included (20 and 19
-  figures held to `runs/signoff.csv`), and every own check passed. The lock,
-  goals (die area included) and rebuilt checks passed, and nothing is on the
-  pending list. The record is run C3's (`runs/C3_make_signoff.rst`), the last
-  run that wrote it; R1 rebuilt C3's layouts byte for byte. CI passed in
-  1,102 s on the landing of the release commit. SRAM timing rests on the
-  kit's typical-only SRAM view and is an estimate. Open at release 1.0, each
-  in an item below: area and power recovery, the DRC windows that no draw took,
-  the SRAM timing estimate, six surviving mutants, two integration points and
-  the IR margin. The size estimate is corrected in the design note (Cell
-  count); the placed count stays above the requirement's estimate.
+* Release 1.1 (the ECO `eco1`) is open: it has no whole sign-off run. The
+  record run (`make signoff SIGNOFF_FLAGS=--record`, which also renews
+  `runs/signoff.csv` with the ECO's rows) and then the release run on the
+  release commit are still to be made; each takes about 3.3 hours, with both
+  tops signed off side by side, and a record run begun in an earlier session
+  was lost with its machine. `runs/signoff.csv` is still release 1.0's, and
+  it holds no row of `harq_top_eco1`. Checks of the ECO's whole sign-off
+  that E2 did not run (among them equivalence, gate-level simulation, the
+  top bench under the sign-off, coverage, mutants, routing, DRC, LVS, IR,
+  power and the record) have not been judged on release 1.1 by the
+  sign-off command in this repository's records. The ECO kept every
+  released cell in place and at its size, added 72 cells (goal at most 80)
+  and routed 185 nets again (goal at most 200), as the frozen check
+  measured in E1 and E2. The forwarded clock's own checks pass: slew 26.8 ps
+  at the pin at TT (limit 60 ps), the stand-in chip clock inside the window
+  at SS, TT and FF with no negative slack, and the pin's neighbouring tracks
+  empty. The top bench's forward test checks relock, loss of lock, `rst_n`
+  and `scan_mode` with traffic at every port, and its known weaknesses are
+  listed in run E1.
+* Release 1.0 is commit `aad70da`. Run R1 (`runs/R1_release.rst`), a whole
+  `make signoff` with the sign-off's release bars on a clean checkout of it
+  with the locked limits beside it, passed at both levels (slice 29 checks,
+  top 31), the record check included, and every own check passed. CI passed
+  in 1,102 s on the landing of that commit. SRAM timing rests on the kit's
+  typical-only SRAM view and is an estimate. Open at release 1.0 and still
+  open, each in an item below: area and power recovery, the DRC windows that
+  no draw took, the SRAM timing estimate, six surviving mutants, one
+  integration point and the IR margin. The size estimate is corrected in the
+  design note (Cell count); the placed count stays above the requirement's
+  estimate.
 * `make views` gathers the hand-off views of both levels in `build/views`:
   GDS, LEF, Liberty at SS, TT and FF, the routed netlist, the sign-off's
   extraction under each corner's name beside the layout tool's, and one SDC
@@ -106,11 +151,13 @@ the records in `runs/`.
   about 9 ps slower (`make compare_extraction`). The flat timing and the SPEF
   handed off are the sign-off's; which extraction is nearer the silicon is
   not known here.
-* Two integration points stay open. The data ports count from `clk_core`,
-  which the block does not forward, and how the chip clocks its side of them
-  is not stated. The top's Liberty views carry no arcs on the data and AXI
-  ports, whose clocks start inside the block, so the chip times those ports
-  from the hand-off constraints or flat.
+* One integration point stays open. The top's Liberty views carry no arcs on
+  the data and AXI ports, whose clocks start inside the block, so the chip
+  times those ports from the hand-off constraints or flat. The other point of
+  release 1.0, a clock for the chip's side of the data ports, is closed by
+  `core_clk` in release 1.1, and the integration notes give the clock
+  definitions, the insertion that the chip's tree must add at each corner and
+  the window it must keep.
 * DRC is judged on a draw of windows. Besides the whole runs' draws, the
   slice passed two more (`--seed 2` and `--seed 3`, 54 windows each, on C1)
   and the top two more (`--seed 2`, 602 windows, on C2; `--seed 3`, 602
@@ -122,8 +169,9 @@ the records in `runs/`.
 * RTL freeze is declared at commit `073a321` (see `runs/index.rst`). From
   there an RTL change needs a reason from a report, a review or a failing
   test. CI runs coverage at both levels.
-* CI passed in 1,102 s on the landing of commit `aad70da`, within the 20
-  minutes it aims at. The top's mutants take most of it, beside the other
+* CI passed in 791 s, 9 steps of 9, rehearsed on a clean clone of commit
+  `0f8ef09` with an empty home (run E2's record), within the 20 minutes it
+  aims at; it took 1,102 s on the landing of commit `aad70da`. The top's mutants take most of it, beside the other
   steps.
 
 ## Building and testing
@@ -137,11 +185,13 @@ project's sign-off and is required.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | both benches with their mutants, the slice through placement, equivalence of the placed slice against the RTL, the early sign-off checks of both levels, the floorplan check and the checks' bad cases |
+| `make ci` | both benches with their mutants, the ECO's bench on its patched RTL, the slice through placement, equivalence of the placed slice against the RTL, the early sign-off checks of both levels, the floorplan check and the checks' bad cases |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make gds` | both levels from the RTL to GDS, the slice first because the top reads its views |
-| `make views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode) |
-| `make signoff` | everything to GDS, then `signoff run` on each level and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which hold the figures to it |
+| `make eco1_source` | the ECO's patch applied to a copy of the RTL and benches, in `build/eco1/src` |
+| `make eco1_gds` | the ECO `eco1` on release 1.0's routed top, to GDS and pictures, in `build/eco1/layout` |
+| `make views` | the hand-off views of release 1.1 in `build/views` (GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode) |
+| `make signoff` | everything to GDS, the ECO included, then `signoff run` on the slice and then on both tops side by side (`harq_top`, release 1.0, and `harq_top_eco1`), and the project's own checks on release 1.1; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which hold the figures to it |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
@@ -155,6 +205,7 @@ changes.
 | `rtl/` | the RTL: `slice/`, `top/`, and `common/` with the wrappers of SRAMs, clock gates, clock muxes and synchronizers |
 | `pll/` | the PLL's LEF, Liberty (SS, TT, FF) and behavioural model, generated by `pll/make_views.py` |
 | `tb/` | the reference model package and the two testbenches; `tb/models` holds SRAM simulation models |
+| `eco/` | the ECO `eco1`: its patch to the RTL and benches, its design file and its make rules |
 | `model/` | the Murphi models of the per-process protocol and the slice interlock |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout stages, one Tcl script each, and their make rules |
