@@ -17,7 +17,7 @@ ports.
 functional ECO `eco1` on release 1.0's routed top. It is built but not yet
 signed off:** its sources stand at commit `0f8ef09` (later commits change
 only the README and the run records), and no whole `make signoff` of it has
-been made, neither the record run nor the release run. Run P1
+been made, neither the record run nor the release run. Run E2
 (`runs/E2_eco1_partial.rst`), a partial sign-off of the ECO's top on a build
 of that commit, passed these checks (lock, structure, design, frozen, crossings, electrical, slack, clocks and sdc; its goals check failed only on the five goals whose figures come from checks it left out), and the project's
 own checks of the forwarded clock and the flat timing passed on the same
