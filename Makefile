@@ -62,13 +62,15 @@ equiv: $(EQUIV_DIR)/harq_slice/equivalent
 views: harq_slice_views harq_top_views handoff_views
 
 # CONTINUOUS INTEGRATION
-# The benches of both levels with their mutants and coverage, the bench of the ECO eco1 on its
-# patched RTL, the slice through placement, equivalence of the placed slice against the RTL,
-# each level's constraints on its placed or synthesized design, and the floorplan targets. The
-# top's bench and mutants take longest, so they run beside the other steps, which follow one
-# another. Each step runs on its own, so one failure does not hide another.
-CI_STEPS := ci_bench_slice ci_bench_eco1 ci_place ci_equiv ci_early_slice ci_early_top ci_floorplan ci_bad_cases
-CI_BESIDE := ci_bench_top
+# The bench of the top that is handed off (the ECO eco1's, on its patched RTL) and the slice's bench,
+# each with mutants and coverage, release 1.0's top bench, the slice through placement, equivalence
+# of the placed slice against the RTL, the early sign-off of the slice on its placement and of both
+# tops on their synthesized netlists, and the floorplan targets. The top's bench and mutants take
+# longest, so they run beside the other steps, which follow one another. Each step runs on its own,
+# so one failure does not hide another.
+CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_early_slice ci_early_top ci_early_eco1 ci_floorplan \
+  ci_bad_cases
+CI_BESIDE := ci_bench_eco1
 CI_LOGS := build/ci_logs
 .PHONY: ci $(CI_STEPS) $(CI_BESIDE)
 ci:
@@ -103,12 +105,13 @@ CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci_bench_slice:
 	$(SIGNOFF) run signoff/harq_slice.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
 
+# Release 1.0's top, which the ECO starts from. Its RTL is the ECO's but for the patch.
 ci_bench_top:
-	$(SIGNOFF) run signoff/harq_top.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench -j $(CI_JOBS)
 
-# The ECO's top: its patched RTL and bench, applied to a copy.
+# The top that is handed off: the ECO's patched RTL and bench, applied to a copy.
 ci_bench_eco1: eco1_source
-	$(SIGNOFF) run signoff/harq_top_eco1.toml --only lock,design,bench -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/harq_top_eco1.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
 
 ci_place: harq_slice_place
 
@@ -119,6 +122,9 @@ ci_early_slice: $(LAYOUT_DIR)/harq_slice/7_place.def
 
 ci_early_top: $(SYNTH_DIR)/harq_top/harq_top.v
 	$(SIGNOFF) run signoff/harq_top.toml --early $(SYNTH_DIR)/harq_top/harq_top.v
+
+ci_early_eco1: $(ECO1_DIR)/synth/harq_top.v
+	$(SIGNOFF) run signoff/harq_top_eco1.toml --early $(ECO1_DIR)/synth/harq_top.v
 
 ci_floorplan: harq_slice_check_floorplan
 

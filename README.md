@@ -185,7 +185,7 @@ project's sign-off and is required.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | both benches with their mutants, the ECO's bench on its patched RTL, the slice through placement, equivalence of the placed slice against the RTL, the early sign-off checks of both levels, the floorplan check and the checks' bad cases |
+| `make ci` | the benches of the slice and of the top that is handed off (the ECO's, on its patched RTL) with their mutants and coverage, release 1.0's top bench, the slice through placement, equivalence of the placed slice against the RTL, the early sign-off of the slice on its placement and of both tops (release 1.0's and the ECO's) on their synthesized netlists with their own constraints, the floorplan check and the checks' bad cases |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make gds` | both levels from the RTL to GDS, the slice first because the top reads its views |
 | `make eco1_source` | the ECO's patch applied to a copy of the RTL and benches, in `build/eco1/src` |
