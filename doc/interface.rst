@@ -303,11 +303,12 @@ be the sum of the stored lengths before descriptor *i* (its start) and
 L\ :sub:`i` its stored length.
 
 * The rv of P is incremented (modulo 4) and carried by every descriptor emitted.
+* Descriptor *i* is emitted with ``offset`` S\ :sub:`i` modulo 2\ :sup:`18`.
 * N = 0, or N at or above P's size: every descriptor is emitted, and ``last``
   is on the tail.
-* Otherwise descriptor *i* is emitted if S\ :sub:`i` < N. Its ``offset`` on
-  egress is S\ :sub:`i`. ``last`` is on the first descriptor with
-  S\ :sub:`i` + L\ :sub:`i` >= N, and no later descriptor is emitted.
+* Otherwise descriptor *i* is emitted if S\ :sub:`i` < N. ``last`` is on the
+  first descriptor with S\ :sub:`i` + L\ :sub:`i` >= N, and no later
+  descriptor is emitted.
 * If that descriptor ends after N (S\ :sub:`i` + L\ :sub:`i` > N) it is split.
   It is emitted with length N - S\ :sub:`i` and ``last``. In memory it keeps the
   first part, and a remainder with length S\ :sub:`i` + L\ :sub:`i` - N,
@@ -349,8 +350,15 @@ Ordering and collisions
    * - Commands on one process
      - They take effect in the order in which they reach the slice. An
        operation waits while an earlier one on the same process is in
-       flight or held. The one exception is an append whose process has
-       only appends in flight and nothing held: it issues at once and
+       flight or held. It issues in the cycle after the last of these
+       retires, or later while older held operations issue first or it
+       finds no room (see Flow control between top and slice). A nack
+       retires in the cycle after its ``egress_done`` pulse, once its
+       process table write is done, and a nack of an empty process when
+       the rebuild walker takes it. An append retires when it writes its
+       process table entry, and an ack or timeout when the release walker
+       has finished its list. The one exception is an append whose process
+       has only appends in flight and nothing held: it issues at once and
        links behind them.
    * - A nack and a later ack or timeout of the same process
      - Every egress beat of the nack is accepted at the top egress port
@@ -367,11 +375,16 @@ Ordering and collisions
        accepted.
    * - Two rebuilt lists on egress
      - A list leaves contiguously, from its first descriptor to the one
-       with ``last``. Between slices, the next list goes to the next slice
-       in round-robin order from the one just served.
+       with ``last``. Once the last beat of a list has passed the egress
+       arbiter, the next list is chosen in the first cycle in which a list
+       waits at the arbiter and the arbiter holds fewer than two beats for
+       the port, so up to two beats ahead of the port. It is the first
+       waiting list in round-robin order of slices from the one just
+       served.
    * - Two freed lists on free-return
-     - Words of one list keep list order. Words of different lists, in
-       one slice or in different slices, may interleave in any order.
+     - Words of one list keep list order. One slice returns its lists
+       whole. Words of lists of different slices may interleave in any
+       order.
    * - A slot freed in the cycle another command asks for a slot
      - The freed slot is available from the next cycle.
    * - Two walkers and an append on one bank in one cycle
@@ -401,9 +414,12 @@ never withholds a credit because it is full, so events keep flowing to a
 full slice.
 
 Nacks and appends in flight take the entries of a 16-entry scoreboard in the
-slice. A nack, or an append to a process with nothing in flight, goes ahead
-while an entry is free and waits for one otherwise. Appends that chain onto
-an append in flight share its entry.
+slice. A nack, or an append that does not chain onto an append in flight,
+goes ahead while an entry is free and fewer than three operations wait for
+its engine (the rebuild walker or the append engine), and waits otherwise.
+Appends that chain onto an append in flight share its entry and wait only for
+the append engine. While the command at the head of the FIFO waits for room,
+the commands behind it wait with it.
 
 A slice holds up to 16 acks and timeouts that wait for the release walker,
 so that a burst of releases waiting for the shared free-return port does not
@@ -423,9 +439,11 @@ Throughput and latency
 * Egress sustains one descriptor per cycle, and free-return one word per
   cycle, while two or more slices have work.
 * A nack reaches the egress port with its first rebuilt descriptor at most 12
-  cycles after the edge that accepted it, counted as the number of rising
-  edges from that edge to the first edge with ``egress_valid`` high, when no
-  other command is queued for that slice and egress is free.
+  cycles after the edge that accepted it, when no other command is queued for
+  that slice and egress is free. The count is the number of rising edges
+  after the accepting edge up to and including the edge after which
+  ``egress_valid`` is high with that descriptor. The descriptor can be taken
+  at the next edge.
 * One slice appends one segment per cycle for back-to-back segments of one
   process.
 * One slice sends the lists of its queued nacks back to back while egress is
@@ -458,7 +476,8 @@ honoured per byte on writable fields.
      - ``CONTROL``
      - RW, self-clearing
      - 0
-     - bit 0 ``soft_reset``, bit 1 ``relock``
+     - bit 0 ``soft_reset``, bit 1 ``relock``. ``soft_reset`` reads as
+       ``STATUS.soft_reset_active``, ``relock`` as ``STATUS.relock_pending``.
    * - 0x008
      - ``PLL_CONFIG``
      - RW
@@ -511,7 +530,8 @@ the master. ``ref_clk`` clocks the PLL controller. In scan shift
 
 A write that reaches the register file acts exactly once: the AXI slave hands
 it over as a strobe of one ``clk_core`` cycle, in the cycle after the
-``clk_axi`` edge that took it.
+``clk_axi`` edge that took it, or, while the response of an earlier write is
+still held, in the cycle after the edge that takes that response.
 
 Forwarded core clock
 ~~~~~~~~~~~~~~~~~~~~
@@ -569,9 +589,13 @@ references are not returned. While the logic behind a port is in reset, its
 ready and valid outputs are low. Ready and valid outputs of the top ports are
 also forced low while ``rst_n`` is low, before any clock edge.
 
-A soft reset is started by writing 1 to ``CONTROL.soft_reset``. While it lasts
-``STATUS.soft_reset_active`` is 1, the data ports take and offer nothing, and
-the registers stay accessible (slice counters read zero).
+A soft reset is started by writing 1 to ``CONTROL.soft_reset``.
+``STATUS.soft_reset_active`` rises two ``clk_core`` cycles after the cycle in
+which the write acts and is 1 for 16 ``clk_core`` cycles. The data ports take
+and offer nothing for 16 cycles starting two cycles after it rises. The
+registers stay accessible throughout, and slice counters read zero. A write
+of 1 to ``soft_reset`` that acts while ``STATUS.soft_reset_active`` is 0
+starts a new soft reset.
 
 While ``scan_mode`` is 1, every domain reset follows ``rst_n`` alone: PLL
 lock, the hold counter after lock and the soft reset are bypassed, so that a
@@ -581,22 +605,27 @@ Relock
 ~~~~~~
 
 A new PLL setting is written to ``PLL_CONFIG`` and applied by writing 1 to
-``CONTROL.relock``. From that write the AXI slave accepts no new address. The
-relock starts once the responses of that write and of every read and write
-accepted before it have been taken, or at once if ``axi_rst_n`` is asserted
-while it waits. From release 1.1 the data ports then close for a cycle and
-``core_clk`` stops (see Forwarded core clock), and the PLL controller, once it
-has seen the stop, drives the PLL ``reset`` for 16 ``ref_clk`` cycles, then
-waits for ``lock``. The core and AXI
-domains are in reset from the start of the relock until 16 ``clk_core``
-cycles after lock returns. ``STATUS.relock_pending`` is 1 from the write until
-the relock starts.
+``CONTROL.relock``. After the ``clk_axi`` edge from which that write acts
+(see Clocks and modes), the AXI slave accepts no new address. A read taken at
+or before that edge is answered before the relock starts. The relock starts
+once the responses of that write and of every access taken up to that edge
+have been taken, or at once if ``axi_rst_n`` is asserted while it waits. From
+release 1.1 the data ports then close for a cycle and ``core_clk`` stops (see
+Forwarded core clock), and the PLL controller, once it has seen the stop,
+drives the PLL ``reset`` for 16 ``ref_clk`` cycles, then waits for ``lock``.
+The core and AXI domains are in reset from the start of the relock until 16
+``clk_core`` cycles after lock returns. ``STATUS.relock_pending`` is 1 from
+the write until the relock starts.
 
 Slice ports
 -----------
 
 ``harq_slice`` sees only its own cell, so ids become process numbers. Every
-input is registered at the pin and every output comes from a register.
+output comes from a register. The event, ingress and ``egress_done`` inputs
+are registered at the pin. ``rst_n`` goes to the slice's units directly,
+``reg_addr`` selects the counter that ``reg_rdata`` loads at the next edge,
+and ``egress_ready`` and ``free_ready`` reach only the output register and
+queue pointers of their channel.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +690,8 @@ input is registered at the pin and every output comes from a register.
      - in
      - 1
      - the ``last`` beat of this slice's oldest list still on its way has
-       been accepted at the top egress port
+       been accepted at the top egress port, pulsed in any cycle after that
+       beat has left the slice, with no upper bound
    * - ``free_valid``, ``free_ready``
      - out, in
      - 1

@@ -178,12 +178,15 @@ specification, section Resets. The structure behind it is as follows.
   register file and the register bus stay out of it, and the bus reads zero
   for a slice in reset.
 
-The slice's ``rst_n`` passes a reset register of its own at the top and the
-slice's pin register, two edges in all. A command accepted in the first cycle after a reset
-also passes two edges (dispatch and spine register) before the slice input
-register, and dispatch raises its ready one edge after its own reset ends. The
-slice is therefore out of reset one edge before the first command reaches it.
-A stage added to the slice reset path must be matched on the command path.
+The slice's ``rst_n`` comes from a reset register of its own at the top,
+loaded from the reset of dispatch, so a slice leaves reset one edge after
+dispatch. The slice has no register on ``rst_n``, and its units take it
+directly. Dispatch raises its ready one edge after its own reset ends, and the
+first command accepted then passes the dispatch and spine registers before the
+slice input register loads it. The slice is therefore out of reset three edges
+before the first command reaches it. Each stage added to the slice reset path
+takes one of these edges, so a fourth stage must be matched by one on the
+command path.
 
 PLL integration
 ---------------
@@ -516,9 +519,10 @@ near the centre above the middle channel.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-No combinational path crosses the slice boundary. Each slice input is
-registered at the pin and each output comes from a register, and on the top
-side every slice port meets a register of the spine pipeline.
+No combinational path crosses the slice boundary. Each slice output comes
+from a register, and each input but ``rst_n``, ``reg_addr``, ``egress_ready``
+and ``free_ready`` is registered at the pin. On the top side every slice port
+meets a register of the spine pipeline.
 
 * The slice's part of a boundary path is one flop and a pin buffer, about
   120 ps from clock to output pin and 80 ps from input pin to setup (estimate
@@ -570,9 +574,10 @@ timing across both levels with extracted parasitics checks the sum.
 Nack latency
 ------------
 
-We count from the edge that accepts the nack at the north port to the first
-edge at which ``egress_valid`` is high with the first rebuilt descriptor. The
-bound is 12 cycles.
+We count the edges after the one that accepts the nack at the north port, up
+to and including the edge that loads the egress output register with the first
+rebuilt descriptor, after which ``egress_valid`` is high. The bound is 12
+cycles.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,7 @@ the records in `runs/`.
 | Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | R1 |
 | Event port budget | 765 ps in and out | in the top's constraints; sign-off's constraint checks pass | R1 |
 | Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | R1 |
-| Nack to first rebuilt descriptor | at most 12 cycles | 10 cycles | R1, top bench, latency run |
+| Nack to first rebuilt descriptor, counted to the edge after which `egress_valid` is high | at most 12 cycles | 10 cycles | R1, top bench, latency run |
 | Events accepted | 3 per cycle | 3.000 | R1, top bench, burst run |
 | Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | R1, top bench, workload run |
 | Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,703 um2 (187.488 x 131.760 um), top 293,246 um2 (853.848 x 343.440 um) | R1, goals |
