@@ -141,10 +141,12 @@ module harq_slice #(
 
     // BANKS
     wire         rebuild_bank_request;
-    wire         rebuild_bank_write;
     wire [10:0]  rebuild_bank_slot;
-    wire [127:0] rebuild_bank_write_data;
     wire [127:0] rebuild_bank_data;
+    wire         write_back_request;
+    wire [10:0]  write_back_slot;
+    wire [127:0] write_back_data;
+    wire         write_back_grant;
     wire         release_bank_request;
     wire [10:0]  release_bank_slot;
     wire         release_bank_grant;
@@ -162,10 +164,12 @@ module harq_slice #(
         .clk                (clk),
         .rst_n              (rst_n),
         .rebuild_request    (rebuild_bank_request),
-        .rebuild_write      (rebuild_bank_write),
         .rebuild_slot       (rebuild_bank_slot),
-        .rebuild_write_data (rebuild_bank_write_data),
         .rebuild_read_data  (rebuild_bank_data),
+        .write_back_request (write_back_request),
+        .write_back_slot    (write_back_slot),
+        .write_back_data    (write_back_data),
+        .write_back_grant   (write_back_grant),
         .release_request    (release_bank_request),
         .release_slot       (release_bank_slot),
         .release_grant      (release_bank_grant),
@@ -239,10 +243,12 @@ module harq_slice #(
         .op                  (rebuild_op),
         .op_ready            (rebuild_ready),
         .bank_request        (rebuild_bank_request),
-        .bank_write          (rebuild_bank_write),
         .bank_slot           (rebuild_bank_slot),
-        .bank_write_data     (rebuild_bank_write_data),
         .bank_read_data      (rebuild_bank_data),
+        .write_request       (write_back_request),
+        .write_slot          (write_back_slot),
+        .write_data          (write_back_data),
+        .write_grant         (write_back_grant),
         .allocate_request    (rebuild_allocate_request),
         .allocate_after_bank (rebuild_allocate_after),
         .allocate_done       (rebuild_allocate_done),

@@ -6,10 +6,13 @@ module slice_banks #(
     input  wire         rst_n,
 
     input  wire         rebuild_request,
-    input  wire         rebuild_write,
     input  wire [10:0]  rebuild_slot,
-    input  wire [127:0] rebuild_write_data,
     output wire [127:0] rebuild_read_data,
+
+    input  wire         write_back_request,
+    input  wire [10:0]  write_back_slot,
+    input  wire [127:0] write_back_data,
+    output wire         write_back_grant,
 
     input  wire         release_request,
     input  wire [10:0]  release_slot,
@@ -25,14 +28,21 @@ module slice_banks #(
 );
 
     wire [2:0] rebuild_bank = rebuild_slot[10:8];
+    wire [2:0] write_back_bank = write_back_slot[10:8];
     wire [2:0] release_bank = release_slot[10:8];
     wire [2:0] append_bank = append_slot[10:8];
 
     // PRIORITY
     // The rebuild walker always wins, because a gap in its walk stops egress in the middle of a list.
-    assign release_grant = release_request & !(rebuild_request & (rebuild_bank == release_bank));
+    // The rebuild's write-back comes next, so that a split list retires soon.
+    wire write_back_lost = rebuild_request & (rebuild_bank == write_back_bank);
+
+    assign write_back_grant = write_back_request & !write_back_lost;
+    assign release_grant = release_request & !(rebuild_request & (rebuild_bank == release_bank))
+                         & !(write_back_request & (write_back_bank == release_bank));
     assign append_grant = append_request
                         & !(rebuild_request & (rebuild_bank == append_bank))
+                        & !(write_back_request & (write_back_bank == append_bank))
                         & !(release_request & (release_bank == append_bank));
 
     // BANKS
@@ -43,6 +53,7 @@ module slice_banks #(
         for (g = 0; g < NUM_BANKS; g = g + 1) begin : g_bank
             localparam [2:0] BANK = g;
             wire rebuild_here = rebuild_request & (rebuild_bank == BANK);
+            wire write_back_here = write_back_request & (write_back_bank == BANK);
             wire release_here = release_request & (release_bank == BANK);
             wire append_here = append_request & (append_bank == BANK);
 
@@ -50,12 +61,15 @@ module slice_banks #(
             reg  [7:0]   bank_address;
             reg  [127:0] bank_write_data;
 
-            // Write data ignores the release request, which only reads, to keep it off the data path.
+            // The walker only reads, so the write data follows the write-back and the append alone.
             always @* begin
-                bank_write_data = rebuild_here ? rebuild_write_data : append_write_data;
+                bank_write_data = write_back_here ? write_back_data : append_write_data;
                 if (rebuild_here) begin
-                    bank_write = rebuild_write;
+                    bank_write = 1'b0;
                     bank_address = rebuild_slot[7:0];
+                end else if (write_back_here) begin
+                    bank_write = 1'b1;
+                    bank_address = write_back_slot[7:0];
                 end else if (release_here) begin
                     bank_write = 1'b0;
                     bank_address = release_slot[7:0];
@@ -67,7 +81,7 @@ module slice_banks #(
 
             sram_256x128 u_bank (
                 .clk        (clk),
-                .enable     (rebuild_here | release_here | append_here),
+                .enable     (rebuild_here | write_back_here | release_here | append_here),
                 .write      (bank_write),
                 .address    (bank_address),
                 .write_data (bank_write_data),

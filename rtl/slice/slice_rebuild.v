@@ -9,11 +9,14 @@ module slice_rebuild #(
     input  wire [95:0]  op,
     output wire         op_ready,
 
-    output reg          bank_request,
-    output reg          bank_write,
-    output reg  [10:0]  bank_slot,
-    output reg  [127:0] bank_write_data,
+    output wire         bank_request,
+    output wire [10:0]  bank_slot,
     input  wire [127:0] bank_read_data,
+
+    output wire         write_request,
+    output wire [10:0]  write_slot,
+    output wire [127:0] write_data,
+    input  wire         write_grant,
 
     output wire         allocate_request,
     output wire [2:0]   allocate_after_bank,
@@ -40,14 +43,12 @@ module slice_rebuild #(
     output reg          count_empty
 );
 
-    localparam STATE_IDLE        = 3'd0;
-    localparam STATE_WALK        = 3'd1;
-    localparam STATE_SPLIT       = 3'd2;
-    localparam STATE_WRITE_FIRST = 3'd3;
-    localparam STATE_WRITE_REST  = 3'd4;
-    localparam STATE_TABLE       = 3'd5;
+    localparam STATE_IDLE  = 2'd0;
+    localparam STATE_WALK  = 2'd1;
+    localparam STATE_SPLIT = 2'd2;
+    localparam STATE_TABLE = 2'd3;
 
-    reg  [2:0]   state;
+    reg  [1:0]   state;
     integer      i;
 
     // OPERATION
@@ -69,11 +70,13 @@ module slice_rebuild #(
 
     wire done_retire;
     wire table_now;
+    wire hand_over;
 
     // The next nack is taken in the cycle that writes the table entry of the last one, which for a
-    // whole list is the cycle of its tail. An empty nack retires at once, so it waits while a
-    // finished list retires.
-    assign op_ready = ((state == STATE_IDLE) | (table_now & table_write_ready)) & !(done_retire & !in_entry_valid);
+    // whole list is the cycle of its tail, or in the cycle that hands a split list to the
+    // write-back. An empty nack retires at once, so it waits while a finished list retires.
+    assign op_ready = ((state == STATE_IDLE) | (table_now & table_write_ready) | hand_over)
+                    & !(done_retire & !in_entry_valid);
     wire accept = op_valid & op_ready;
     wire start_walk = accept & in_entry_valid;
 
@@ -98,72 +101,155 @@ module slice_rebuild #(
 
     wire         walk_want = start_walk | data_live & (to_read != 11'd0) | (state == STATE_WALK) & next_pending;
     wire [10:0]  walk_slot = start_walk ? in_entry[10:0] : (data_live ? bank_read_data[10:0] : next_slot);
-    wire         writing = (state == STATE_WRITE_FIRST) | (state == STATE_WRITE_REST);
-    wire         walk_issue = walk_want & (credits != 3'd0) & !writing;
+    wire         walk_issue = walk_want & (credits != 3'd0);
+
+    assign bank_request = walk_issue;
+    assign bank_slot = walk_slot;
 
     // SPLIT
     reg  [10:0]  split_slot;
     reg  [127:0] split_descriptor;
     reg  [17:0]  split_cut;
-    reg  [10:0]  rest_slot;
 
-    wire [127:0] first_part = {split_descriptor[127:62], split_cut, split_descriptor[43:11], rest_slot};
-    wire [31:0]  rest_address = split_descriptor[127:96] + {14'd0, split_cut};
-    wire [17:0]  rest_offset = split_descriptor[79:62] + split_cut;
-    wire [17:0]  rest_length = split_descriptor[61:44] - split_cut;
-    wire [127:0] rest_part = {rest_address, split_descriptor[95:80], rest_offset, rest_length,
-                              split_descriptor[43:14], 2'd0, 1'b1, split_descriptor[10:0]};
+    // WRITE-BACK
+    // A split list leaves the walker for the write-back in the cycle after its split descriptor,
+    // so the next list walks while the write-back allocates the remainder, writes both parts
+    // through a bank port of its own and writes the table entry. The write-back keeps copies of
+    // the descriptor and the entry because the next list reuses the walker's registers, and it
+    // takes the remainder's fields already summed, to keep adders off the bank write data.
+    reg          back_allocating;
+    reg          back_first;
+    reg          back_rest;
+    reg          back_table;
+    reg          back_found;
+    reg  [8:0]   back_process;
+    reg  [28:0]  back_total;
+    reg  [1:0]   back_rv;
+    reg  [10:0]  back_count;
+    reg  [10:0]  back_tail;
+    reg  [10:0]  back_head;
+    reg          back_split_tail;
+    reg  [10:0]  back_split_slot;
+    reg  [109:0] back_descriptor;    // all but the length
+    reg  [17:0]  back_cut;
+    reg  [31:0]  back_rest_address;
+    reg  [17:0]  back_rest_offset;
+    reg  [17:0]  back_rest_length;
+    reg  [10:0]  back_rest_slot;
 
-    assign allocate_request = (state == STATE_SPLIT);
-    assign allocate_after_bank = split_slot[10:8];
+    wire         back_busy = back_allocating | back_first | back_rest | back_table;
+    assign hand_over = (state == STATE_SPLIT) & !back_busy;
+    wire         allocating = hand_over | back_allocating;
 
-    // BANK PORT
-    always @* begin
-        bank_request = 1'b0;
-        bank_write = 1'b0;
-        bank_slot = walk_slot;
-        bank_write_data = first_part;
-        if (state == STATE_WRITE_FIRST) begin
-            bank_request = 1'b1;
-            bank_write = 1'b1;
-            bank_slot = split_slot;
-        end else if (state == STATE_WRITE_REST) begin
-            bank_request = 1'b1;
-            bank_write = 1'b1;
-            bank_slot = rest_slot;
-            bank_write_data = rest_part;
+    assign allocate_request = allocating;
+    assign allocate_after_bank = back_allocating ? back_split_slot[10:8] : split_slot[10:8];
+
+    wire [127:0] first_part = {back_descriptor[109:44], back_cut, back_descriptor[43:11], back_rest_slot};
+    wire [127:0] rest_part = {back_rest_address, back_descriptor[77:62], back_rest_offset, back_rest_length,
+                              back_descriptor[43:14], 2'd0, 1'b1, back_descriptor[10:0]};
+
+    // The walker's read wins a shared bank, so a part waits for a cycle in which its bank is free.
+    assign write_request = back_first | back_rest;
+    assign write_slot = back_first ? back_split_slot : back_rest_slot;
+    assign write_data = back_first ? first_part : rest_part;
+
+    wire         rest_written = back_rest & !back_first & write_grant;
+
+    // TABLE WRITE
+    // The walker's own entry goes first. The write-back's entry waits for its allocation, and its
+    // parts may still wait for their banks, because nothing reads them before the nack retires.
+    wire         walk_table = (state == STATE_TABLE) | whole_tail;
+    wire         back_table_now = back_table & !back_allocating & !walk_table;
+    wire [10:0]  back_final_count = back_count + {10'd0, back_found};
+    wire [10:0]  back_final_tail = (back_split_tail & back_found) ? back_rest_slot : back_tail;
+
+    assign table_now = walk_table;
+    assign table_write_valid = walk_table | back_table_now;
+    assign table_write_process = walk_table ? op_process : back_process;
+    assign table_write_entry = walk_table ? {total, rv, count, tail, head}
+                                          : {back_total, back_rv, back_final_count, back_final_tail, back_head};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            back_allocating <= 1'b0;
+            back_first <= 1'b0;
+            back_rest <= 1'b0;
+            back_table <= 1'b0;
+            back_found <= 1'b0;
+            back_rest_slot <= 11'd0;
         end else begin
-            bank_request = walk_issue;
+            if (allocating & allocate_done) begin
+                back_allocating <= 1'b0;
+                back_found <= allocate_found;
+                back_rest_slot <= allocate_slot;
+                back_first <= allocate_found;
+                back_rest <= allocate_found;
+            end else begin
+                if (hand_over)
+                    back_allocating <= 1'b1;
+                if (back_first & write_grant)
+                    back_first <= 1'b0;
+                if (rest_written)
+                    back_rest <= 1'b0;
+            end
+            if (hand_over)
+                back_table <= 1'b1;
+            else if (back_table_now & table_write_ready)
+                back_table <= 1'b0;
         end
     end
 
-    // TABLE WRITE
-    // The entry leaves with the remainder counted in the cycle that writes the remainder.
-    wire [10:0]  final_count = (state == STATE_WRITE_REST) ? count + 11'd1 : count;
-    wire [10:0]  final_tail = ((state == STATE_WRITE_REST) & (split_slot == tail)) ? rest_slot : tail;
-
-    assign table_now = (state == STATE_WRITE_REST) | (state == STATE_TABLE) | whole_tail;
-    assign table_write_valid = table_now;
-    assign table_write_process = op_process;
-    assign table_write_entry = {total, rv, final_count, final_tail, head};
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            back_process <= 9'd0;
+            back_total <= 29'd0;
+            back_rv <= 2'd0;
+            back_count <= 11'd0;
+            back_tail <= 11'd0;
+            back_head <= 11'd0;
+            back_split_tail <= 1'b0;
+            back_split_slot <= 11'd0;
+            back_descriptor <= 110'd0;
+            back_cut <= 18'd0;
+            back_rest_address <= 32'd0;
+            back_rest_offset <= 18'd0;
+            back_rest_length <= 18'd0;
+        end else if (hand_over) begin
+            back_process <= op_process;
+            back_total <= total;
+            back_rv <= rv;
+            back_count <= count;
+            back_tail <= tail;
+            back_head <= head;
+            back_split_tail <= (split_slot == tail);
+            back_split_slot <= split_slot;
+            back_descriptor <= {split_descriptor[127:62], split_descriptor[43:0]};
+            back_cut <= split_cut;
+            back_rest_address <= split_descriptor[127:96] + {14'd0, split_cut};
+            back_rest_offset <= split_descriptor[79:62] + split_cut;
+            back_rest_length <= split_descriptor[61:44] - split_cut;
+        end
+    end
 
     // LISTS ON THEIR WAY
     // A nack stays in flight until the top reports its last beat at the egress port. Lists leave
     // in order, so the nacks wait in a queue and each done pulse retires the oldest, once its
-    // table write is also done.
+    // table write and any write-back are also done. The walker's list is the newest in the queue
+    // and the write-back's list is the one at its recorded position.
     reg          done_seen;
     reg  [4:0]   done_credits;
     reg  [3:0]   wait_index [0:15];
     reg  [3:0]   wait_read;
     reg  [3:0]   wait_write;
     reg  [4:0]   wait_count;
+    reg  [3:0]   back_position;
 
-    wire         table_pending = (state == STATE_SPLIT) | (state == STATE_WRITE_FIRST)
-                               | (state == STATE_WRITE_REST) | (state == STATE_TABLE);
+    wire         table_pending = (state == STATE_SPLIT) | (state == STATE_TABLE);
     wire         wait_push = data_live & data_last;
     wire         done_ready = (done_credits != 5'd0) | done_seen;
 
-    assign done_retire = (wait_count != 5'd0) & done_ready & !((wait_count == 5'd1) & table_pending);
+    assign done_retire = (wait_count != 5'd0) & done_ready & !((wait_count == 5'd1) & table_pending)
+                       & !(back_busy & (wait_read == back_position));
     assign retire = done_retire | (accept & !in_entry_valid);
     assign retire_index = done_retire ? wait_index[wait_read] : in_index;
 
@@ -174,6 +260,7 @@ module slice_rebuild #(
             wait_read <= 4'd0;
             wait_write <= 4'd0;
             wait_count <= 5'd0;
+            back_position <= 4'd0;
             for (i = 0; i < 16; i = i + 1)
                 wait_index[i] <= 4'd0;
         end else begin
@@ -185,6 +272,8 @@ module slice_rebuild #(
             end
             if (done_retire)
                 wait_read <= wait_read + 4'd1;
+            if (hand_over)
+                back_position <= wait_write - 4'd1;
             wait_count <= wait_count + {4'd0, wait_push} - {4'd0, done_retire};
         end
     end
@@ -213,7 +302,6 @@ module slice_rebuild #(
             split_slot <= 11'd0;
             split_descriptor <= 128'd0;
             split_cut <= 18'd0;
-            rest_slot <= 11'd0;
         end else begin
             data_valid <= walk_issue;
             if (walk_issue) begin
@@ -261,16 +349,8 @@ module slice_rebuild #(
                     next_pending <= 1'b0;
                 end
             end else if (state == STATE_SPLIT) begin
-                if (allocate_done) begin
-                    rest_slot <= allocate_slot;
-                    state <= allocate_found ? STATE_WRITE_FIRST : STATE_TABLE;
-                end
-            end else if (state == STATE_WRITE_FIRST) begin
-                state <= STATE_WRITE_REST;
-            end else if (state == STATE_WRITE_REST) begin
-                count <= final_count;
-                tail <= final_tail;
-                state <= table_write_ready ? STATE_IDLE : STATE_TABLE;
+                if (hand_over)
+                    state <= STATE_IDLE;
             end else if (state == STATE_TABLE) begin
                 if (table_write_ready)
                     state <= STATE_IDLE;
@@ -312,8 +392,8 @@ module slice_rebuild #(
             count_dropped <= 1'b0;
             count_empty <= 1'b0;
         end else begin
-            count_split <= (state == STATE_WRITE_REST);
-            count_dropped <= (state == STATE_SPLIT) & allocate_done & !allocate_found;
+            count_split <= rest_written;
+            count_dropped <= allocating & allocate_done & !allocate_found;
             count_empty <= accept & !in_entry_valid;
         end
     end
