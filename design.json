@@ -48,7 +48,10 @@
       "+test=resets",
       "+test=relock",
       "+test=registers",
-      "+test=full"
+      "+test=full",
+      "+test=full_order",
+      "+test=split_gap",
+      "+test=free_rate"
     ]
   },
   "spec": "doc/plan.rst",

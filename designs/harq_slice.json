@@ -29,6 +29,7 @@
     "plusargs": [
       "+test=append_burst",
       "+test=split",
+      "+test=split_gap",
       "+test=full",
       "+test=collide",
       "+test=reset",

@@ -68,7 +68,10 @@
       "+test=relock",
       "+test=registers",
       "+test=full",
-      "+test=forward"
+      "+test=forward",
+      "+test=full_order",
+      "+test=split_gap",
+      "+test=free_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -368,6 +368,7 @@ module harq_slice_tb;
   bit egress_logging = 1'b0;
   longint logged_cycle [$];
   bit logged_last [$];
+  int logged_process [$];
 
   function automatic void take_egress(logic [136:0] data, logic last);
     int p;
@@ -376,6 +377,7 @@ module harq_slice_tb;
     if (egress_logging) begin
       logged_cycle.push_back(cycle);
       logged_last.push_back(last === 1'b1);
+      logged_process.push_back(p);
     end
     void'(model.check_egress_slice(data, last));
     if (egress_position == 0) begin
@@ -1061,6 +1063,7 @@ module harq_slice_tb;
 
     logged_cycle.delete();
     logged_last.delete();
+    logged_process.delete();
     egress_logging = 1'b1;
     for (int i = 0; i < lists; i++) begin
       nack(first + i, sizes[i]);
@@ -1096,6 +1099,66 @@ module harq_slice_tb;
       ack(first + i);
     end
     drain();
+  endtask
+
+  // SPLIT LISTS BACK TO BACK
+  // Lists of three 100-byte descriptors, each nacked with a size of 150 that splits the second
+  // descriptor, are queued while egress is stopped. Once egress runs, a list that a size cuts
+  // inside a descriptor may leave one idle cycle before the next list, as a cut at a boundary may.
+  localparam int SPLIT_GAP_LISTS = 6;
+  localparam int SPLIT_GAP_SIZE = 150;
+
+  task automatic test_split_gap();
+    int first;
+    int idle;
+    int lists_seen;
+    string seen;
+    first = 90;
+    set_pressure(100, 100);
+    for (int i = 0; i < SPLIT_GAP_LISTS; i++) begin
+      append_list(first + i, 3, 100, 100);
+    end
+    drain();
+
+    logged_cycle.delete();
+    logged_last.delete();
+    logged_process.delete();
+    egress_logging = 1'b1;
+    set_pressure(0, 100);
+    for (int i = 0; i < SPLIT_GAP_LISTS; i++) begin
+      nack(first + i, SPLIT_GAP_SIZE);
+    end
+    wait_sent();
+    wait_cycles(40);
+    set_pressure(100, 100);
+    drain();
+    egress_logging = 1'b0;
+
+    // Idle cycles between lists
+    lists_seen = 1;
+    seen = "";
+    for (int b = 1; b < logged_cycle.size(); b++) begin
+      if (logged_last[b - 1]) begin
+        idle = int'(logged_cycle[b] - logged_cycle[b - 1]) - 1;
+        seen = {seen, $sformatf(" %0d", idle)};
+        lists_seen++;
+        if (idle > 1) begin
+          fail($sformatf("split lists: %0d idle egress cycles after the list of process %0d, cut inside a descriptor by size %0d, at most 1",
+                         idle, logged_process[b - 1], SPLIT_GAP_SIZE));
+        end
+      end
+    end
+    $display("split lists: idle cycles between lists%s, %0d beats", seen, logged_cycle.size());
+    if (lists_seen != SPLIT_GAP_LISTS || logged_cycle.size() != 2 * SPLIT_GAP_LISTS) begin
+      fail($sformatf("split lists: %0d beats in %0d lists, expected %0d in %0d", logged_cycle.size(), lists_seen,
+                     2 * SPLIT_GAP_LISTS, SPLIT_GAP_LISTS));
+    end
+
+    for (int i = 0; i < SPLIT_GAP_LISTS; i++) begin
+      ack(first + i);
+    end
+    drain();
+    check_counters("after split lists");
   endtask
 
   // FULL
@@ -1981,6 +2044,7 @@ module harq_slice_tb;
     case (test_name)
       "append_burst": test_append_burst();
       "split": test_split();
+      "split_gap": test_split_gap();
       "full": test_full();
       "collide": test_collide();
       "reset": test_reset();

@@ -1976,6 +1976,308 @@ module harq_top_tb;
     steps::fill_and_refill();
   endtask
 
+  // SOUTH PORT LOGS
+  // A transfer at the next edge is known at cycle_done, from the offer just sampled and the
+  // ready just driven, so the logs need no process of their own.
+  longint       egress_log_cycle[$];
+  logic [139:0] egress_log_data[$];
+  bit           egress_log_last[$];
+  longint       free_log_cycle[$];
+  logic [63:0]  free_log_data[$];
+
+  function automatic void clear_port_logs();
+    egress_log_cycle.delete();
+    egress_log_data.delete();
+    egress_log_last.delete();
+    free_log_cycle.delete();
+    free_log_data.delete();
+  endfunction
+
+  function automatic void log_next_transfers();
+    if (egress_valid_sampled === 1'b1 && egress_ready === 1'b1) begin
+      egress_log_cycle.push_back(cycle + 1);
+      egress_log_data.push_back(egress_data_sampled);
+      egress_log_last.push_back(egress_last_sampled === 1'b1);
+    end
+    if (free_valid_sampled === 1'b1 && free_ready === 1'b1) begin
+      free_log_cycle.push_back(cycle + 1);
+      free_log_data.push_back(free_data_sampled);
+    end
+  endfunction
+
+  // Logs the south ports until every command is taken and every expected output has left, or
+  // for at most limit cycles.
+  task automatic watch_ports(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(steps::inputs_idle() && model.pending_egress() == 0 && model.pending_free() == 0)) begin
+      @(cycle_done);
+      log_next_transfers();
+      waited++;
+    end
+  endtask
+
+  // FULL SLICE ORDER
+  // Process 0 of a slice holds three descriptors, and lists of four on other processes bring the
+  // slice to 1,015 descriptors, which leaves the nine free slots at which ingress_full rises. Two
+  // more segments of process 0 are offered. If the port takes them, the event for process 0 comes
+  // 23 edges after the first was taken and must find them in the list. If the port holds them, as
+  // it may for a full slice, an ack of another process makes room first.
+  localparam int ORDER_EDGES = 23;
+  localparam int ORDER_LISTS = 253;
+
+  // Judges the outputs of the event once its last one is logged, which is an edge before the
+  // model sees it. Returns 0 while no last output of the process has been logged.
+  function automatic bit judge_order(logic [11:0] id, bit nack, logic [31:0] last_segment);
+    int count;
+    int last_position;
+    logic [31:0] last_address;
+    string kind;
+    string port;
+    count = 0;
+    last_position = -1;
+    last_address = 'x;
+    if (nack) begin
+      foreach (egress_log_data[b])
+        if (egress_log_data[b][139:128] == id && last_position < 0) begin
+          count++;
+          if (egress_log_last[b]) begin
+            last_position = count;
+            last_address = egress_log_data[b][127:96];
+          end
+        end
+    end else begin
+      foreach (free_log_data[w])
+        if (free_log_data[w][59:48] == id && last_position < 0) begin
+          count++;
+          if (free_log_data[w][63]) begin
+            last_position = count;
+            last_address = free_log_data[w][31:0];
+          end
+        end
+    end
+    if (last_position < 0) return 0;
+    if (nack) begin
+      kind = "nack";
+      port = "descriptors on egress";
+    end else begin
+      kind = "ack";
+      port = "words on free-return";
+    end
+    $display("%s behind two taken segments: %0d %s, the last being number %0d", kind, count, port, last_position);
+    if (last_position != 5 || last_address !== last_segment)
+      fail($sformatf("%s of %h overtook two segments of its process taken before it: %0d %s up to last, expected 5 with last on the second segment (%h, seen %h)",
+                     kind, id, count, port, last_segment, last_address));
+    return 1;
+  endfunction
+
+  task automatic take_beats_then_event(int cell_index, bit nack);
+    logic [11:0] id;
+    logic [31:0] last_segment;
+    int taken_before;
+    int waited;
+    longint first_taken;
+    bit judged;
+    id = steps::make_process_id(cell_index, 0);
+    if (ready_sampled[INGRESS] !== 1'b1) $display("cell %0d: ingress_ready low before the two segments", cell_index);
+    taken_before = accept_count[INGRESS];
+    steps::send_segment(id, 100);
+    steps::send_segment(id, 100);
+    last_segment = command_queue[INGRESS][$].data[127:96];
+    first_taken = -1;
+    waited = 0;
+    while (accept_count[INGRESS] < taken_before + 2 && waited < 600) begin
+      @(cycle_done);
+      waited++;
+      if (first_taken < 0 && accept_count[INGRESS] > taken_before) first_taken = accept_cycle[INGRESS];
+      if (waited == 40 && first_taken < 0) begin
+        $display("cell %0d: the port holds the segment for the full slice, so an ack makes room", cell_index);
+        steps::send_ack(steps::make_process_id(cell_index, 1));
+      end
+    end
+    if (accept_count[INGRESS] < taken_before + 2) begin
+      fail($sformatf("cell %0d: the two segments of process 0 were never taken", cell_index));
+      finish_run();
+    end
+    // commands queued after this cycle_done are driven after the next edge and taken at the one after
+    while (cycle < first_taken + ORDER_EDGES - 2) @(cycle_done);
+    if (nack) steps::send_nack(id, 0);
+    else steps::send_ack(id);
+    while (!steps::inputs_idle()) @(cycle_done);
+    $display("cell %0d: segments taken at edges %0d and %0d, event taken at edge %0d", cell_index, first_taken,
+             accept_cycle[INGRESS], accept_cycle[nack ? NACK : ACK]);
+
+    clear_port_logs();
+    judged = 0;
+    waited = 0;
+    while (!judged && waited < 400) begin
+      @(cycle_done);
+      log_next_transfers();
+      judged = judge_order(id, nack, last_segment);
+      waited++;
+    end
+    if (!judged) fail($sformatf("event of %h gave no last output", id));
+    watch_ports(400);
+  endtask
+
+  task automatic run_full_order();
+    int cells[2] = '{1, 2};
+    logic [31:0] status;
+
+    for (int i = 0; i < 2; i++) steps::send_list(steps::make_process_id(cells[i], 0), 3, 100, 100);
+    for (int l = 0; l < ORDER_LISTS; l++)
+      for (int i = 0; i < 2; i++) steps::send_list(steps::make_process_id(cells[i], 1 + l), 4, 64, 1500);
+    steps::wait_quiet(6000);
+    steps::axi_read(ADDRESS_STATUS, status);
+    for (int i = 0; i < 2; i++) begin
+      if (model.slices[cells[i]].free_slots() != 9)
+        fail($sformatf("cell %0d holds %0d free slots, not 9", cells[i], model.slices[cells[i]].free_slots()));
+      if (status[8 + cells[i]] !== 1'b1) fail($sformatf("STATUS %h does not show cell %0d full", status, cells[i]));
+      steps::expect_register(steps::counter_address(cells[i], COUNTER_FREE_SLOTS), 9);
+    end
+
+    // a nack in the first slice, then room there so that a segment held for it does not stop the port
+    take_beats_then_event(cells[0], 1);
+    steps::send_ack(steps::make_process_id(cells[0], 1));
+    steps::wait_cycles(200);
+
+    // an ack in the second slice
+    take_beats_then_event(cells[1], 0);
+    if (failures > 0) finish_run();
+
+    // drain
+    for (int p = 0; p <= ORDER_LISTS; p++)
+      for (int i = 0; i < 2; i++)
+        if (model.slices[cells[i]].is_valid(p)) steps::send_ack(steps::make_process_id(cells[i], p));
+    steps::wait_quiet(6000);
+    steps::check_references_returned();
+    for (int i = 0; i < 2; i++) steps::check_counters(cells[i]);
+  endtask
+
+  // SPLIT LISTS BACK TO BACK
+  // Lists of 100-byte descriptors, each nacked with a size of 150 that splits its second
+  // descriptor, are queued while egress is stopped and then sent with egress free. A list that a
+  // size cuts inside a descriptor may leave one idle cycle before the next list of its slice, as
+  // one cut at a boundary may, and egress sustains one descriptor per cycle while two slices have
+  // lists queued.
+  localparam int SPLIT_SIZE = 150;
+
+  task automatic queue_split_lists(int cells[$], int lists, int descriptors);
+    int nacks_before;
+    for (int p = 0; p < lists; p++)
+      foreach (cells[i]) steps::send_list(steps::make_process_id(cells[i], 30 + p), descriptors, 100, 100);
+    steps::wait_quiet();
+    egress_ready_percent = 0;
+    nacks_before = accept_count[NACK];
+    for (int p = 0; p < lists; p++)
+      foreach (cells[i]) steps::send_nack(steps::make_process_id(cells[i], 30 + p), SPLIT_SIZE);
+    steps::wait_cycles(60);
+    $display("%0d of %0d nacks taken with egress stopped", accept_count[NACK] - nacks_before, lists * cells.size());
+    clear_port_logs();
+    egress_ready_percent = 100;
+    watch_ports(2000);
+    steps::wait_quiet();
+  endtask
+
+  task automatic run_split_gap();
+    int beats;
+    int lists;
+    int idle;
+    longint first_end;
+    longint span;
+    string seen;
+
+    // one slice: at most one idle cycle after each list
+    queue_split_lists('{4}, 6, 3);
+    lists = 0;
+    seen = "";
+    for (int b = 1; b < egress_log_cycle.size(); b++)
+      if (egress_log_last[b - 1]) begin
+        idle = int'(egress_log_cycle[b] - egress_log_cycle[b - 1]) - 1;
+        seen = {seen, $sformatf(" %0d", idle)};
+        lists++;
+        if (idle > 1)
+          fail($sformatf("one slice: %0d idle egress cycles after the list of %h, cut inside a descriptor by size %0d; at most 1",
+                         idle, egress_log_data[b - 1][139:128], SPLIT_SIZE));
+      end
+    $display("one slice, split lists: idle cycles between lists%s", seen);
+    if (lists != 5 || egress_log_cycle.size() != 12) fail($sformatf("one slice: %0d beats in %0d lists, expected 12 in 6",
+                                                                   egress_log_cycle.size(), lists + 1));
+
+    // two slices: one beat per cycle while both have lists queued
+    queue_split_lists('{5, 6}, 12, 2);
+    beats = egress_log_cycle.size();
+    span = (beats > 0) ? egress_log_cycle[beats - 1] - egress_log_cycle[0] + 1 : 0;
+    first_end = -1;
+    for (int b = beats - 1; b >= 0 && first_end < 0; b--)
+      if (egress_log_data[b][139:137] != egress_log_data[beats - 1][139:137]) first_end = egress_log_cycle[b];
+    idle = 0;
+    for (int b = 1; b < beats && egress_log_cycle[b] <= first_end; b++)
+      idle += int'(egress_log_cycle[b] - egress_log_cycle[b - 1]) - 1;
+    $display("two slices, split lists: %0d beats in %0d cycles, %0d idle cycles while both slices had lists",
+             beats, span, idle);
+    if (beats != 48) fail($sformatf("two slices: %0d egress beats, expected 48", beats));
+    if (idle > 0)
+      fail($sformatf("two slices: %0d idle egress cycles while both had split lists queued; egress must give one descriptor per cycle",
+                     idle));
+    if (span > beats + 1)
+      fail($sformatf("two slices: %0d split-list beats took %0d cycles; at most %0d", beats, span, beats + 1));
+
+    for (int p = 0; p < 12; p++)
+      for (int c = 4; c <= 6; c++)
+        if (model.slices[c].is_valid(30 + p)) steps::send_ack(steps::make_process_id(c, 30 + p));
+    steps::wait_quiet();
+    steps::check_references_returned();
+    for (int c = 4; c <= 6; c++) steps::check_counters(c);
+  endtask
+
+  // FREE-RETURN RATE
+  // Acks to one slice and timeouts to another, one per cycle on each channel, with free-return
+  // always ready. N words must leave within N + FREE_START cycles of the first word. The few
+  // cycles allow for one slice's first list reaching the arbiter after the other's, and for the
+  // last list of one slice leaving alone.
+  localparam int FREE_START = 4;
+
+  task automatic release_two_slices(int first, int processes, string what);
+    longint span;
+    int words;
+    for (int p = 0; p < processes; p++) begin
+      steps::send_ack(steps::make_process_id(2, first + p));
+      steps::send_timeout(steps::make_process_id(3, first + p));
+    end
+    clear_port_logs();
+    watch_ports(4 * processes + 400);
+    steps::wait_quiet();
+    words = free_log_cycle.size();
+    span = (words > 0) ? free_log_cycle[words - 1] - free_log_cycle[0] + 1 : 0;
+    $display("%s: %0d free-return words in %0d cycles", what, words, span);
+    if (words != 2 * processes) fail($sformatf("%s: %0d free-return words, expected %0d", what, words, 2 * processes));
+    if (span > words + FREE_START)
+      fail($sformatf("%s: free-return gave %0d words in %0d cycles (%0.2f per cycle) from two busy slices; at most %0d cycles",
+                     what, words, span, real'(words) / real'(span > 0 ? span : 1), words + FREE_START));
+  endtask
+
+  task automatic run_free_rate();
+    // lists of one descriptor
+    for (int p = 0; p < 90; p++)
+      for (int c = 2; c <= 3; c++) steps::send_list(steps::make_process_id(c, p), 1, 100, 100);
+    steps::wait_quiet();
+    release_two_slices(0, 90, "one-descriptor lists");
+
+    // lists split in half, one descriptor and its remainder with one word
+    for (int p = 0; p < 60; p++)
+      for (int c = 2; c <= 3; c++) steps::send_list(steps::make_process_id(c, 100 + p), 1, 200, 200);
+    steps::wait_quiet();
+    for (int p = 0; p < 60; p++)
+      for (int c = 2; c <= 3; c++) steps::send_nack(steps::make_process_id(c, 100 + p), 100);
+    steps::wait_quiet();
+    if (model.slices[2].list_count(100) != 2) fail("the half-size nack left no remainder");
+    release_two_slices(100, 60, "split lists");
+    steps::check_references_returned();
+    steps::check_counters(2);
+    steps::check_counters(3);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2038,6 +2340,9 @@ module harq_top_tb;
       "latency": run_latency();
       "burst": run_burst();
       "order": run_order();
+      "full_order": run_full_order();
+      "split_gap": run_split_gap();
+      "free_rate": run_free_rate();
       "resets": run_resets();
       "relock": run_relock();
       "registers": run_registers();
