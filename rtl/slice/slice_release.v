@@ -30,11 +30,7 @@ module slice_release #(
     output reg          count_empty
 );
 
-    localparam STATE_IDLE   = 2'd0;
-    localparam STATE_WALK   = 2'd1;
-    localparam STATE_FINISH = 2'd2;
-
-    reg  [1:0]   state;
+    reg          walking;
 
     reg  [8:0]   op_process;
     reg          timeout;
@@ -47,21 +43,27 @@ module slice_release #(
     wire [8:0]   in_process = op[33:25];
     wire         in_timeout = op[34];
 
-    assign op_ready = (state == STATE_IDLE);
-    wire accept = op_valid & op_ready;
-    wire start_walk = accept & in_entry_valid;
-
     // WALK
     reg  [10:0]  to_read;
     reg  [10:0]  to_process;
+    reg          last_due;
     reg  [10:0]  next_slot;
     reg          next_pending;
     reg          data_valid;
     reg  [2:0]   credits;
 
-    wire         data_live = data_valid & (state == STATE_WALK);
+    wire         data_live = data_valid & walking;
     wire         data_kept = data_live & !bank_read_data[11];
-    wire         walk_want = start_walk | data_live & (to_read != 11'd0) | (state == STATE_WALK) & next_pending;
+    wire         list_end = data_live & last_due;
+
+    // The next operation is taken in the cycle of the last descriptor, whose read was the list's
+    // last, so the bank port is free for the next head and the walker reads one slot per cycle
+    // across lists.
+    assign op_ready = !walking | list_end;
+    wire accept = op_valid & op_ready;
+    wire start_walk = accept & in_entry_valid;
+
+    wire         walk_want = start_walk | data_live & (to_read != 11'd0) | walking & next_pending;
     wire [10:0]  walk_slot = start_walk ? in_head : (data_live ? bank_read_data[10:0] : next_slot);
     wire         walk_request = walk_want & (credits != 3'd0);
     wire         walk_issue = walk_request & bank_grant;
@@ -70,44 +72,53 @@ module slice_release #(
     assign bank_slot = walk_slot;
 
     // PENDING WORD
+    // A word leaves once the next kept word of its list or the end of the list is known. The end
+    // of a list pushes its last word in the next cycle, which may also hold the next list's first
+    // descriptor, so that descriptor's word takes the pending register as the last word leaves.
+    reg          finish;
     reg          pending_valid;
     reg  [59:0]  pending_word;
 
     wire [59:0]  data_word = {timeout, rv, op_process, bank_read_data[95:80], bank_read_data[127:96]};
-    wire         finish = (state == STATE_FINISH);
     wire         push = (data_kept & pending_valid) | finish;
 
-    assign clear_valid = finish;
+    // The valid bit clears in the list's last busy cycle, as the interlock holds the process
+    // until then.
+    assign clear_valid = list_end;
     assign clear_process = op_process;
-    assign busy = (state != STATE_IDLE);
+    assign busy = walking;
     assign busy_process = op_process;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            state <= STATE_IDLE;
+            walking <= 1'b0;
             op_process <= 9'd0;
             timeout <= 1'b0;
             rv <= 2'd0;
             to_read <= 11'd0;
             to_process <= 11'd0;
+            last_due <= 1'b0;
             next_slot <= 11'd0;
             next_pending <= 1'b0;
             data_valid <= 1'b0;
+            finish <= 1'b0;
             pending_valid <= 1'b0;
             pending_word <= 60'd0;
         end else begin
             data_valid <= walk_issue;
+            finish <= list_end;
 
             if (start_walk) begin
-                state <= STATE_WALK;
+                walking <= 1'b1;
                 op_process <= in_process;
                 timeout <= in_timeout;
                 rv <= in_rv;
                 to_read <= in_count - {10'd0, walk_issue};
                 to_process <= in_count;
+                last_due <= (in_count == 11'd1);
                 next_slot <= in_head;
                 next_pending <= !walk_issue;
-            end else if (state == STATE_WALK) begin
+            end else if (walking) begin
                 if (walk_issue)
                     to_read <= to_read - 11'd1;
                 if (walk_want & !walk_issue) begin
@@ -118,11 +129,10 @@ module slice_release #(
                 end
                 if (data_live) begin
                     to_process <= to_process - 11'd1;
-                    if (to_process == 11'd1)
-                        state <= STATE_FINISH;
+                    last_due <= (to_process == 11'd2);
                 end
-            end else if (finish) begin
-                state <= STATE_IDLE;
+                if (list_end)
+                    walking <= 1'b0;
             end
 
             if (data_kept) begin
