@@ -33,6 +33,8 @@ module event_dispatch (
     // 2 nack, 3 ingress. Each holds two entries, position 0 being the older.
     // An entry keeps, per other channel, how many of that channel's entries
     // were accepted before it, which orders commands for one slice.
+    // An ingress beat in the port queue has a slot held in its slice, so it
+    // goes without regard to ingress_full and no later event passes it.
 
     localparam INGRESS = 3;
 
@@ -91,15 +93,12 @@ module event_dispatch (
             for (d = 0; d < 4; d = d + 1) begin
                 for (p = 0; p < 2; p = p + 1) begin
                     count = older[(8*c + d)*2 +: 2];
-                    // A waiting ingress beat for a full slice lets younger events pass.
                     if (d != c && all_valid[2*d + p] && all_cell[3*(2*d + p) +: 3] == target
-                        && {30'b0, count} > p && !(d == INGRESS && full[target]))
+                        && {30'b0, count} > p)
                         blocked[c] = 1'b1;
                 end
             end
             grant[c] = all_valid[2*c] & ~blocked[c] & (credit[4*target +: 4] != 4'd0);
-            if (c == INGRESS && full[target])
-                grant[c] = 1'b0;
         end
     end
 

@@ -212,6 +212,7 @@ module harq_top (
         .queue_valid   (ingress_queue_valid),
         .queue_cell    (ingress_queue_cell),
         .pop           (ingress_pop),
+        .ingress_full  (ingress_full),
         .slice_valid   (slice_ingress_valid),
         .slice_data    (slice_ingress_data)
     );

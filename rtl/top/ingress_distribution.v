@@ -12,6 +12,7 @@ module ingress_distribution (
     output wire [1:0]    queue_valid,        // {second, head}
     output wire [5:0]    queue_cell,         // {second, head}
     input  wire          pop,
+    input  wire [7:0]    ingress_full,       // registered slice flags
 
     output wire [7:0]    slice_valid,
     output wire [1095:0] slice_data          // 137 bits per slice
@@ -26,17 +27,34 @@ module ingress_distribution (
 
     assign accept = ingress_valid & ready_q;
 
+    // FULL SLICE HOLD
+    // The port sees a beat's cell only after taking it, so it may take two
+    // beats for a slice whose ingress_full is already high. The slice's margin
+    // for appends on their way holds slots for both, and they go to the slice.
+    // The port then takes nothing more until that slice is no longer full.
+    reg  [7:0] hold;
+    wire [7:0] queued_slices = ({7'b0, entry_valid[0]} << head[139:137])
+                             | ({7'b0, entry_valid[1]} << second[139:137]);
+    wire [7:0] hold_next = (hold | queued_slices) & ingress_full;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            hold <= 8'b0;
+        else
+            hold <= hold_next;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 2'b0;
             ready_q <= 1'b0;
         end else if (entry_valid[0] && !pop) begin
             entry_valid[1] <= entry_valid[1] | accept;
-            ready_q <= ~(entry_valid[1] | accept);
+            ready_q <= ~(entry_valid[1] | accept) & ~|hold_next;
         end else begin
             entry_valid[0] <= entry_valid[1] | accept;
             entry_valid[1] <= 1'b0;
-            ready_q <= 1'b1;
+            ready_q <= ~|hold_next;
         end
     end
 
