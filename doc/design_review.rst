@@ -32,7 +32,9 @@ are named by their plusargs.
      - Appends forwarded from the scoreboard, held tail in the append unit,
        reads before writes with a write buffer and bypass, SRAM chosen by
        process[0]. The access budget is derived in the plan.
-     - ``harq_slice_tb +test=append_burst``
+     - ``harq_slice_tb +test=append_burst``, and for the walkers in the
+       same budget ``harq_slice_tb +test=split_gap``,
+       ``harq_top_tb +test=split_gap`` and ``harq_top_tb +test=free_rate``
    * - R3
      - A list of three 1,000-byte descriptors is split by a nack of size
        1,500, then acked. The release returns the split descriptor's
@@ -142,7 +144,9 @@ are named by their plusargs.
        takes one event every four to six cycles.
      - moderate
      - An 8-entry command FIFO per slice.
-     - ``harq_top_tb +test=burst`` (``events_per_cycle``)
+     - ``harq_top_tb +test=burst`` (``events_per_cycle``),
+       ``harq_top_tb +test=free_rate`` (an ack or a timeout per cycle to
+       each of two slices)
    * - R13
      - Flops on ``scan_clk`` drive PLL pins whose arcs refer to the raw
        reference, so these pins are untimed in ``shift``.
@@ -194,10 +198,14 @@ are kept in the same form.
        moves, and ingress stops for every cell.
      - serious
      - Slots are counted apart from credits. ``ingress_full`` leaves room for
-       every append that may be on its way, and an ingress beat waiting for a
-       full slice does not hold back later events.
-     - ``harq_top_tb +test=full`` (an ack behind the waiting beat frees the
-       slice), ``harq_slice_tb +test=full``
+       every append that may be on its way, the beats that the port takes
+       for a full slice included. Those beats go to the slice in acceptance
+       order, the port then takes no beat for any cell until the slice is no
+       longer full, and events keep reaching the slice.
+     - ``harq_top_tb +test=full`` (an ack frees the slice while later beats
+       wait at the port), ``harq_top_tb +test=full_order`` (beats taken for
+       a full slice are not overtaken by later events),
+       ``harq_slice_tb +test=full``
    * - S2
      - A nack's only descriptor waits in the egress path while the arbiter
        serves a long list elsewhere. A timeout of the same process then
@@ -251,8 +259,7 @@ are kept in the same form.
      - serious
      - A remainder takes a slot only while eight stay free for appends on
        their way.
-     - Murphi model of the messages, ``harq_slice_tb +test=full``. The slice
-       RTL still reserves only for appends that it holds.
+     - Murphi model of the messages, ``harq_slice_tb +test=full``
    * - M2
      - Segments of P, then Q, then P again: forwarding from the scoreboard
        links the second P segment into Q's list.

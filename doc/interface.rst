@@ -368,11 +368,24 @@ Ordering and collisions
    * - Commands on different processes of one slice
      - The order is free. Outputs of one list never interleave with
        another list's on the same port.
+   * - Ingress for a slice with no free credit
+     - The beat waits at the head of the port queue until a credit returns.
+       The port takes at most one more beat, which waits behind it, and
+       then holds ``ingress_ready`` low until the head leaves, so later
+       beats for every cell wait at the port. Events for other slices go
+       ahead. Commands for that slice keep acceptance order.
    * - Ingress for a slice that is full for appends
-     - The beat waits at the ingress port, which takes no further beat for
-       any cell. Events accepted after it still go ahead, so an event for a
-       process must not be sent before that process's last segment has been
-       accepted.
+     - The port sees a beat's cell only after taking it, so while the
+       slice's ``ingress_full`` is high it can still take up to two beats
+       for that slice, the first one and one in the next cycle. Each goes
+       to the slice in acceptance order on a slot that ``ingress_full``
+       keeps for appends on their way, so an event sent after a process's
+       last segment has been accepted at the port takes effect after that
+       segment. From the cycle after a beat for a full slice is in the port
+       queue, ``ingress_ready`` is low until that slice is no longer full,
+       and later beats for every cell wait at the port. Events for the full
+       slice and for other slices are still accepted and reach their slices
+       in acceptance order, so an ack or a timeout can free the full slice.
    * - Two rebuilt lists on egress
      - A list leaves contiguously, from its first descriptor to the one
        with ``last``. Once the last beat of a list has passed the egress
@@ -387,8 +400,10 @@ Ordering and collisions
        order.
    * - A slot freed in the cycle another command asks for a slot
      - The freed slot is available from the next cycle.
-   * - Two walkers and an append on one bank in one cycle
-     - One access per bank per cycle, by fixed priority: rebuild, release,
+   * - Two walkers, the rebuild's write-back and an append on one bank in
+       one cycle
+     - One access per bank per cycle, by fixed priority: the rebuild
+       walker's read, the rebuild's write-back of a split list, release,
        append. The others retry the next cycle. The rebuild walker goes
        first because a list must leave egress without a gap, while
        free-return words of different lists may interleave.
@@ -407,11 +422,11 @@ entry, and spends one per command. The slice pulses ``credit`` when an entry
 leaves its FIFO. The slice raises ``ingress_full`` while its free slots, less
 the appends it holds and less nine, are zero or fewer. Eight of the nine
 cover appends that may already be on the way, and one is kept for split
-remainders. While ``ingress_full`` is high the top sends no ingress to that
-slice. Since a remainder also leaves eight slots to the appends on their way,
-every append that reaches a slice finds a slot, and a slice
-never withholds a credit because it is full, so events keep flowing to a
-full slice.
+remainders. The eight include the up to two beats that the ingress port can
+still take for a slice whose ``ingress_full`` is high (see Ordering and
+collisions). Since a remainder also leaves eight slots to the appends on their
+way, every append that reaches a slice finds a slot, and a slice never
+withholds a credit because it is full, so events keep flowing to a full slice.
 
 Nacks and appends in flight take the entries of a 16-entry scoreboard in the
 slice. A nack, or an append that does not chain onto an append in flight,
@@ -436,8 +451,18 @@ Throughput and latency
 
 * The north port takes up to three events per cycle, one on each channel,
   while they go to different slices with credits.
-* Egress sustains one descriptor per cycle, and free-return one word per
-  cycle, while two or more slices have work.
+* Egress sustains one descriptor per cycle while two or more slices have
+  work, unless a slice sends lists whose only emitted descriptor is split,
+  each after another list split inside a descriptor. Such lists leave at
+  most one every three cycles, so two slices sending only them give at most
+  0.67 descriptors per cycle.
+* A slice walks one descriptor per cycle for free-return, across lists, and
+  gives a word for each descriptor that is not a remainder. A list of d
+  descriptors of which w are not remainders so gives w words in d cycles.
+  Free-return sustains one word per cycle while two or more slices have
+  work, unless the remainders in their lists outnumber the other
+  descriptors. One-descriptor lists that two nacks have cut give 0.67 words
+  per cycle from two slices.
 * A nack reaches the egress port with its first rebuilt descriptor at most 12
   cycles after the edge that accepted it, when no other command is queued for
   that slice and egress is free. The count is the number of rising edges
@@ -448,8 +473,14 @@ Throughput and latency
   process.
 * One slice sends the lists of its queued nacks back to back while egress is
   free: the first descriptor of a list leaves in the cycle after the last
-  descriptor of the list before it. After a list that a new size cuts at a
-  descriptor boundary, one idle cycle may pass before the next list.
+  descriptor of the list before it. After a list that a new size cuts, at a
+  descriptor boundary or inside a descriptor, one idle cycle may pass before
+  the next list. After a list cut inside a descriptor, two pass when the
+  next list is itself cut inside its first descriptor. One more passes when
+  a part of the split descriptor finds its bank taken by the walker's read,
+  or the split list's table write waits for the walker's. Single-descriptor
+  lists whose processes share a process-table SRAM (equal ``process[0]``)
+  leave at about one every two cycles.
 
 Registers
 ---------

@@ -106,6 +106,15 @@ per slice, one for each FIFO entry, and the slice returns one with each pulse
 of ``credit``. The loop is about six cycles long, so eight entries keep a slice
 busy at one command per cycle.
 
+The slice raises ``ingress_full`` while its free slots, less the appends it
+holds and less nine, are zero or fewer. The free count takes an allocation one
+cycle late, so when the slice last finds room it has at least nine slots beyond
+the appends it holds. At most eight appends are then not yet counted by it.
+Five are between the port and the count (two in the port queue or being taken,
+one each in the dispatch, spine and slice input registers), and the port takes
+at most three more before it stops, up to two of them after the top has seen
+``ingress_full``. Eight slots cover them and one is kept for remainders.
+
 Clocks and modes
 ----------------
 
@@ -623,9 +632,11 @@ on this path must be paid for by one taken out.
 Accesses in a busy slice
 ------------------------
 
-A busy slice walks one descriptor per cycle in each walker and takes one append
-per cycle for back-to-back segments of one process. We check that the banks
-and the process table carry this.
+A busy slice walks one descriptor per cycle in each walker, across lists, and
+takes one append per cycle for back-to-back segments of one process. The
+rebuild walker hands a split list to a write-back and takes the next nack at
+once. The write-back allocates the remainder and writes both parts and the
+table entry. We check that the banks and the process table carry this.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +645,11 @@ and the process table carry this.
      - Bank accesses
      - Process table accesses
    * - Rebuild walker
-     - 1 read per descriptor, 2 writes for a split
-     - 1 read at issue, 1 write at the end
+     - 1 read per descriptor
+     - 1 read at issue, 1 write at the end of a list not split
+   * - Rebuild write-back
+     - 2 writes for a split, through a request of its own
+     - 1 write for a split list, after the walker's
    * - Release walker
      - 1 read per descriptor
      - 1 read at issue, none at the end (it clears the valid bit)
@@ -648,14 +662,26 @@ and the process table carry this.
      - 1 read at issue, 1 write
 
 Banks
-  The three streams need at most three accesses per cycle against four banks.
-  A list is allocated in rotation (each slot in the bank after the tail's), so
-  every stream steps to the next bank each cycle. Two streams that meet on one
-  bank are served by fixed priority (rebuild, release, append). The loser
-  retries in the next cycle, one bank behind, and the two stay apart while
-  both advance. A collision therefore costs one cycle, not a share of the
-  rate. A list whose slots fell back to another bank (a full bank) breaks the
-  rotation and can collide again, which slows the walk but loses nothing.
+  The three streams and the write-back need at most four accesses per cycle
+  against four banks. A list is allocated in rotation (each slot in the bank
+  after the tail's), so every stream steps to the next bank each cycle. Two
+  requests that meet on one bank are served by fixed priority (the rebuild
+  walker's read, the write-back, release, append). The loser retries in the
+  next cycle, one bank behind, and the two stay apart while both advance. A
+  collision therefore costs one cycle, not a share of the rate. A list whose
+  slots fell back to another bank (a full bank) breaks the rotation and can
+  collide again, which slows the walk but loses nothing.
+
+Gaps between lists
+  The release walker takes the next list in the cycle of the last descriptor
+  of the list before, so a slice gives w words in d cycles for lists of d
+  descriptors of which w are not remainders. The rebuild walker takes the next
+  nack in the cycle of a whole list's tail. After a list that a new size cuts,
+  at a boundary or inside a descriptor, one idle cycle may pass at egress. Two
+  pass when the next list is itself cut inside its first descriptor, since
+  its split waits for the write-back of the list before, and one more when a
+  part's bank is taken by the walker's read or the write-back's table write
+  waits for the walker's.
 
 Process table
   The interlock issues at most one command per cycle, so the table sees at

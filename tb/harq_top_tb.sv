@@ -1921,7 +1921,7 @@ module harq_top_tb;
       end
     end
 
-    // Beats already taken may still wait in the top, so the model can be up to two slots behind.
+    // Beats taken at the port all reach the slice, so the model agrees, with two slots of slack.
     // An append never takes the slot kept for remainders.
     steps::axi_read(ADDRESS_STATUS, status);
     steps::axi_read(steps::counter_address(full_cell, COUNTER_FREE_SLOTS), free_count);
