@@ -95,7 +95,9 @@ that could break it.
        ingress order, carry ``last`` exactly on the last one and the
        ``timeout`` bit of its command, and name a reference that is still
        live. A reference that is live must sit in a list or in a queued
-       append.
+       append. In the cycle model an ack queues its words at issue, and
+       since one walker returns every list, the words must leave in issue
+       order across processes.
    * - Data
      - The reference model keeps each transport block as its payload
        references in ingress order. Each egress beat must be the next bytes
@@ -107,14 +109,14 @@ that could break it.
    * - Order
      - The reference model is applied in issue order, so the data checks
        show that operations on one process take effect in issue order. Two
-       lists never interleave on egress. Each bank takes one
-       access per cycle, asked in the order rebuild, release, append. The
-       process table takes one write-back per cycle. A slot freed in a cycle
-       is allocated at the earliest in the next one.
+       lists never interleave on egress. Each bank takes one access per
+       cycle, asked in the order rebuild walker, rebuild write-back,
+       release, append. The process table takes one write-back per cycle.
+       A slot freed in a cycle is allocated at the earliest in the next one.
    * - Deadlock
-     - From every reachable state a state with every FIFO, queue, walker and
-       output register empty can be reached once the top stops sending
-       (rumur liveness property). This also covers states with no enabled
+     - From every reachable state a state with every FIFO, queue, walker,
+       write-back and output register empty can be reached once the top
+       stops sending (rumur liveness property). This also covers states with no enabled
        rule.
    * - Unexpected messages
      - A retire for a process that its engine does not hold, a chained
@@ -138,16 +140,18 @@ Results
    * - ``harq_process``
      - 1,780,461
      - 4,824,061
-     - 76 s
+     - 49 s
      - no error
    * - ``harq_interlock``
-     - 1,638,090
-     - 7,070,881
-     - 247 s
+     - 1,393,374
+     - 6,151,749
+     - 129 s
      - no error
 
-Each run is limited to five minutes, so ``harq_interlock`` has 53 s in
-hand. Most of its time goes to the liveness property.
+Each run is limited to five minutes, so ``harq_interlock`` has 171 s in
+hand. Most of its time goes to the liveness property. The cycle model has
+fewer states than with the earlier walkers, which spent a cycle at the end of
+every list and three more on a split.
 
 Each model has a switch for each rule that a counterexample showed to be
 needed. With the switch turned off the model fails as follows (two threads,
@@ -163,15 +167,15 @@ with the sizes above unless stated).
    * - ``GUARDED_SPLIT``
      - ``harq_process``
      - append finds no free slot
-     - 706,184
+     - 1,558,551
    * - ``CHAIN_LAST_ONLY``
      - ``harq_interlock``
      - chained append for another process
-     - 7,332
+     - 6,100
    * - ``TABLE_BYPASS``
      - ``harq_interlock``
      - the nack reads an entry that was never written
-     - 62,066
+     - 51,202
 
 ``CHAIN_LAST_ONLY`` set to false does not fail in ``harq_process`` (1,776,205
 states), because its single retire message per engine keeps a second list
@@ -180,10 +184,21 @@ slice instead of three, ``harq_interlock`` does not show the bypass fault
 (873,941 states, no error), and the chaining fault needs three appends in the
 slice, so three is its smallest useful size.
 
+The states to a failure vary from run to run with two threads.
+
+Two faults of the walkers' hand-over were run in ``harq_interlock`` by
+changing the model. A rebuild walker that hands a split list over while the
+write-back still holds the last one fails the liveness property (1,395,864
+states), because the earlier nack never retires. A release walker that lets
+the next list's first word take the held register before the last word of
+the previous list has left fails with ``last`` on the wrong word (255,678
+states).
+
 ``harq_interlock`` was also run with the held descriptor written only when
 another append is queued. The liveness property then fails (128,568 states),
 because the last segment of a block never retires and every later command on
-its process waits for it.
+its process waits for it. This run and the one with two commands in the
+slice were made with the earlier walkers and were not repeated.
 
 What the models decide
 ----------------------
@@ -221,18 +236,33 @@ follow the choice given here, and the specification must state each one.
   same edge, and the write goes to the SRAM at once when no issue read takes
   the port, else into the write buffer. An issue read takes the youngest
   write-buffer entry of its process. One write-back per cycle is accepted,
-  rebuild before append. Release writes no entry and clears the valid bit.
+  rebuild walker before rebuild write-back before append. Release writes no
+  entry. It clears the valid bit and retires in the cycle of the last
+  descriptor, before the last word has left.
 * **Hold buffer.** Held operations replay strictly from the head of the
   hold buffer. A replay takes the issue slot ahead of the FIFO head. The
   FIFO head is held when any held operation has its process.
 * **Allocation.** One slot is allocated per cycle, remainder before append.
 * **Walkers.** A walker keeps the read data in a register when the output
   register or the next bank stalls it, because the bank output is undefined
-  after one cycle.
+  after one cycle. Each walker takes its next operation in the cycle that
+  ends the last one and reads the new head in that cycle. For the release
+  walker that is the cycle of the last descriptor. For the rebuild walker it
+  is the cycle of the table write, which for a whole list is the cycle of its
+  tail beat and for a list cut at a descriptor boundary the next one.
+* **Split lists.** In the cycle after its split beat the rebuild walker hands
+  the list to a write-back, once the write-back is free, and takes the next
+  nack. The write-back allocates the remainder in that cycle, then writes the
+  first part, the remainder and the table entry. Its bank writes yield to the
+  walker's reads, and its entry may be written before the parts, because
+  nothing reads the list before the nack retires. The nack retires when all
+  three are done.
 * **Free-return last.** The release walker holds each word until it has read
   the next descriptor that is not a remainder, or the end of the list,
   because a remainder can be the tail and ``last`` belongs on the last word
-  that is sent.
+  that is sent. At the end of a list a registered flag sends the held word
+  with ``last`` in a later cycle. The next list's first word waits for that
+  word to leave before it takes the held register.
 * **Engine queues.** The append queue needs two entries for one append per
   cycle, since the next segment issues while the previous one allocates. A
   full queue stops the FIFO head.
@@ -304,9 +334,9 @@ What is left out
   this (less zero instead of less eight).
 * Resets. Neither model resets in mid-traffic.
 * The ``egress_done`` pulse. The cycle model retires a nack at its table
-  write-back, and the message model when its walker ends. Keeping the nack
-  in flight until its last beat has left the top only delays later
-  operations on its process.
+  write or, for a split list, when its write-back is done, and the message
+  model when its walker ends. Keeping the nack in flight until its last beat
+  has left the top only delays later operations on its process.
 * The redundancy version and the ``user`` and ``sequence`` fields, which
   travel with the entry and the descriptor unchanged.
 * Timeouts in the cycle model, which sends acks only. A timeout takes the
@@ -322,6 +352,13 @@ What is left out
   and a half minutes at 7 million, both with a growing queue. With seven
   commands per run ``harq_interlock`` needed more than five minutes for the
   liveness property alone.
+* Walker ends in the message model. Its walkers retire an operation in the
+  step that ends the list, with the last free-return word, so the release of
+  a process before its last word has left is checked only in the cycle
+  model.
+* The walkers' egress and free-return credits. The cycle model stalls a
+  walker on its output register instead, and its write-back allocates in
+  the cycle of the hand-over, where the allocator can take longer.
 * Throughput. The models check that nothing is lost or reordered, not that
   back-to-back appends reach one per cycle.
 * Arrival order against issue order. Issue order per process follows from

@@ -30,7 +30,7 @@ type
   NackSize: 0..MAX_SIZE;
   Kind: enum { ACK, NACK, APPEND };
   Busy: enum { IDLE, APPENDING, REBUILDING, RELEASING };
-  RebuildPhase: enum { WALK, SPLIT, WRITE_REMAINDER, WRITE_FIRST, WRITE_BACK };
+  RebuildPhase: enum { WALK, TABLE, SPLIT };
 
   Descriptor: record
     ref: Ref;
@@ -145,8 +145,19 @@ var
   rebuild_start: Bytes;
   rebuild_target: Bytes;
   rebuild_cut: Bytes;
-  rebuild_remainder: Slot;
   rebuild_entry: Entry;
+
+  -- rebuild write-back
+  back_active: boolean;
+  back_process: Process;
+  back_slot: Slot;              -- the split descriptor
+  back_data: Descriptor;
+  back_cut: Bytes;
+  back_remainder: Slot;
+  back_entry: Entry;
+  back_first: boolean;          -- first part still to write
+  back_rest: boolean;           -- remainder still to write
+  back_table: boolean;          -- entry still to write
 
   -- release walker
   release_active: boolean;
@@ -157,6 +168,7 @@ var
   release_data: Descriptor;
   release_left: Count;
   release_pending: boolean;
+  release_finish: boolean;      -- the pending word is the last of its list
   release_word: Word;
 
   -- output registers
@@ -171,6 +183,7 @@ var
   table_pushed: boolean;
   freed: boolean;
   freed_slot: Slot;
+  freed_process: Process;
 
   -- reference model
   expected_list: array [Process] of array [0..NUM_SLOTS-1] of Ref;
@@ -182,8 +195,8 @@ var
   egress_sent: array [Process] of Bytes;
   egress_list_open: boolean;    -- a list is partly sent on egress
   egress_list_process: Process;
-  free_open: array [Process] of boolean;
-  free_sent: array [Process] of Count;
+  free_expected: array [0..NUM_SLOTS-1] of Word;    -- words owed on free-return, in order
+  free_expected_count: 0..NUM_SLOTS;
 
 -- ALLOCATOR
 function free_rows(b: Bank): Count;
@@ -399,7 +412,7 @@ begin
 end;
 
 -- PORTS
--- Beats and words are checked as they enter the output registers, while their list is still in flight.
+-- Beats and words are checked as they enter the output registers.
 procedure egress_beat(b: Beat);
 var p: Process;
   k: Count;
@@ -439,22 +452,21 @@ begin
 end;
 
 procedure free_return_word(w: Word);
-var p: Process;
 begin
-  p := w.process;
-  assert free_open[p] "free-return word for a process with no ack";
-  assert w.ref = expected_list[p][free_sent[p]] "reference returned out of list order";
+  assert free_expected_count > 0 "free-return word with no ack";
+  assert w.process = free_expected[0].process "free-return word for the wrong process";
+  assert w.ref = free_expected[0].ref "reference returned out of list order";
   assert ref_live[w.ref] "reference returned twice";
-  assert w.last = (free_sent[p] + 1 = expected_count[p]) "last on the wrong word";
+  assert w.last = free_expected[0].last "last on the wrong word";
   ref_live[w.ref] := false;
   undefine ref_length[w.ref];
-  free_sent[p] := free_sent[p] + 1;
-  if w.last then
-    free_open[p] := false;
-    undefine free_sent[p];
-    undefine expected_list[p];
-    expected_count[p] := 0;
+  for i: 0..NUM_SLOTS-1 do
+    if i + 1 < free_expected_count then
+      free_expected[i] := free_expected[i + 1];
+    end;
   end;
+  free_expected_count := free_expected_count - 1;
+  undefine free_expected[free_expected_count];
 end;
 
 -- REFERENCE MODEL
@@ -484,63 +496,70 @@ begin
         end;
       end;
     case ACK:
-      if expected_count[p] > 0 then
-        free_open[p] := true;
-        free_sent[p] := 0;
+      -- One walker returns every list, so the words are owed in issue order.
+      for i: 0..NUM_SLOTS-1 do
+        if i < expected_count[p] then
+          assert free_expected_count < NUM_SLOTS "more words owed than slots";
+          free_expected[free_expected_count].process := p;
+          free_expected[free_expected_count].ref := expected_list[p][i];
+          free_expected[free_expected_count].last := (i + 1 = expected_count[p]);
+          free_expected_count := free_expected_count + 1;
+        end;
       end;
+      expected_count[p] := 0;
+      undefine expected_list[p];
   end;
 end;
 
 -- RELEASE WALKER
+procedure release_take();
+var p: Process;
+  granted: boolean;
+begin
+  if release_queue_full then
+    p := release_queue.command.process;
+    if !release_queue.listed then
+      retire(p, RELEASING);
+    else
+      release_active := true;
+      release_op := release_queue;
+      release_cursor := release_queue.entry.head;
+      release_data_valid := false;
+      release_left := release_queue.entry.count;
+      ask_bank(release_cursor / NUM_ROWS, granted);
+      release_reading := granted;
+    end;
+    release_queue_full := false;
+    undefine release_queue;
+  end;
+end;
+
 procedure release_cycle(free_room: boolean);
 var d: Descriptor;
   have: boolean;
   granted: boolean;
+  room: boolean;
   p: Process;
   next: Slot;
 begin
+  -- last word of the previous list, from the registered end flag
+  room := free_room;
+  if release_finish & room then
+    free_return_word(release_word);
+    free_return := release_word;
+    free_return_full := true;
+    release_pending := false;
+    release_finish := false;
+    undefine release_word;
+    room := false;
+  end;
+
   if !release_active then
-    if release_queue_full then
-      p := release_queue.command.process;
-      if !release_queue.listed then
-        retire(p, RELEASING);
-      else
-        release_active := true;
-        release_op := release_queue;
-        release_cursor := release_queue.entry.head;
-        release_reading := false;
-        release_data_valid := false;
-        release_left := release_queue.entry.count;
-        release_pending := false;
-      end;
-      release_queue_full := false;
-      undefine release_queue;
-    end;
+    release_take();
     return;
   end;
 
   p := release_op.command.process;
-  if release_left = 0 then
-    -- last word once the walk has ended
-    if free_room then
-      release_word.last := true;
-      free_return_word(release_word);
-      free_return := release_word;
-      free_return_full := true;
-      release_pending := false;
-      undefine release_word;
-      listed[p] := false;
-      retire(p, RELEASING);
-      release_active := false;
-      undefine release_op;
-      undefine release_cursor;
-      undefine release_reading;
-      undefine release_data_valid;
-      undefine release_left;
-    end;
-    return;
-  end;
-
   have := false;
   if release_reading then
     read_slot(release_cursor, p, d);
@@ -551,7 +570,7 @@ begin
   end;
 
   if have then
-    if d.remainder | !release_pending | free_room then
+    if d.remainder | !release_pending | room then
       if !d.remainder then
         if release_pending then
           free_return_word(release_word);
@@ -565,6 +584,7 @@ begin
       end;
       freed := true;
       freed_slot := release_cursor;
+      freed_process := p;
       release_left := release_left - 1;
       release_data_valid := false;
       undefine release_data;
@@ -575,7 +595,20 @@ begin
         ask_bank(next / NUM_ROWS, granted);
         release_reading := granted;
       else
+        -- The last descriptor clears the valid bit and retires the list, and the next list starts in
+        -- the same cycle. The last word leaves from the pending register in a later cycle.
+        assert release_pending "list ends with no word to return";
+        release_word.last := true;
+        release_finish := true;
+        listed[p] := false;
+        retire(p, RELEASING);
+        release_active := false;
+        undefine release_op;
         undefine release_cursor;
+        undefine release_reading;
+        undefine release_data_valid;
+        undefine release_left;
+        release_take();
       end;
     else
       -- free-return stalled: keep the data, the bank output is gone next cycle
@@ -590,11 +623,37 @@ begin
 end;
 
 -- REBUILD WALKER
-procedure rebuild_finish();
+procedure rebuild_take();
 var p: Process;
+  granted: boolean;
 begin
-  p := rebuild_op.command.process;
-  retire(p, REBUILDING);
+  if rebuild_queue_full then
+    p := rebuild_queue.command.process;
+    if !rebuild_queue.listed then
+      retire(p, REBUILDING);
+    else
+      rebuild_active := true;
+      rebuild_op := rebuild_queue;
+      rebuild_phase := WALK;
+      rebuild_cursor := rebuild_queue.entry.head;
+      rebuild_data_valid := false;
+      rebuild_start := 0;
+      rebuild_entry := rebuild_queue.entry;
+      if rebuild_queue.command.size = 0 | rebuild_queue.command.size >= rebuild_queue.entry.size then
+        rebuild_target := rebuild_queue.entry.size;
+      else
+        rebuild_target := rebuild_queue.command.size;
+      end;
+      ask_bank(rebuild_cursor / NUM_ROWS, granted);
+      rebuild_reading := granted;
+    end;
+    rebuild_queue_full := false;
+    undefine rebuild_queue;
+  end;
+end;
+
+procedure rebuild_clear();
+begin
   rebuild_active := false;
   undefine rebuild_op;
   undefine rebuild_phase;
@@ -605,41 +664,61 @@ begin
   undefine rebuild_start;
   undefine rebuild_target;
   undefine rebuild_cut;
-  undefine rebuild_remainder;
   undefine rebuild_entry;
 end;
 
-procedure rebuild_cycle(egress_room: boolean);
+-- the walker's own table write, which retires the nack and frees the walker for the next one
+procedure rebuild_finish();
+begin
+  push_table(rebuild_op.command.process, rebuild_entry);
+  retire(rebuild_op.command.process, REBUILDING);
+  rebuild_clear();
+  rebuild_take();
+end;
+
+-- A split list goes to the write-back, which allocates the remainder in this cycle.
+procedure hand_over();
+var p: Process;
+  e: Entry;
+begin
+  p := rebuild_op.command.process;
+  e := rebuild_entry;
+  back_active := true;
+  back_process := p;
+  back_slot := rebuild_cursor;
+  back_data := rebuild_data;
+  back_cut := rebuild_cut;
+  back_table := true;
+  -- a remainder takes a slot only while appends already accepted keep theirs
+  if free_slots() > appends_held() then
+    back_remainder := slot_after(rebuild_cursor / NUM_ROWS);
+    take(back_remainder, p);
+    allocated := true;
+    e.count := e.count + 1;
+    if rebuild_cursor = e.tail then
+      e.tail := back_remainder;
+    end;
+    back_first := true;
+    back_rest := true;
+  else
+    undefine back_remainder;
+    back_first := false;
+    back_rest := false;
+  end;
+  back_entry := e;
+  rebuild_clear();
+  rebuild_take();
+end;
+
+procedure rebuild_cycle(egress_room: boolean; back_busy: boolean);
 var d: Descriptor;
-  r: Descriptor;
   have: boolean;
   granted: boolean;
   p: Process;
   b: Beat;
 begin
   if !rebuild_active then
-    if rebuild_queue_full then
-      p := rebuild_queue.command.process;
-      if !rebuild_queue.listed then
-        retire(p, REBUILDING);
-      else
-        rebuild_active := true;
-        rebuild_op := rebuild_queue;
-        rebuild_phase := WALK;
-        rebuild_cursor := rebuild_queue.entry.head;
-        rebuild_reading := false;
-        rebuild_data_valid := false;
-        rebuild_start := 0;
-        rebuild_entry := rebuild_queue.entry;
-        if rebuild_queue.command.size = 0 | rebuild_queue.command.size >= rebuild_queue.entry.size then
-          rebuild_target := rebuild_queue.entry.size;
-        else
-          rebuild_target := rebuild_queue.command.size;
-        end;
-      end;
-      rebuild_queue_full := false;
-      undefine rebuild_queue;
-    end;
+    rebuild_take();
     return;
   end;
 
@@ -666,27 +745,34 @@ begin
           b.last := true;
           rebuild_cut := rebuild_target - rebuild_start;
           b.descriptor.length := rebuild_cut;
+          egress_beat(b);
+          egress := b;
+          egress_full := true;
           if rebuild_cut < d.length then
             rebuild_phase := SPLIT;
             rebuild_data := d;
-            rebuild_data_valid := true;
+            undefine rebuild_start;
+            undefine rebuild_target;
+          elsif rebuild_target = rebuild_entry.size & can_push() then
+            -- whole list: the table write goes with the tail
+            rebuild_finish();
           else
-            rebuild_phase := WRITE_BACK;
+            rebuild_phase := TABLE;
             undefine rebuild_cursor;
             undefine rebuild_cut;
+            undefine rebuild_start;
+            undefine rebuild_target;
           end;
-          undefine rebuild_start;
-          undefine rebuild_target;
         else
           b.last := false;
           rebuild_start := rebuild_start + d.length;
           rebuild_cursor := d.link;
           ask_bank(rebuild_cursor / NUM_ROWS, granted);
           rebuild_reading := granted;
+          egress_beat(b);
+          egress := b;
+          egress_full := true;
         end;
-        egress_beat(b);
-        egress := b;
-        egress_full := true;
       else
         rebuild_data := d;
         rebuild_data_valid := true;
@@ -698,53 +784,62 @@ begin
     end;
 
   case SPLIT:
-    -- a remainder takes a slot only while appends already accepted keep theirs
-    if free_slots() > appends_held() then
-      rebuild_remainder := slot_after(rebuild_cursor / NUM_ROWS);
-      take(rebuild_remainder, p);
-      allocated := true;
-      rebuild_phase := WRITE_REMAINDER;
-    else
-      rebuild_phase := WRITE_BACK;
-      undefine rebuild_cursor;
-      undefine rebuild_cut;
-      rebuild_data_valid := false;
-      undefine rebuild_data;
+    if !back_busy then
+      hand_over();
     end;
 
-  case WRITE_REMAINDER:
-    ask_bank(rebuild_remainder / NUM_ROWS, granted);
-    if granted then
-      r := rebuild_data;
-      r.start := rebuild_data.start + rebuild_cut;
-      r.length := rebuild_data.length - rebuild_cut;
-      r.remainder := true;
-      memory[rebuild_remainder] := r;
-      rebuild_phase := WRITE_FIRST;
-    end;
-
-  case WRITE_FIRST:
-    ask_bank(rebuild_cursor / NUM_ROWS, granted);
-    if granted then
-      memory[rebuild_cursor].length := rebuild_cut;
-      memory[rebuild_cursor].link := rebuild_remainder;
-      rebuild_entry.count := rebuild_entry.count + 1;
-      if rebuild_cursor = rebuild_entry.tail then
-        rebuild_entry.tail := rebuild_remainder;
-      end;
-      rebuild_phase := WRITE_BACK;
-      undefine rebuild_cursor;
-      undefine rebuild_cut;
-      undefine rebuild_remainder;
-      rebuild_data_valid := false;
-      undefine rebuild_data;
-    end;
-
-  case WRITE_BACK:
+  case TABLE:
     if can_push() then
-      push_table(p, rebuild_entry);
       rebuild_finish();
     end;
+  end;
+end;
+
+-- REBUILD WRITE-BACK
+-- The parts go through the write-back's own bank port behind the walker's read. The entry may be
+-- written before them, because nothing reads the list before the nack retires.
+procedure write_back_cycle();
+var granted: boolean;
+  d: Descriptor;
+begin
+  if back_table & can_push() then
+    push_table(back_process, back_entry);
+    back_table := false;
+  end;
+
+  if back_first then
+    ask_bank(back_slot / NUM_ROWS, granted);
+    if granted then
+      d := back_data;
+      d.length := back_cut;
+      d.link := back_remainder;
+      memory[back_slot] := d;
+      back_first := false;
+    end;
+  elsif back_rest then
+    ask_bank(back_remainder / NUM_ROWS, granted);
+    if granted then
+      d := back_data;
+      d.start := back_data.start + back_cut;
+      d.length := back_data.length - back_cut;
+      d.remainder := true;
+      memory[back_remainder] := d;
+      back_rest := false;
+    end;
+  end;
+
+  if !back_table & !back_first & !back_rest then
+    retire(back_process, REBUILDING);
+    back_active := false;
+    undefine back_process;
+    undefine back_slot;
+    undefine back_data;
+    undefine back_cut;
+    undefine back_remainder;
+    undefine back_entry;
+    undefine back_first;
+    undefine back_rest;
+    undefine back_table;
   end;
 end;
 
@@ -977,6 +1072,7 @@ var egress_room: boolean;
   credit: boolean;
   replay_chained: boolean;
   head_chained: boolean;
+  back_busy: boolean;
 begin
   for b: Bank do bank_taken[b] := false; end;
   allocated := false;
@@ -1017,7 +1113,11 @@ begin
 
   -- engines in bank priority order
   freed := false;
-  rebuild_cycle(egress_room);
+  back_busy := back_active;
+  rebuild_cycle(egress_room, back_busy);
+  if back_busy then
+    write_back_cycle();
+  end;
   release_cycle(free_room);
   append_cycle();
 
@@ -1044,7 +1144,7 @@ begin
 
   -- Slots change hands only at the clock edge, so a freed slot is seen from the next cycle.
   if freed then
-    give_back(freed_slot, release_op.command.process);
+    give_back(freed_slot, freed_process);
   end;
 
   -- command from the top
@@ -1081,6 +1181,7 @@ begin
   undefine table_pushed;
   undefine freed;
   undefine freed_slot;
+  undefine freed_process;
 end;
 
 -- STRUCTURE
@@ -1136,7 +1237,7 @@ begin
   return fifo_count = 0 & hold_count = 0 & open_commands = 0
        & append_count = 0 & !rebuild_queue_full & !release_queue_full
        & !held_valid & !pending_valid & !modify_valid
-       & !rebuild_active & !release_active
+       & !rebuild_active & !back_active & !release_active & !release_pending
        & !egress_full & !free_return_full & write_count = 0;
 end;
 
@@ -1158,8 +1259,6 @@ begin
     egress_open[p] := false;
     undefine egress_target[p];
     undefine egress_sent[p];
-    free_open[p] := false;
-    undefine free_sent[p];
   end;
   undefine write_buffer;
   write_count := 0;
@@ -1206,8 +1305,17 @@ begin
   undefine rebuild_start;
   undefine rebuild_target;
   undefine rebuild_cut;
-  undefine rebuild_remainder;
   undefine rebuild_entry;
+  back_active := false;
+  undefine back_process;
+  undefine back_slot;
+  undefine back_data;
+  undefine back_cut;
+  undefine back_remainder;
+  undefine back_entry;
+  undefine back_first;
+  undefine back_rest;
+  undefine back_table;
   release_active := false;
   undefine release_op;
   undefine release_cursor;
@@ -1216,6 +1324,7 @@ begin
   undefine release_data;
   undefine release_left;
   release_pending := false;
+  release_finish := false;
   undefine release_word;
   undefine egress;
   egress_full := false;
@@ -1226,7 +1335,10 @@ begin
   undefine table_pushed;
   undefine freed;
   undefine freed_slot;
+  undefine freed_process;
   undefine ref_length;
+  undefine free_expected;
+  free_expected_count := 0;
   for r: Ref do ref_live[r] := false; end;
   egress_list_open := false;
   undefine egress_list_process;
@@ -1283,12 +1395,12 @@ invariant "every slot is free or owned by exactly one list"
 
 invariant "an idle list matches its memory and its payload"
   forall p: Process do
-    (busy[p] = IDLE & !free_open[p]) -> list_matches(p)
+    busy[p] = IDLE -> list_matches(p)
   end;
 
 invariant "the valid bit matches the reference model"
   forall p: Process do
-    (busy[p] = IDLE & !free_open[p]) -> listed[p] = (expected_count[p] > 0)
+    busy[p] = IDLE -> listed[p] = (expected_count[p] > 0)
   end;
 
 invariant "the credits cover the command FIFO"
