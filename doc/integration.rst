@@ -651,8 +651,12 @@ Supply and IR drop
 The macro has two supply pins, ``VDD`` and ``VSS``, each as 158 vertical M9
 straps, 1.6 um wide, at a 5.4 um pitch and over the full height of the die.
 The two rails alternate 2.7 um apart. The PLL shares ``VDD`` and ``VSS`` with
-the core and has no supply pin of its own at the macro. Inside the macro the
-M9 straps continue over the PLL and feed its supply bars.
+the core and has no supply pin of its own at the macro. The eight ``VDD`` and
+seven ``VSS`` straps over the PLL are its dedicated straps. Each is cut at
+the PLL's middle, so that its southern half serves the PLL's bars from the
+south and its northern half from the north, and nothing else connects to
+them inside the PLL's ring. Each of these straps is thus two pin shapes, and
+the chip must feed both.
 
 We analysed the static drop with ideal supplies at feed points laid out as
 package bumps would be, and the chip must feed the M9 straps at least as
@@ -662,8 +666,8 @@ densely:
   half a pitch in both directions. The first ``VDD`` bump sits at
   (31.28, 27.0) um and the first ``VSS`` bump at (55.58, 54.0) um.
 * Each bump feeds the three M9 straps of its rail under a 16 um pad. That
-  makes 90 bumps and 270 feed points per rail, including points over the PLL
-  at the west end.
+  makes 90 bumps and 270 feed points per rail. One ``VDD`` bump stands over
+  the PLL and feeds three of its dedicated straps directly.
 * The points follow the strap pitch, so they must be laid out again if the
   outline changes.
 

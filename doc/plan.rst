@@ -217,7 +217,8 @@ the 100 MHz reference.
 * The LEF obstructs M1 to M7 over the whole cell and puts ``VDD`` and ``VSS``
   on M8. The floorplan adds an 8 um placement and routing blockage ring on M1
   to M7, so PLL and ring take 56 x 56 um. Only the PLL's own pin nets cross
-  the ring, straight to their pins. Power straps cross on M8 and M9.
+  the ring, straight to their pins. Supply straps cross only on M9, and
+  those over the PLL feed its bars alone (section Power).
 * A relock is written over AXI and applied by the controller in the ref domain,
   as the interface specification describes (section Relock). The controller
   holds ``reset`` for 16 reference cycles. The model raises ``lock`` 20
@@ -776,12 +777,17 @@ as the package bumps would be, not from every strap, and we put feed points
 over the west column so that the mesh at the PLL tap stays within 1.5%.
 
 The PLL's straps may drop 3.5 mV at 5.7 mA, which is 0.61 ohm per rail. The
-M9 straps of the mesh continue over the PLL and meet its M8 supply bars. A
-1.6 um strap at 0.4 ohm per square costs 0.25 ohm per micrometre, so the run
-from the mesh at the PLL's edge to a bar 7 to 13 um inside costs 1.8 to
-3.3 ohm. At least three straps of each rail cross each bar and feed it from
-both sides, which gives about 0.4 ohm per rail, 2.2 mV or 0.3% (estimate). A
-script of our own reads the drop at the PLL's supply pins.
+PLL has dedicated M9 straps. Inside the PLL and its ring the mesh has no M8
+stripes and no vias but those onto the PLL's bars, and every M9 strap over
+the PLL is cut at the PLL's middle. The southern half of each strap taps the
+mesh at the ring's south edge and feeds the bars it crosses, the northern
+half does the same from the north edge, and no mesh current passes over the
+PLL. A bar lies 14 to 22 um from its tap. A 1.6 um strap at 0.4 ohm per
+square costs 0.25 ohm per micrometre, so 3.5 to 5.5 ohm per strap. Eight VDD
+and seven VSS straps cross the bars, and each bar carries half the PLL's
+current, which gives at most 2.0 mV or 0.3% (estimate). A script of our own
+checks that the straps serve the PLL alone and reads the drop at its supply
+pins.
 
 Scan
 ----

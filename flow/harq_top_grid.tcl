@@ -93,6 +93,127 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "supply shapes cut back from the PLL keep-out: $cut"
+
+# PLL STRAPS
+# The M9 straps over the PLL feed its supply bars and nothing else. Inside the
+# PLL and its ring the mesh's M8 stripes and every M8 to M9 via off the bars go,
+# and each strap over the PLL is split at the PLL's middle. Its southern half
+# then taps the mesh at the ring's south edge and its northern half at the
+# north edge, so no mesh current passes over the PLL.
+set pll_master [$pll getMaster]
+set pll_width [$pll_master getWidth]
+set pll_height [$pll_master getHeight]
+set orientation [$pll getOrient]
+set bars {}
+foreach mterm [$pll_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set bx0 [$geometry xMin]
+      set bx1 [$geometry xMax]
+      set by0 [$geometry yMin]
+      set by1 [$geometry yMax]
+      if {$orientation in {MY R180}} {
+        lassign [list [expr {$pll_width - $bx1}] [expr {$pll_width - $bx0}]] bx0 bx1
+      }
+      if {$orientation in {MX R180}} {
+        lassign [list [expr {$pll_height - $by1}] [expr {$pll_height - $by0}]] by0 by1
+      }
+      lappend bars [list [expr {[$pll_box xMin] + $bx0}] [expr {[$pll_box yMin] + $by0}] \
+        [expr {[$pll_box xMin] + $bx1}] [expr {[$pll_box yMin] + $by1}]]
+    }
+  }
+}
+puts "PLL supply bars: [llength $bars]"
+
+proc overlaps_bar {bars x0 y0 x1 y1} {
+  foreach bar $bars {
+    lassign $bar bx0 by0 bx1 by1
+    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set middle [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
+set half_gap [expr {round(1.0 * $dbu)}]
+set mesh_cut 0
+set split 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMax] <= $kx0 || [$sbox xMin] >= $kx1 || [$sbox yMax] <= $ky0 || [$sbox yMin] >= $ky1} {
+        continue
+      }
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      lassign $box x0 y0 x1 y1
+      if {[$sbox isVia]} {
+        if {![overlaps_bar $bars $x0 $y0 $x1 $y1]} {
+          odb::dbSBox_destroy $sbox
+          incr mesh_cut
+        }
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      set shape [$sbox getWireShapeType]
+      if {[$layer getRoutingLevel] == 8} {
+        odb::dbSBox_destroy $sbox
+        incr mesh_cut
+        foreach piece [list [list $x0 [expr {min($x1, $kx0)}]] [list [expr {max($x0, $kx1)}] $x1]] {
+          lassign $piece px0 px1
+          if {$px1 > $px0} {
+            odb::dbSBox_create $swire $layer $px0 $y0 $px1 $y1 $shape
+          }
+        }
+      } elseif {[$layer getRoutingLevel] == 9 && $y0 < $middle && $y1 > $middle
+                && [overlaps_bar $bars $x0 [$pll_box yMin] $x1 [$pll_box yMax]]} {
+        odb::dbSBox_destroy $sbox
+        incr split
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 [expr {$middle - $half_gap}] $shape
+        odb::dbSBox_create $swire $layer $x0 [expr {$middle + $half_gap}] $x1 $y1 $shape
+      }
+    }
+  }
+}
+puts "mesh shapes cut back from the PLL straps: $mesh_cut, straps split over the PLL: $split"
+
+# The M9 straps are also the top's supply pins, split the same way.
+set split_pins 0
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      set touched 0
+      foreach pin_box [$bpin getBoxes] {
+        set layer [$pin_box getTechLayer]
+        lassign [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] x0 y0 x1 y1
+        if {[$layer getRoutingLevel] == 9 && $y0 < $middle && $y1 > $middle
+            && [overlaps_bar $bars $x0 [$pll_box yMin] $x1 [$pll_box yMax]]} {
+          lappend boxes [list $layer $x0 $y0 $x1 [expr {$middle - $half_gap}]]
+          lappend boxes [list $layer $x0 [expr {$middle + $half_gap}] $x1 $y1]
+          set touched 1
+        } else {
+          lappend boxes [list $layer $x0 $y0 $x1 $y1]
+        }
+      }
+      if {$touched} {
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set new_pin [odb::dbBPin_create $bterm]
+        $new_pin setPlacementStatus $status
+        foreach pin_box $boxes {
+          lassign $pin_box layer x0 y0 x1 y1
+          odb::dbBox_create $new_pin $layer $x0 $y0 $x1 $y1
+        }
+        incr split_pins
+      }
+    }
+  }
+}
+puts "supply pins split over the PLL: $split_pins"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
