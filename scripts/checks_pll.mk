@@ -29,8 +29,8 @@ check_pll: $(PLL_CHECK_ODB) $(PLL_CHECK_SPEF)
 
 # BAD CASES
 # A copy of the routed top with a cell moved into the ring, a wire over the
-# PLL and buffers hung on clk_out, and the top fed only from bumps far east of
-# the PLL. Each must fail its own check.
+# PLL, buffers hung on clk_out and a mesh strap across the PLL, and the top
+# fed only from bumps far east of the PLL. Each must fail its own check.
 
 $(CHECKS_PLL_DIR)/case $(CHECKS_PLL_DIR)/case/damaged $(CHECKS_PLL_DIR)/case/far_sources:
 	mkdir -p $@
@@ -52,6 +52,7 @@ check_pll_case: $(CHECKS_PLL_DIR)/case/damaged.odb $(CHECKS_PLL_DIR)/case/far_so
 	grep -q '^FAIL keep_out' $(CHECKS_PLL_DIR)/case/damaged/check.log
 	grep -q '^FAIL clk_out ss' $(CHECKS_PLL_DIR)/case/damaged/check.log
 	grep -q '^FAIL clk_out ff' $(CHECKS_PLL_DIR)/case/damaged/check.log
+	grep -q '^FAIL straps' $(CHECKS_PLL_DIR)/case/damaged/check.log
 	! $(call pll_check,$(PLL_CHECK_ODB),$(PLL_CHECK_SPEF),$(CHECKS_PLL_DIR)/case/far_sources.toml,$(PLL_POWER_MW),$(CHECKS_PLL_DIR)/case/far_sources)
 	$(call pll_results,$(CHECKS_PLL_DIR)/case/far_sources)
 	grep -q '^FAIL drop VDD' $(CHECKS_PLL_DIR)/case/far_sources/check.log

@@ -125,6 +125,91 @@ if {$supply_shapes > 0} {
   note "" "supply layers: [lsort -unique $supply_layers]"
 }
 
+# DEDICATED STRAPS
+# Inside the keep-out the supplies may hold only M9 straps and the vias from
+# them to the PLL's bars. A strap that meets a bar must end inside the
+# keep-out on one side, or mesh current would pass over the PLL on it.
+set pll_master [$pll getMaster]
+set orientation [$pll getOrient]
+set bars {}
+foreach mterm [$pll_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set bx0 [$geometry xMin]
+      set bx1 [$geometry xMax]
+      set by0 [$geometry yMin]
+      set by1 [$geometry yMax]
+      if {$orientation in {MY R180}} {
+        lassign [list [expr {[$pll_master getWidth] - $bx1}] [expr {[$pll_master getWidth] - $bx0}]] bx0 bx1
+      }
+      if {$orientation in {MX R180}} {
+        lassign [list [expr {[$pll_master getHeight] - $by1}] [expr {[$pll_master getHeight] - $by0}]] by0 by1
+      }
+      lappend bars [list [expr {[$pll_box xMin] + $bx0}] [expr {[$pll_box yMin] + $by0}] \
+        [expr {[$pll_box xMin] + $bx1}] [expr {[$pll_box yMin] + $by1}]]
+    }
+  }
+}
+proc on_bar {box bars} {
+  foreach bar $bars {
+    if {[overlaps $box $bar]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set mesh_shapes 0
+set bar_vias 0
+set straps 0
+set passing_straps 0
+lassign $keep_out kx0 ky0 kx1 ky1
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set vias {}
+  set wires {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![overlaps $sbox $keep_out]} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        if {[via_level $via] == $lowest_strap_level && [on_bar $sbox $bars]} {
+          incr bar_vias
+          lappend vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } else {
+          incr mesh_shapes
+        }
+      } elseif {[[$sbox getTechLayer] getRoutingLevel] == $lowest_strap_level + 1} {
+        lappend wires $sbox
+      } else {
+        incr mesh_shapes
+      }
+    }
+  }
+  foreach sbox $wires {
+    set feeds_bar 0
+    foreach via $vias {
+      if {[overlaps $sbox $via]} {
+        set feeds_bar 1
+      }
+    }
+    if {$feeds_bar} {
+      incr straps
+      if {[$sbox yMin] < $ky0 && [$sbox yMax] > $ky1} {
+        incr passing_straps
+      }
+    }
+  }
+}
+result straps [expr {$straps > 0 && $mesh_shapes == 0 && $passing_straps == 0}] \
+  "$straps M9 straps on [llength $bars] supply bars through $bar_vias vias, $passing_straps passing across\
+   the keep-out, $mesh_shapes other supply shapes in it"
+
 # CLOCK OUTPUT LOAD
 # The PLL's Liberty gives clk_out no drive arc, so the slew at the pin is the
 # clock's own and only the wire adds to it at the loads.

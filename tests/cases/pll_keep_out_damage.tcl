@@ -28,4 +28,17 @@ for {set index 0} {$index < 10} {incr index} {
   set inst [odb::dbInst_create $block $buffer clock_probe_$index]
   [$inst findITerm A] connect $clock_net
 }
+# The mesh's M9 strap laid across the PLL again, over its dedicated strap.
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [$sbox getTechLayer] eq $m9 && [$sbox xMin] > [$box xMin] && [$sbox xMax] < [$box xMax]
+        && [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
+      set strap [list $swire [$sbox xMin] [$sbox xMax]]
+    }
+  }
+}
+lassign $strap swire x0 x1
+odb::dbSBox_create $swire $m9 $x0 [expr {[$box yMin] - 20 * $dbu}] $x1 [expr {[$box yMax] + 20 * $dbu}] STRIPE
+
 write_db $::env(DAMAGED_ODB)
