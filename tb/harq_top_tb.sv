@@ -1933,7 +1933,7 @@ module harq_top_tb;
     if (free_count < model.slices[full_cell].free_slots() || free_count > model.slices[full_cell].free_slots() + 2)
       fail($sformatf("free_slots reads %0d with %0d in the model", free_count, model.slices[full_cell].free_slots()));
 
-    // events go ahead of the stalled beat, and other cells wait behind it
+    // events still flow while later beats of every cell wait at the port
     command_queue[INGRESS].delete();
     steps::send_list(steps::make_process_id(5, 9), 2);
     steps::send_nack(steps::make_process_id(full_cell, 0), 0);
@@ -1949,7 +1949,7 @@ module harq_top_tb;
       if (accept_count[INGRESS] != taken_before) fail("ingress took a beat with the slice still full");
     end
 
-    // an ack frees a list and the waiting beats go on
+    // an ack frees a list and the port takes the waiting beats
     steps::send_ack(steps::make_process_id(full_cell, 2));
     steps::send_ack(steps::make_process_id(full_cell, 3));
     steps::wait_quiet(12000);
