@@ -50,7 +50,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 27        ;# ps, one delay buffer at SS
 set shift_delay_limit 40       ;# delay buffers on each scan clock branch, at most
 set useful_skew_ports {event_*}
-set useful_skew_slack 30       ;# ps at placement, below which a register is delayed
+set useful_skew_slack 60       ;# ps at placement, below which a register is delayed
 set useful_skew_room 40        ;# ps that its launched paths and its hold must keep
 
 # REPAIR
