@@ -113,11 +113,32 @@ set core_root [pin_net u_clock_reset.u_core_clock_mux.u_output Y]
 set pll_lock [pin_net u_pll lock]
 set scan_mode [pin_net u_clock_reset.u_core_clock_mux.u_select_inverter A]
 
-# A new register takes the clock leaf, scan enable and place of a released
-# core register next to it, and joins the chain just ahead of it.
+# The trunk net that clocks a core register, through the delay buffers that the
+# useful skew of the clock tree stage may have put on its clock pin, or NULL.
+proc trunk_clock {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return NULL
+  }
+  while {[string match useful_skew_* [$clock getName]]} {
+    set clock [[[[$clock getFirstOutput] getInst] findITerm A] getNet]
+  }
+  if {![string match clknet_*clock_trunk* [$clock getName]]} {
+    return NULL
+  }
+  return $clock
+}
+
+# A new register takes the trunk clock, scan enable and place of a released
+# core register next to it, and joins the chain just ahead of it. Behind a
+# useful skew buffer it takes the buffer's input, so that it is clocked with
+# the trunk and not delayed.
 proc add_register {name data neighbour} {
   set flop [find_inst $neighbour]
-  set clock [[$flop findITerm CLK] getNet]
+  set clock [trunk_clock $flop]
+  if {$clock eq "NULL"} {
+    set clock [[$flop findITerm CLK] getNet]
+  }
   set enable [[$flop findITerm SE] getNet]
   set chain [[$flop findITerm SI] getNet]
   set stored [new_net eco1_[regsub -all {[^A-Za-z0-9]+} [lindex [split $name $] 0] _]_n]
@@ -195,19 +216,29 @@ while {$request_gate eq ""} {
     error "eco1: the request synchronizer is fed by $master"
   }
 }
+# The request reaches the gate directly or through buffers and an inverter
+# that repair may have put in between.
 set moved 0
 foreach pin {A B} {
   set iterm [$request_gate findITerm $pin]
   set net [$iterm getNet]
-  if {$net eq $relock_request_n} {
-    attach $iterm $stopped_n
-    incr moved
-    continue
+  set inverted 0
+  while {$net ne $relock_request_n} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  set driver [[$net getFirstOutput] getInst]
-  if {[string match INV* [[$driver getMaster] getName]]
-      && [[$driver findITerm A] getNet] eq $relock_request_n} {
-    attach $iterm $stopped
+  if {$net eq $relock_request_n} {
+    attach $iterm [expr {$inverted ? $stopped : $stopped_n}]
     incr moved
   }
 }
@@ -267,8 +298,18 @@ proc strip_register {side reset neighbour} {
     [location_of $neighbour]
   set open_n [add_register "${side}_open\$_DFF_P_" $next $neighbour]
   set open [new_net eco1_${side}_open]
-  add_cell INVx2_ASAP7_75t_R eco1_${side}_open_inverter [list A $open_n Y $open] [location_of $neighbour]
+  add_cell $::open_inverter_cell eco1_${side}_open_inverter [list A $open_n Y $open] [location_of $neighbour]
   return [list $open $open_n]
+}
+
+# The input gates take their own copies of the open level, so that the wire to
+# them does not load the output gates' net.
+proc inner_copies {side open} {
+  set inner_n [new_net eco1_${side}_inner_open_n]
+  add_cell INVx2_ASAP7_75t_R eco1_${side}_inner_open_n_inverter [list A $open Y $inner_n]
+  set inner [new_net eco1_${side}_inner_open]
+  add_cell INVx2_ASAP7_75t_R eco1_${side}_inner_open_inverter [list A $inner_n Y $inner]
+  return [list $inner $inner_n]
 }
 
 # The nearest released core register to a port, by its clock root.
@@ -282,7 +323,7 @@ proc core_register_near {port} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    if {![string match clknet_*clock_trunk* [[[$inst findITerm CLK] getNet] getName]]} {
+    if {[trunk_clock $inst] eq "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -300,6 +341,8 @@ set south_neighbour [core_register_near egress_valid]
 puts "eco1: strip registers beside $north_neighbour and $south_neighbour"
 lassign [strip_register north $north_rst_n $north_neighbour] north_open north_open_n
 lassign [strip_register south $south_rst_n $south_neighbour] south_open south_open_n
+lassign [inner_copies north $north_open] north_inner north_inner_n
+lassign [inner_copies south $south_open] south_inner south_inner_n
 
 # A handshake output is gated at the last gate ahead of its port buffers. Where
 # that gate is an AND or a NOR, its input with the most slack is gated, else the
@@ -404,13 +447,33 @@ foreach port {event_ack_ready event_nack_ready event_timeout_ready ingress_ready
   gate_output $port $north_open $north_open_n
 }
 foreach port {event_ack_valid event_nack_valid event_timeout_valid ingress_valid} {
-  gate_input $port $north_open $north_open_n
+  gate_input $port $north_inner $north_inner_n
 }
 foreach port {egress_valid free_valid} {
   gate_output $port $south_open $south_open_n
 }
 foreach port {egress_ready free_ready} {
-  gate_input $port $south_open $south_open_n
+  gate_input $port $south_inner $south_inner_n
+}
+
+# Each open register with its reset gate and inverters moves to the middle of
+# its output gates, whose paths to the pins are the short ones. The input
+# gates lie further in, on paths with a whole cycle.
+foreach {side ports} {north {event_ack_ready event_nack_ready event_timeout_ready ingress_ready}
+                      south {egress_valid free_valid}} {
+  set xs {}
+  set ys {}
+  foreach port $ports {
+    lassign [[$block findInst eco1_${port}_gate] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach name [list "${side}_open\$_DFF_P_" eco1_${side}_open_reset eco1_${side}_open_inverter \
+      eco1_${side}_inner_open_n_inverter] {
+    [$block findInst $name] setLocation $x $y
+  }
 }
 
 # CONSTRAINTS OF THE ECO
@@ -450,7 +513,11 @@ foreach name $corners {
   read_spef -corner $name $released.spef
 }
 set cells_before [llength [$block getInsts]]
+# The new buffers are of the fastest flavour, as the port gates are.
+set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+set_dont_use $slower_buffers
 repair_design
+unset_dont_use $slower_buffers
 puts "eco1: repair_design added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 set hold_before [sta::worst_slack -min]
 puts [format "edited: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] $hold_before]

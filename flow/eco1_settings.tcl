@@ -17,3 +17,4 @@ set eco_hold_margin 5          ;# ps
 # with little slack, so they are of the fastest flavour.
 set port_gate_cell AND2x2_ASAP7_75t_SL
 set port_gate_inverted_cell OR2x2_ASAP7_75t_SL
+set open_inverter_cell INVx3_ASAP7_75t_SL
