@@ -8,7 +8,7 @@ LAYOUT_DIR := build/layout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF ?= signoff
 
-# Release 1.1: the released slice under the top of the ECO eco1, gathered by eco/eco1.mk.
+# The release: the routed slice under the top of the ECO eco1, gathered by eco/eco1.mk.
 RELEASE_DIR := build/release
 RELEASE_LAYOUT := $(RELEASE_DIR)/layout
 RELEASE_CONSTRAINTS := $(RELEASE_DIR)/constraints
@@ -63,7 +63,7 @@ views: harq_slice_views harq_top_views handoff_views
 
 # CONTINUOUS INTEGRATION
 # The bench of the top that is handed off (the ECO eco1's, on its patched RTL) and the slice's bench,
-# each with mutants and coverage, release 1.0's top bench, the slice through placement, equivalence
+# each with mutants and coverage, the bench of the top before the ECO, the slice through placement, equivalence
 # of the placed slice against the RTL, the early sign-off of the slice on its placement and of both
 # tops on their synthesized netlists, and the floorplan targets. The top's bench and mutants take
 # longest, so they run beside the other steps, which follow one another. Each step runs on its own,
@@ -105,7 +105,7 @@ CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 ci_bench_slice:
 	$(SIGNOFF) run signoff/harq_slice.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS)
 
-# Release 1.0's top, which the ECO starts from. Its RTL is the ECO's but for the patch.
+# The top before the ECO, which the ECO starts from. Its RTL is the ECO's but for the patch.
 ci_bench_top:
 	$(SIGNOFF) run signoff/harq_top.toml --only lock,design,bench -j $(CI_JOBS)
 
@@ -177,9 +177,9 @@ own_check_cases:
 	exit $$status
 
 # SIGN-OFF
-# Every level from its sources to GDS, release 1.0's top and the ECO eco1 on it included, the
+# Every level from its sources to GDS, the top before the ECO and the ECO eco1 on it included, the
 # slice first because the tops read its views, then the command on each level and the
-# project's own checks on release 1.1, whose flat timing then reads the sign-off's extraction.
+# project's own checks on the release, whose flat timing then reads the sign-off's extraction.
 # The two tops' sign-offs run side by side with a fixed share of the cores each.
 # SIGNOFF_FLAGS passes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

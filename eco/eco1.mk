@@ -1,7 +1,7 @@
 # ECO1: FORWARDED CORE CLOCK
-# A functional ECO of release 1.0. The RTL and bench changes are a patch, applied to a copy
+# A functional ECO on the routed top. The RTL and bench changes are a patch, applied to a copy
 # under build/eco1/src. The patched top is synthesized for the proof of the final netlist, and
-# the ECO itself is a stage on the release's routed top.
+# the ECO itself is a stage on the routed top.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_RTL := $(call design_files,eco/harq_top_eco1.json)
@@ -33,9 +33,9 @@ $(ECO1_DIR)/synth/harq_top.v: $(ECO1_DIR)/synth/inputs
 .PHONY: eco1_synth
 eco1_synth: $(ECO1_DIR)/synth/harq_top.v
 
-# THE ECO ON THE RELEASED TOP
+# THE ECO ON THE ROUTED TOP
 # One session: the edits, placement of the new cells alone, repair, routing of
-# the changed nets, then the hold of shift as in the release's flow.
+# the changed nets, then the hold of shift as in the top's flow.
 ECO1_LAYOUT := $(ECO1_DIR)/layout
 ECO1_SDC := constraints/harq_top_eco1.func.sdc
 ECO1_SHIFT_SDC := constraints/harq_top_eco1.shift.sdc
@@ -113,7 +113,7 @@ eco1_final: $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/final.def
 eco1_gds: $(ECO1_LAYOUT)/final.gds $(ECO1_LAYOUT)/final.png $(ECO1_LAYOUT)/branch.png
 
 # ABSTRACT AND TIMING VIEWS OF THE ECO'S TOP
-# As the release's, one corner a session, from the ECO's constraints without the driving cells.
+# As the top's, one corner a session, from the ECO's constraints without the driving cells.
 $(ECO1_LAYOUT)/views.sdc: $(ECO1_SDC)
 	@mkdir -p $(@D)
 	grep -v 'set_driving_cell' $< > $@
@@ -135,10 +135,10 @@ $(ECO1_LAYOUT)/harq_top.lef: $(ECO1_LAYOUT)/harq_top_ss.lib
 
 .SECONDARY: $(foreach corner,$(LAYOUT_CORNERS),$(ECO1_LAYOUT)/views_$(corner).inputs)
 
-# RELEASE 1.1
-# The release is the routed slice of release 1.0 under the ECO's top. build/release gathers
-# each level's layout, constraints, bench and sign-off output under the level's name, so that
-# the hand-off views and the own checks read release 1.1 by the same paths at both levels. The
+# RELEASE
+# The release is the routed slice under the ECO's top. build/release gathers each level's
+# layout, constraints, bench and sign-off output under the level's name, so that the hand-off
+# views and the own checks read the release by the same paths at both levels. The
 # build folder may be a link, so the links to the sources are absolute.
 RELEASE_LINKS := $(RELEASE_DIR)/links
 

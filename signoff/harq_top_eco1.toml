@@ -10,8 +10,8 @@ synth = "build/eco1/synth/harq_top.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# FROZEN RELEASE 1.0
-# The ECO keeps the released top's placement, outline, pins and their order,
+# FROZEN TOP
+# The ECO keeps the routed top's placement, outline, pins and their order,
 # and its clock tree. Only the forwarded clock's pin and branch, the new
 # registers with their gates, and the buffers that their wires need are new.
 [frozen]
@@ -23,7 +23,7 @@ except = ["core_clk", "s_axi_araddr[0]", "u_clock_reset.u_forward_gate.u_icg", "
 reason = "core_clk is the new pin of the forwarded clock, which s_axi_araddr[0] now follows on the west edge instead of axi_clk; u_forward_gate is its clock gate at the root of the core tree; the registers are the new ones that open the ports and the gate, synchronize the lock and hold back the PLL reset"
 
 # ECO TARGETS
-# No released cell moves, changes size or goes. The bounds on what is added and
+# No cell of the routed top moves, changes size or goes. The bounds on what is added and
 # routed again are the estimate of the ECO's run record (run E1), made from its
 # list of edits and its trial sign-off before the whole run.
 [[goal]]
