@@ -151,6 +151,14 @@ cell_breakdown: harq_slice_final harq_top_final
 	python3 scripts/cell_breakdown.py \
 	  $(foreach level,harq_slice harq_top,$(level)=$(SYNTH_DIR)/$(level)/$(level).v,$(LAYOUT_DIR)/$(level)/final.v)
 
+# PICTURES
+# Small copies of the release's layout pictures for the README and the run records.
+.PHONY: pictures
+pictures: $(RELEASE_LAYOUT)/harq_top/final.png $(RELEASE_LAYOUT)/harq_top/branch.png $(LAYOUT_DIR)/harq_slice/final.png
+	convert $(RELEASE_LAYOUT)/harq_top/final.png -resize 900x -strip runs/harq_top_layout.png
+	convert $(LAYOUT_DIR)/harq_slice/final.png -resize 600x -strip runs/harq_slice_layout.png
+	convert $(RELEASE_LAYOUT)/harq_top/branch.png -strip runs/harq_top_eco1_branch.png
+
 # OWN CHECKS ON THE ROUTED LEVELS
 # What the sign-off command does not measure. Each check also has a case that
 # it must reject, built from a bad input at run time.
