@@ -273,12 +273,12 @@ are kept in the same form.
      - The write buffer's bypass serves the read.
      - Murphi model of the interlock, ``harq_slice_tb +test=collide``
 
-Release 1.1
------------
+Forwarded core clock
+--------------------
 
-Release 1.1 forwards ``clk_core`` on the output ``core_clk`` as the ECO
-``eco1`` of release 1.0. Its plan was reviewed in the same way before the ECO
-was written, and the rows below keep the result.
+From release 1.1 the block forwards ``clk_core`` on the output ``core_clk``,
+built as the ECO ``eco1`` on the routed top. Its plan was reviewed in the same
+way before the ECO was written, and the rows below keep the result.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +301,9 @@ was written, and the rows below keep the result.
        budget plus 15 ps, ``-min`` of -15 ps, inputs and outputs, every
        corner). The chip sizes its tree at TT.
      - The ECO's whole sign-off (``harq_top_eco1``, both modes, every
-       corner), flat timing on release 1.1 (``make check_flat_timing``), and
+       corner), flat timing on the release (``make check_flat_timing``), and
        the stand-in chip check (``make check_chip_clock``) at SS, TT and FF
-       with the chain's arrival inside the window. Runs E1 and E2; the whole sign-off of release 1.1 is not yet run.
+       with the chain's arrival inside the window. Runs E1, E2 and C4.
    * - E2
      - The budgets count from the mean arrival over all of ``clk_core``'s
        registers, and a port register may sit up to 30 ps from it. A chip
@@ -315,7 +315,7 @@ was written, and the rows below keep the result.
        constraints' reference pin. The integration notes give the pin's
        offset from it at each corner.
      - The stand-in chip check, timed against that reference pin from the
-       hand-off views alone. Runs E1 and E2; the whole sign-off of release 1.1 is not yet run.
+       hand-off views alone. Runs E1, E2 and C4.
    * - E3
      - A clock forwarded without a gate carries the block's mode changes
        into chip logic that is not in reset. The PLL reset cuts
@@ -341,10 +341,10 @@ was written, and the rows below keep the result.
        pins or rebuild the clock tree unseen.
      - moderate
      - The ``[frozen]`` table keeps placement, outline, pins, pin order and
-       the clock tree of release 1.0, with exceptions only for the new pin,
+       the clock tree of the routed top, with exceptions only for the new pin,
        the gate and the new registers, each with its reason.
      - The sign-off's frozen check on ``harq_top_eco1``, with goals on its
-       figures. Runs E1 and E2; the whole sign-off of release 1.1 is not yet run.
+       figures. Runs E1, E2 and C4.
    * - E5
      - Nothing in the sign-off relates ``core_clk`` to the data ports, and
        the top's Liberty has no arc for it.
@@ -354,7 +354,7 @@ was written, and the rows below keep the result.
        with its latency at each corner.
      - ``make check_chip_clock`` and its bad case, ``make
        check_chip_clock_case`` (a chain two buffers longer, outside the
-       window). Runs E1 and E2; the whole sign-off of release 1.1 is not yet run.
+       window). Runs E1, E2 and C4.
    * - E6
      - The pin sits beside the asynchronous reset and reference pins, and
        crosstalk is outside the sign-off. The clock mux ahead of the gate is
@@ -367,4 +367,4 @@ was written, and the rows below keep the result.
        two tracks either side of the pin along its wire (and rejects
        ``axi_clk``, whose neighbour is two tracks away), the frozen check
        (pins and pin order), and the clock report's slew at the pin (at most
-       60 ps at TT, ``make clock_report``). Runs E1 and E2; the whole sign-off of release 1.1 is not yet run.
+       60 ps at TT, ``make clock_report``). Runs E1, E2 and C4.

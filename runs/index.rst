@@ -14,7 +14,10 @@ goals, which wrote ``signoff.csv``. R1 is the release run, ``make signoff``
 with the sign-off's release bars on a clean checkout of ``aad70da``, release
 1.0, which rebuilt C3's layouts. E1 is the ECO ``eco1`` of release 1.0,
 which forwards the core clock, on release 1.0 rebuilt from its sources, at
-the commit that its record names. Area is the die. The top's rows up to C1
+the commit that its record names. B2 holds the bench runs of three RTL
+repairs, T12 the layout of both levels from the repaired RTL with the ECO on
+the new top, and C4 is ``make signoff`` with the record on a clean checkout
+of ``037dba7``, which rebuilt T12's last layouts. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -26,6 +29,10 @@ came from a failing test, the four-state simulation of the routed top. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and the run record that shows it. Coverage from the sign-off command's
 bench runs is part of CI from this point.
+
+Three defects found at the ports changed the RTL after the freeze, at
+commits ``bc43695``, ``ba956f2`` and ``2d83a12``. Each has a bench run that
+fails on the RTL before it and passes after it (run B2).
 
 Table
 -----
@@ -293,3 +300,23 @@ Table
      - 
      - 293,246
      - E2_eco1_partial
+   * - B2
+     - both
+     - bench runs of the repaired RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - B2_defect_repairs
+   * - T12
+     - top
+     - new layout and ECO
+     - +6.8 (ECO, layout tool)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 
+     - T12_top_timing_eco
