@@ -1,20 +1,23 @@
 HARQ buffer manager integration notes
 =====================================
 
-``harq_top`` is handed to the chip as one hard macro of 853.848 x 343.440 um
+``harq_top`` is handed to the chip as one hard macro of 859.032 x 343.440 um
 in ASAP7. It contains the eight hardened ``harq_slice`` partitions
 (``u_slice0`` to ``u_slice7``) with their 48 SRAMs, and the ``core_pll``. It
 runs on its own PLL at 850 MHz from a 100 MHz reference, and forwards its core
 clock on ``core_clk`` for the chip's side of the data ports. The views to
-integrate are those of release 1.1, the ECO ``eco1`` of release 1.0 (commit
-``aad70da``), which adds ``core_clk`` and changes nothing else in the function.
-Its slices are release 1.0's, and its top is release 1.0's routed top with the
-ECO's cells and wires added. The README names the release commit and its
-sign-off run. Figures below are from run E1 (the ECO) and the release 1.1 runs
-where they concern the top, and from release 1.0's runs C2, C3 and R1 where
-they concern the slice or are unchanged by the ECO. What the ports and
-registers do is specified in the interface specification (*HARQ buffer
-manager interface*).
+integrate are those of release 1.2. It repairs three defects of release 1.1 at
+the ports, where taken ingress beats could be overtaken at a full slice,
+egress stood idle after a split list, and free-return fell below one word per
+cycle. Both levels were laid out anew from the repaired RTL. The slices
+handed off come from this layout, and the top is the new routed top with the
+ECO ``eco1`` applied to it, which adds ``core_clk`` and changes nothing else in
+the function. The M9 straps over the PLL are now its own (see Supply and IR
+drop). The README names the release commit and its sign-off run. Figures
+below are from run C4, the record run of release 1.2 on commit ``037dba7``,
+unless a row or sentence names another run. What the ports and registers do
+is specified in the interface specification (*HARQ buffer manager
+interface*).
 These notes give what the chip must provide and respect around the macro.
 
 Pins
@@ -143,7 +146,7 @@ west edge.
      - 1
      - y 141.7
    * - West
-     - ``core_clk`` (release 1.1)
+     - ``core_clk`` (from release 1.1)
      - out
      - M4
      - 1
@@ -342,9 +345,9 @@ At the pin, with 10 fF, the slew and the high and low times are as follows
      - 571.3 ps
 
 A chip tree does not track the block's tree exactly across corners, so the
-block leaves the chip a window. Release 1.1's constraints time every data port
-with the chip's edge anywhere from 15 ps early to 15 ps late against the
-reference: each input and output has ``-max`` of its budget plus 15 ps and
+block leaves the chip a window. From release 1.1 the constraints time every
+data port with the chip's edge anywhere from 15 ps early to 15 ps late against
+the reference: each input and output has ``-max`` of its budget plus 15 ps and
 ``-min`` of -15 ps, at every corner. The chip should size its tree at TT,
 with buffers whose delay scales across corners as the block's tree does. From
 TT, ``BUFx4_ASAP7_75t_SL`` scales by 1.30 to SS and 0.83 to FF, and the
@@ -414,7 +417,7 @@ pin, as input or output delay. Every data port counts from ``clk_core`` at the
 mean arrival at the block's port registers, and the AXI ports count from
 ``axi_clk`` at its pin. For the ports that count from the registers, the
 stand-alone constraints name a register clock pin near that mean arrival (see
-Hand-off views). In release 1.1 the data ports carry the chip clock window on
+Hand-off views). From release 1.1 the data ports carry the chip clock window on
 top of the budgets below (``-max`` of the budget plus 15 ps, ``-min`` of
 -15 ps, see Forwarded core clock), and the other ports keep minimum delays of
 0 in ``func``. The block
@@ -778,11 +781,11 @@ handed off.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels of release 1.1 into
-``build/views/``: the slice's from release 1.0's routed slice, and the top's
-from the ECO's routed database. The chip needs those of ``harq_top``. The slice views are handed off as well, because
-flat timing across the macro reads them. In the table, L stands for
-``harq_top`` or ``harq_slice``.
+``make views`` writes the views of both levels of release 1.2 into
+``build/views/``, the slice's from the routed slice and the top's from the
+ECO's routed database. The chip needs those of ``harq_top``. The slice views
+are handed off as well, because flat timing across the macro reads them. In
+the table, L stands for ``harq_top`` or ``harq_slice``.
 
 .. list-table::
    :header-rows: 1
