@@ -411,7 +411,9 @@ is rounded up to 2.16 um in height (rows and M4 tracks) and 0.432 um in width
 With the first synthesis it is 185.3 x 129.6 um, at 52.4% after rounding.
 The 16-entry release queue later took the slice to 33,426 cells, and the
 outline to 187.5 x 131.8 um and the top's to 853.8 x 343.4 um (2.49:1, run
-F1).
+F1). The rebuild walker's write-back took the slice to 34,021 cells, and the
+outline to 188.8 x 131.8 um and the top's to 859.0 x 343.4 um (2.50:1, run
+T12).
 
 * The six macros stand upright in one row along the edge away from the spine,
   flush with the core. They form three mirrored pairs whose pin edges (M4, the
