@@ -276,14 +276,15 @@ Cell count
 
 The requirements estimated about 206,000 cells as placed, 24,000 in each
 slice and 14,000 at the top, with 48 SRAMs and one PLL (*estimate*). The
-placed design has 358,201 cells, counting the top once and the slice eight
-times, without fillers and taps (runs F5 and C2, ``make check_slvt``). That is
-74% over the estimate. ``NUM_BANKS`` stays at 4 with 1,024 slots, the only
-value that gives 48 SRAMs, so we correct the estimate and keep the design. The
-corrected plan below is derived from the synthesized and routed netlists of
-the frozen RTL, with nothing added for margin and no function taken out. The
-first synthesis in the table above came before the 16-entry release queue,
-which took the slice to its present count (run F1).
+placed design of release 1.2 has 373,013 cells, counting the top once and the
+slice eight times, without fillers and taps (run C4, ``make check_slvt``).
+That is 81% over the estimate. ``NUM_BANKS`` stays at 4 with 1,024 slots, the
+only value that gives 48 SRAMs, so we correct the estimate and keep the
+design. The corrected plan below is derived from the synthesized and routed
+netlists, with nothing added for margin and no function taken out. The first
+synthesis in the table above came before the 16-entry release queue and the
+rebuild walker's write-back, which took the slice to its present count (runs
+F1 and B2).
 
 .. list-table::
    :header-rows: 1
@@ -291,32 +292,34 @@ which took the slice to its present count (run F1).
    * - Count
      - Estimate
      - Corrected plan
-     - Derivation (run C2)
+     - Derivation (run C4)
    * - Slice, synthesized
      - not estimated
-     - 33,400
-     - 8,206 registers, 7,917 cells for the flop library and 17,297 other
-       cells, 33,420 in all
+     - 34,000
+     - 8,496 registers, 8,177 cells for the flop library and 17,348 other
+       cells, 34,021 in all
    * - Slice, placed
      - 24,000
-     - 39,600
-     - 33,420 synthesized and 6,209 added by layout, 39,629 in all
+     - 41,300
+     - 34,021 synthesized and 7,303 added by layout, 41,324 in all
    * - Top, synthesized
      - not estimated
-     - 21,800
-     - 6,407 registers, 9,796 cells for the flop library and 5,626 other
-       cells, 21,829 in all
+     - 21,900
+     - 6,403 registers, 9,959 cells for the flop library and 5,542 other
+       cells, 21,904 in all
    * - Top, placed
      - 14,000
-     - 41,200
-     - 21,829 synthesized and 19,340 added by layout, 41,169 in all
+     - 42,400
+     - 21,904 synthesized, 20,451 added by layout and 66 by the ECO that
+       forwards the core clock, 42,421 in all
    * - Total placed, top and 8 slices
      - 206,000
-     - 358,000
-     - 41,169 + 8 x 39,629 = 358,201
+     - 373,000
+     - 42,421 + 8 x 41,324 = 373,013
 
-The parts come from ``make cell_breakdown`` on the netlists of run C2, which
-are the same as those of F5.
+The parts come from ``make cell_breakdown`` on the netlists of run T12's
+last build, which run C4 rebuilt from the same commit. The top's column is
+the routed top before the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -325,61 +328,60 @@ are the same as those of F5.
      - Slice
      - Top
    * - Registers
-     - 8,206
-     - 6,407
+     - 8,496
+     - 6,403
    * - Inverters that read a flop's inverted output
-     - 4,894
-     - 5,620
+     - 4,843
+     - 5,760
    * - AO32 gates that drive a flop's data pin
-     - 3,023
-     - 4,176
+     - 3,334
+     - 4,199
    * - Other cells
-     - 17,297
-     - 5,626
+     - 17,348
+     - 5,542
    * - Synthesized
-     - 33,420
-     - 21,829
+     - 34,021
+     - 21,904
    * - Buffers added by layout
      - +2,821
-     - +17,265
+     - +17,298
    * - Delay cells added by layout (HB1, HB2, HB3, HB4)
-     - +2,109 (+1,844, +214, +37, +14)
-     - +2,046 (+1,786, +242, +12, +6)
+     - +2,983 (+2,625, +270, +80, +8)
+     - +3,122 (+2,608, +300, +50, +164)
    * - Inverters added by layout
-     - +1,189
+     - +1,336
      - 0
    * - Other changes by layout
-     - +90 (ties, clock inverters and logic rebuilt by repair)
-     - +29 (19 lock-up latches, 10 ties)
+     - +163 (ties, clock inverters and logic rebuilt by repair)
+     - +31 (20 lock-up latches, ties)
    * - Placed
-     - 39,629
-     - 41,169
+     - 41,324
+     - 42,355
 
 The excess over the estimate has three parts.
 
-* Registers. The function needs 8,206 flops in each slice and 6,407 at the
+* Registers. The function needs 8,496 flops in each slice and 6,403 at the
   top, 12 of which are reset synchronizer flops. The estimate took a fifth of
   24,000 cells, about 4,800, as the flops of a slice.
 * The flop library. The kit's flop in use (``DFFHQNx1``, swapped to
   ``SDFHx1`` for scan) has only an inverted output and no enable. Synthesis
-  therefore puts an inverter behind many flops (4,894 in a slice and 5,620 at
+  therefore puts an inverter behind many flops (4,843 in a slice and 5,760 at
   the top read a flop's inverted output) and builds each enable as an AO32
-  hold multiplexer at the data pin. In a slice 3,023 AO32 gates drive a
-  flop's data pin, and 1,694 of them read that flop's own output, as an enable
-  does. At the top the figures are 4,176 and 4,038. This part is 7,917 cells
-  per slice and 9,796 at the top.
-* Layout repair. Layout adds 6,209 cells to a slice and 19,340 to the top.
-  Of the top's 17,265 buffers, 9,046 come from the repair after global
-  routing, which finds 7,929 nets into or over the slices that need faster
-  transitions. Most delay cells sit on scan connections from one flop to the
-  next, where hold repair lengthens the short paths of the shift (1,428 of a
-  slice's 2,109 and 962 of the top's 2,046). Only 297 delay cells of a slice
-  lead to its SRAM inputs, and 946 of the top's lead to flop data pins
-  (``make cell_breakdown`` on run C2).
+  hold multiplexer at the data pin. In a slice 3,334 AO32 gates drive a
+  flop's data pin, and 1,922 of them read that flop's own output, as an enable
+  does. At the top the figures are 4,199 and 4,192. This part is 8,177 cells
+  per slice and 9,959 at the top.
+* Layout repair. Layout adds 7,303 cells to a slice and 20,451 to the top,
+  17,298 of them buffers. In run C2, 9,046 of the top's buffers came from
+  the repair after global routing, on nets into or over the slices. In a
+  slice most delay cells sit on scan connections from one flop to the next,
+  where hold repair lengthens the short paths of the shift (2,226 of 2,983),
+  and 439 lead to its SRAM inputs. At the top 1,570 of 3,122 lead to flop
+  data pins and 1,066 to scan inputs (``make cell_breakdown``).
 
-The sign-off command counts 289,127 logic cells over both levels (run C2).
-It counts the synthesized netlists with buffers and ties left out, 33,417 per
-slice and 21,791 at the top, so it leaves out what layout adds.
+The sign-off command counts 294,042 logic cells over both levels (run C4).
+It counts the synthesized netlists with buffers and ties left out, so it
+leaves out what layout adds.
 
 Area and power recovery is left for later work on the released design, and no
 run has tried it. The design review (*HARQ buffer manager design review*, row
