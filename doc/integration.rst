@@ -42,79 +42,79 @@ west edge.
      - in, out
      - M5
      - 2
-     - x 425.9 to 427.1
+     - x 433.5 to 433.6
    * - North
      - ``event_ack_id[11:0]``
      - in
      - M5
      - 12
-     - x 423.3 to 427.7
+     - x 438.6 to 441.7
    * - North
      - ``event_nack_valid``, ``event_nack_ready``
      - in, out
      - M5
      - 2
-     - x 428.0 to 428.7
+     - x 433.5 to 433.8
    * - North
      - ``event_nack_id[11:0]``
      - in
      - M5
      - 12
-     - x 424.3 to 436.6
+     - x 438.0 to 446.4
    * - North
      - ``event_nack_size[17:0]``
      - in
      - M5
      - 18
-     - x 431.4 to 436.9
+     - x 441.9 to 447.4
    * - North
      - ``event_timeout_valid``, ``event_timeout_ready``
      - in, out
      - M5
      - 2
-     - x 421.8 to 422.0
+     - x 433.7 to 434.2
    * - North
      - ``event_timeout_id[11:0]``
      - in
      - M5
      - 12
-     - x 419.2 to 420.3
+     - x 438.4 to 444.1
    * - North
      - ``ingress_valid``, ``ingress_ready``
      - in, out
      - M5
      - 2
-     - x 428.6 to 430.4
+     - x 429.0 to 429.1
    * - North
      - ``ingress_data[139:0]``
      - in
      - M5
      - 140
-     - x 420.4 to 465.6
+     - x 421.8 to 466.1
    * - South
      - ``egress_valid``, ``egress_last``, ``egress_ready``
      - out, out, in
      - M5
      - 3
-     - x 435.9 to 459.9
+     - x 453.1 to 467.7
    * - South
      - ``egress_data[139:0]``
      - out
      - M5
      - 140
-     - x 454.9 to 469.1
+     - x 461.4 to 487.1
    * - South
      - ``free_valid``, ``free_ready``
      - out, in
      - M5
      - 2
-     - x 435.9 to 438.1
+     - x 453.0 to 455.5
    * - South
      - ``free_data[63:0]``
      - out
      - M5
      - 64
-     - x 438.3 to 501.3
+     - x 456.6 to 491.1
    * - West
      - ``scan_out[15:0]``
      - out
@@ -168,13 +168,13 @@ west edge.
      - in
      - M4
      - 12
-     - y 206.9 to 207.9
+     - y 206.7 to 207.8
    * - West
      - ``s_axi_wdata[31:0]``
      - in
      - M4
      - 32
-     - y 206.8 to 208.6, and 338.8 to 341.4 for the unread bits
+     - y 207.9 to 208.6, and 338.8 to 341.4 for the unread bits
    * - West
      - ``s_axi_wstrb[3:0]``
      - in
@@ -189,27 +189,28 @@ west edge.
      - in and out
      - M4
      - 10
-     - y 204.6 to 209.0
+     - y 204.1 to 209.0
    * - West
      - ``s_axi_bresp[1:0]``, ``s_axi_rresp[1:0]``
      - out
      - M4
      - 4
-     - y 210.1 to 210.3
+     - y 210.0 to 210.3
    * - Top face
      - ``VDD``, ``VSS``
      - supply
      - M9
-     - 158 straps each
+     - 159 straps each
      - whole die, see Supply
 
 That makes 202 pins on the north edge, 209 on the south edge and 146 on the
 west edge.
 
-* The north and south pins sit west of and over the middle channel of each
-  slice row (x 454.5 to 466.1), near the die centre (x 426.9). The event ports leave only 376 ps from pin to
-  register (see Port budgets), so the chip must bring the event channels to
-  the north edge without a register of its own on them.
+* The north pins sit west of and over the middle channel of each slice row
+  (x 457.1 to 468.7), near the die centre (x 429.5), and the south pins over
+  and east of it. The event ports leave only 376 ps from pin to register (see
+  Port budgets), so the chip must bring the event channels to the north edge
+  without a register of its own on them.
 * On the west edge the clocks, resets and test ports stand below the PLL and
   its keep-out ring (y 143.7 to 199.7), and the AXI port above it.
 * The write data bits that no register uses (``s_axi_wdata[6]``, ``[7]`` and
@@ -295,11 +296,11 @@ stays off the block's tree.
 
 The data ports count from the reference, the mean arrival of ``clk_core``
 over the block's registers, which the hand-off constraints name as a register
-clock pin (``u_free_arbiter.g_spine[3].head[20]$_DFFE_PP_/CLK``). The chip's
+clock pin (``u_free_arbiter.g_spine[6].second[56]$_DFFE_PP_/CLK``). The chip's
 tree from ``core_clk`` to its registers on these ports must add the
 difference between the two arrivals. From the PLL output ``u_pll/clk_out``,
 timed on the hand-off views alone with the sign-off's extraction and 10 fF at
-the pin (run E1, ``make check_chip_clock``; mean of early and late):
+the pin (``make check_chip_clock``, mean of early and late):
 
 .. list-table::
    :header-rows: 1
@@ -309,20 +310,20 @@ the pin (run E1, ``make check_chip_clock``; mean of early and late):
      - Reference
      - Insertion the chip adds
    * - SS
-     - 157.2 ps
-     - 584.5 ps
-     - 427.3 ps
+     - 154.7 ps
+     - 601.4 ps
+     - 446.7 ps
    * - TT
-     - 110.8 ps
-     - 443.8 ps
-     - 333.0 ps
+     - 108.6 ps
+     - 457.4 ps
+     - 348.8 ps
    * - FF
-     - 84.6 ps
-     - 366.5 ps
-     - 281.9 ps
+     - 82.6 ps
+     - 377.0 ps
+     - 294.4 ps
 
 At the pin, with 10 fF, the slew and the high and low times are as follows
-(run E1, ``make clock_report``, on the layout tool's extraction):
+(``make clock_report``, on the layout tool's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -332,17 +333,17 @@ At the pin, with 10 fF, the slew and the high and low times are as follows
      - High
      - Low
    * - SS
-     - 39.6 ps
-     - 563.5 ps
-     - 551.3 ps
+     - 39.5 ps
+     - 563.9 ps
+     - 551.4 ps
    * - TT
-     - 26.8 ps
-     - 570.5 ps
-     - 564.6 ps
+     - 26.7 ps
+     - 570.6 ps
+     - 564.8 ps
    * - FF
      - 19.9 ps
-     - 574.6 ps
-     - 571.3 ps
+     - 574.7 ps
+     - 571.6 ps
 
 A chip tree does not track the block's tree exactly across corners, so the
 block leaves the chip a window. From release 1.1 the constraints time every
@@ -350,13 +351,13 @@ data port with the chip's edge anywhere from 15 ps early to 15 ps late against
 the reference: each input and output has ``-max`` of its budget plus 15 ps and
 ``-min`` of -15 ps, at every corner. The chip should size its tree at TT,
 with buffers whose delay scales across corners as the block's tree does. From
-TT, ``BUFx4_ASAP7_75t_SL`` scales by 1.30 to SS and 0.83 to FF, and the
-block's tree from the pin to the reference by 1.28 and 0.85. Our stand-in for
-the chip, 21 of those buffers in a chain from the pin to a launch and a
-capture register for each interface, lands 12.1 ps late at SS, 4.3 ps late at
-TT and 1.8 ps early at FF, and meets setup by 16.0 ps (SS, into
-``u_dispatch.older[35]``) and hold by 27.5 ps (FF) with the budgets as outside
-delay (run E1).
+TT, ``BUFx4_ASAP7_75t_SL`` scales by 1.33 to SS and 0.81 to FF, and the
+block's tree from the pin to the reference by 1.28 and 0.84. Our stand-in for
+the chip, 22 of those buffers in a chain from the pin to a launch and a
+capture register for each interface, lands 13.1 ps late at SS, 4.3 ps late at
+TT and 1.1 ps early at FF, and meets setup by 12.6 ps (SS, into
+``u_dispatch.older[52]``) and hold by 23.5 ps (FF) with the budgets as outside
+delay.
 
 Clock definitions that the chip can use, with ``U`` the block's instance and
 the TT figures (the table above gives SS and FF):
@@ -364,12 +365,12 @@ the TT figures (the table above gives SS and FF):
 .. code-block:: tcl
 
    create_clock -name core_clk -period 1176.47 [get_pins U/core_clk]
-   set_clock_latency -source 110.8 [get_clocks core_clk]
+   set_clock_latency -source 108.6 [get_clocks core_clk]
    set_propagated_clock [get_clocks core_clk]
 
    # the block's side of the data ports, at the reference
    create_clock -name core_clk_block -period 1176.47
-   set_clock_latency -source 443.8 [get_clocks core_clk_block]
+   set_clock_latency -source 457.4 [get_clocks core_clk_block]
 
 The chip's registers on the data ports, clocked by ``core_clk`` through its
 tree, must arrive within 15 ps of ``core_clk_block``. The block's data inputs
@@ -577,7 +578,7 @@ width is stated for either. The chip brings the block up in this order:
 port opens after the later of the two. With the PLL model, which locks 20
 reference cycles after its reset falls, the event, ingress and AXI ready
 outputs rose 420 ns after both resets were released, in the four-state
-simulation of the routed top in run C2. The lock time of the real PLL is not
+simulation of the routed top. The lock time of the real PLL is not
 stated. The chip may wait for the ready outputs, or read ``STATUS.pll_lock``
 once the AXI port answers.
 
@@ -651,7 +652,7 @@ into reset in the same way until lock returns.
 Supply and IR drop
 ------------------
 
-The macro has two supply pins, ``VDD`` and ``VSS``, each as 158 vertical M9
+The macro has two supply pins, ``VDD`` and ``VSS``, each as 159 vertical M9
 straps, 1.6 um wide, at a 5.4 um pitch and over the full height of the die.
 The two rails alternate 2.7 um apart. The PLL shares ``VDD`` and ``VSS`` with
 the core and has no supply pin of its own at the macro. The eight ``VDD`` and
@@ -687,49 +688,50 @@ and the bumps is the chip's and is not part of these figures.
 
    * - Rail
      - Specification
-     - Top mesh (run C2)
-     - Slice grid (run C2)
+     - Top mesh
+     - Slice grid
      - Block
      - Left to the chip
    * - ``VDD``
      - 3%
-     - 2.13% (limit 2.5%)
-     - 0.147% (limit 0.5%)
-     - 2.28%
-     - 0.72% (5.0 mV)
+     - 2.13% (limit 2.5%, run C2)
+     - 0.281% (limit 0.5%)
+     - 2.41%
+     - 0.59% (4.1 mV)
    * - ``VSS``
      - 3%
-     - 2.20% (limit 2.5%)
-     - 0.147% (limit 0.5%)
-     - 2.35%
-     - 0.65% (4.5 mV)
+     - 2.20% (limit 2.5%, run C2)
+     - 0.281% (limit 0.5%)
+     - 2.48%
+     - 0.52% (3.6 mV)
    * - ``VDD`` at the PLL pins
      - 2%
-     - 0.27%
+     - 0.35%
      -
-     - 0.27%
-     - 1.73%
+     - 0.35%
+     - 1.65%
    * - ``VSS`` at the PLL pins
      - 2%
-     - 0.42%
+     - 0.72%
      -
-     - 0.42%
-     - 1.58%
+     - 0.72%
+     - 1.28%
 
 The slice figure is that of its worse rail (``VSS``), and its ``VDD`` reads
-0.144%. The top's analysis ran at 385.0 mW, with each slice at its own
-46.9 mW from the workload run at TT. Electromigration limits are not stated
-and were not checked.
+0.171%. The slice's analysis ran at its own 47.1 mW from the workload run at
+TT. The top's analysis of run C2 ran at 385.0 mW, with each slice at the
+46.9 mW of that run. Electromigration limits are not stated and were not
+checked.
 
 Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k
-runs first through chain k mod 2 of slice k / 2 (4,103 flops) and then
+runs first through chain k mod 2 of slice k / 2 (4,248 flops) and then
 through its share of the top's registers. Every scan flop of both levels
-lies on a chain, 72,039 in all. The scan flops have an inverted output only,
+lies on a chain, 74,375 in all. The scan flops have an inverted output only,
 so some chains deliver the complement of what was shifted in. The scan shift
-simulation of the routed netlists passed through every chain in run C2:
+simulation of the routed netlists passed through every chain:
 
 .. list-table::
    :header-rows: 1
@@ -737,20 +739,26 @@ simulation of the routed netlists passed through every chain in run C2:
    * - Chains
      - Flops each
      - At ``scan_out``
-   * - 0, 4
-     - 4,476
-     - as shifted in
-   * - 1, 2, 3, 5, 6, 7
-     - 4,477
+   * - 0
+     - 4,667
      - inverted
-   * - 8 to 14
-     - 4,528
+   * - 1, 2, 5, 6, 7
+     - 4,663
+     - inverted
+   * - 3
+     - 4,664
      - as shifted in
-   * - 15
-     - 4,529
+   * - 4
+     - 4,662
+     - as shifted in
+   * - 8, 11, 15
+     - 4,634
+     - as shifted in
+   * - 9, 10, 12, 13, 14
+     - 4,633
      - inverted
 
-One load of the longest chain takes 4,529 cycles, 45.3 us at 100 MHz. A
+One load of the longest chain takes 4,667 cycles, 46.7 us at 100 MHz. A
 lock-up latch sits where a chain leaves a slice for the top, and where it
 passes between the reference and core clock trees.
 
@@ -771,8 +779,9 @@ The ``shift`` constraints assume this tester timing:
 
 These times count from the scan clock at the block's registers, which the
 hand-off constraints name as a register clock pin. That arrival is about
-677 ps after the ``scan_clk`` pin at SS and 409 ps at FF (run C2's clock
-report), and a tester that refers to the pin must shift its times by it.
+703 ps after the ``scan_clk`` pin at SS and 422 ps at FF (``make
+clock_report``), and a tester that refers to the pin must shift its times by
+it.
 
 The reset synchronizer flops and the clock divider are not on the chains, and
 the SRAMs have no memory test. No test patterns or fault coverage figures are
@@ -861,8 +870,8 @@ rests on one of them:
 
 * The Liberty views of both levels, and the layout flow's own timing, rest on
   the layout tool's extraction (``L.flow.spef``).
-* The sign-off's slack at each level (top +26.6 ps setup at SS and +16.8 ps
-  hold at FF, slice +72.3 ps and +16.5 ps, run C2) and our flat timing across
+* The sign-off's slack at each level (slice +62.1 ps setup at SS and +14.4 ps
+  hold at FF, top +26.6 ps and +16.8 ps in run C2) and our flat timing across
   both levels rest on the sign-off's extraction (``L.*.rcx.spef``). It reads
   about 13% less capacitance and 2% more resistance per net (medians), and
   the top's worst path about 9 ps slower (run F5, ``make
