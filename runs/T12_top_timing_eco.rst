@@ -76,6 +76,23 @@ moved, changed size or went. The setup margin that is left at SS is less than
 a picosecond, so the next change to the top or the ECO must be judged by the
 sign-off's slack before anything else.
 
+Clock transition at the moved register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of run C4 then failed one check on the ECO's top: the
+clock pin of ``north_open`` reads 75.9 ps of transition at TT (limit 60 ps),
+in ``func`` and ``shift``. The register moved to its output gates and kept
+its trunk net, whose wire now runs to it. Two changes were tried on the same
+top after C4 and dropped, since neither holds setup:
+
+* Leaving the register beside the trunk register nearest its output gates,
+  with the input copies and fast cells kept: ``event_timeout_ready`` misses
+  by 10.2 ps (timing session of our own; the ECO's own figure +6.6 ps).
+* Moving it and clocking it through a ``BUFx4_ASAP7_75t_L`` beside the trunk
+  register: the ECO's own figure is -1.3 ps.
+
+This stays open, in ``signoff/pending`` with its reason.
+
 Tried and dropped
 ~~~~~~~~~~~~~~~~~
 
