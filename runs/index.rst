@@ -17,7 +17,8 @@ which forwards the core clock, on release 1.0 rebuilt from its sources, at
 the commit that its record names. B2 holds the bench runs of three RTL
 repairs, T12 the layout of both levels from the repaired RTL with the ECO on
 the new top, and C4 is ``make signoff`` with the record on a clean checkout
-of ``037dba7``, which rebuilt T12's last layouts. Area is the die. The top's rows up to C1
+of ``037dba7``, which rebuilt T12's last layouts, with the ECO top's sign-off
+run again on the same build after the kernel killed it. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -320,3 +321,13 @@ Table
      - 0
      - 
      - T12_top_timing_eco
+   * - C4
+     - both
+     - GDS, sign-off with the record, views (ECO top: clocks failed)
+     - +1.3 (flat, sign-off extraction)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 295,026
+     - C4_make_signoff

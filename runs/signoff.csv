@@ -5,32 +5,49 @@ harq_slice,bench_append_cycles_per_segment_beside_more_nacks,1
 harq_slice,bench_append_cycles_per_segment_beside_nacks,1
 harq_slice,bench_append_cycles_per_segment_interleaved,6
 harq_slice,bench_append_cycles_per_segment_odd,1
-harq_slice,cell_area_um2,6004.53
-harq_slice,core_area_um2,24018.5
-harq_slice,die_area_um2,24703.4
+harq_slice,cell_area_um2,6257.55
+harq_slice,core_area_um2,24186.5
+harq_slice,die_area_um2,24874.2
 harq_slice,excepted_endpoints,0
 harq_slice,exceptions,1
-harq_slice,hold_slack_ns,0.016521
+harq_slice,hold_slack_ns,0.014437
 harq_slice,period_ns,1.17647
-harq_slice,power_mw,46.9131
-harq_slice,setup_slack_ns,0.0723
-harq_slice,synth_cells,33420
-harq_slice,timed_endpoints,43098
-harq_slice,wire_length_um,362128
+harq_slice,power_mw,47.1339
+harq_slice,setup_slack_ns,0.06213
+harq_slice,synth_cells,34021
+harq_slice,timed_endpoints,44548
+harq_slice,wire_length_um,374046
 harq_top,bench_egress_per_cycle,1
 harq_top,bench_events_per_cycle,3
 harq_top,bench_free_per_cycle,1
 harq_top,bench_nack_latency_cycles,10
-harq_top,cell_area_um2,5382.98
-harq_top,core_area_um2,290664
-harq_top,die_area_um2,293246
+harq_top,cell_area_um2,5394.32
+harq_top,core_area_um2,292433
+harq_top,die_area_um2,295026
 harq_top,excepted_endpoints,82
 harq_top,exceptions,9
-harq_top,hold_slack_ns,0.016799
+harq_top,hold_slack_ns,0.017533
 harq_top,max_delays_ns,3.176
 harq_top,period_ns,10
-harq_top,power_mw,384.978
-harq_top,setup_slack_ns,0.026578
-harq_top,synth_cells,21829
-harq_top,timed_endpoints,35510
-harq_top,wire_length_um,766959
+harq_top,power_mw,386.817
+harq_top,setup_slack_ns,0.019611
+harq_top,synth_cells,21904
+harq_top,timed_endpoints,35552
+harq_top,wire_length_um,794306
+harq_top_eco1,bench_egress_per_cycle,1
+harq_top_eco1,bench_events_per_cycle,3
+harq_top_eco1,bench_free_per_cycle,1
+harq_top_eco1,bench_nack_latency_cycles,10
+harq_top_eco1,cell_area_um2,5402.37
+harq_top_eco1,core_area_um2,292433
+harq_top_eco1,die_area_um2,295026
+harq_top_eco1,excepted_endpoints,84
+harq_top_eco1,exceptions,9
+harq_top_eco1,hold_slack_ns,0.009746
+harq_top_eco1,max_delays_ns,3.176
+harq_top_eco1,period_ns,10
+harq_top_eco1,power_mw,386.857
+harq_top_eco1,setup_slack_ns,0.00085
+harq_top_eco1,synth_cells,21961
+harq_top_eco1,timed_endpoints,35596
+harq_top_eco1,wire_length_um,796886
