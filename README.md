@@ -26,7 +26,8 @@ four cycles after a list cut inside a descriptor, and free-return fell to
 0.67 and 0.50 words per cycle. The PLL's supply pins now take dedicated M9
 straps. Both levels were laid out again from the repaired RTL, and the ECO
 `eco1`, which adds `core_clk` and changes nothing else in the function, was
-applied to the new routed top (run T12). Release 1.1, the same ECO on release 1.0's routed top, had no whole sign-off.
+applied to the new routed top (run T12). Release 1.1, the same ECO on
+release 1.0's routed top, had no whole sign-off.
 Release 1.0 is commit `aad70da` (run R1).
 
 ## Targets and results
@@ -86,12 +87,13 @@ sign-off command's bench runs, and run names refer to the records in
   port handshakes, reads 75.9 ps of transition at TT (at most 60 ps) in both
   modes. The ECO moved that register next to its output gates to meet setup,
   which left a long clock wire from the trunk. The two fixes tried after C4
-  lost setup (run T12), so the item stands in `signoff/pending` and the ECO
-  top's verdict would read SIGNOFF OPEN. `runs/signoff.csv` holds C4's
+  lost setup (run T12), so the item stands in `signoff/pending`.
+  `runs/signoff.csv` holds C4's
   figures of all three. No release run has been made for release 1.2, and no
   tag is set.
-* The top that is handed off closes with little margin: func setup +0.9 ps at SS in the sign-off and +1.3 ps in the flat timing across both levels, hold +9.7 ps at FF. The
-  worst paths run from the event inputs into dispatch, about 375 ps from pin
+* The top that is handed off closes with little margin: func setup +0.9 ps
+  at SS in the sign-off and +1.3 ps in the flat timing across both levels,
+  hold +9.7 ps at FF. The worst paths run from the event inputs into dispatch, about 375 ps from pin
   to register, less the 15 ps of the chip clock window. The registers behind
   them already take one delay buffer on their clock, and a second one cost
   hold (run T12). Any change to the top or to the ECO must be judged by the
@@ -118,7 +120,11 @@ sign-off command's bench runs, and run names refer to the records in
   specification; no bench run measures it). The Murphi model of the slice
   interlock abstracts the walkers' credits and the allocator's timing, and a
   hand-over while the write-back is busy is caught only by its liveness
-  check (Model checking of the slice protocol, What is left out).
+  check (Model checking of the slice protocol, What is left out). In the
+  ECO top's mutant sample, `back_first` stuck at 0 in the rebuild
+  write-back's bank request survived, which would lose a split list's
+  remainder: the top bench needs a run that reads a split list back after its
+  write-back.
 * The Liberty views of both levels are built from the layout tool's
   extraction, while the flat timing and the SPEF handed off are the
   sign-off's (`make compare_extraction` compares the two).
