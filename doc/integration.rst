@@ -485,10 +485,11 @@ replaces it. The scan ports keep a nominal 200 ps in ``func``, because the
 chains carry no data then and the chains that end in the east slices need the
 rest of the period to reach the west pins.
 
-The event inputs are the block's critical paths. The worst setup path of run
-C2's flat timing (+23.6 ps at SS) runs from ``event_timeout_id[3]`` into
-dispatch, so the chip must keep within the 765 ps. The AXI budgets include
-the chip's own clock delay from the ``axi_clk`` pin to the master's registers.
+The event inputs are the block's critical paths. The worst setup path of the
+flat timing (+1.3 ps at SS) runs from ``event_timeout_id[2]`` to the dispatch
+register ``entry_process[20]``, so the chip must keep within the 765 ps. The
+AXI budgets include the chip's own clock delay from the ``axi_clk`` pin to the
+master's registers.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -539,8 +540,8 @@ spine pipeline. We split the period between the levels as follows (the plan,
 
 Every slice input and output has 588 ps (maximum) and 0 (minimum) in
 ``func``, from ``clk_core`` at the mean arrival at the slice's port
-registers, and 5,000 ps against ``scan_clk`` in ``shift``. The flat timing of
-run C2 measures what the split left:
+registers, and 5,000 ps against ``scan_clk`` in ``shift``. The flat timing
+measures what the split left:
 
 .. list-table::
    :header-rows: 1
@@ -549,11 +550,11 @@ run C2 measures what the split left:
      - Setup at SS
      - Hold at FF
    * - Top into slices
-     - +159.8 ps
-     - +51.4 ps
+     - +158.3 ps
+     - +28.1 ps
    * - Slices out to the top
-     - +142.6 ps
-     - +48.2 ps
+     - +101.7 ps
+     - +50.6 ps
 
 Resets
 ------
@@ -694,16 +695,16 @@ and the bumps is the chip's and is not part of these figures.
      - Left to the chip
    * - ``VDD``
      - 3%
-     - 2.13% (limit 2.5%, run C2)
+     - 2.135% (limit 2.5%)
      - 0.281% (limit 0.5%)
-     - 2.41%
-     - 0.59% (4.1 mV)
+     - 2.416%
+     - 0.584% (4.1 mV)
    * - ``VSS``
      - 3%
-     - 2.20% (limit 2.5%, run C2)
+     - 2.225% (limit 2.5%)
      - 0.281% (limit 0.5%)
-     - 2.48%
-     - 0.52% (3.6 mV)
+     - 2.506%
+     - 0.494% (3.5 mV)
    * - ``VDD`` at the PLL pins
      - 2%
      - 0.35%
@@ -719,9 +720,8 @@ and the bumps is the chip's and is not part of these figures.
 
 The slice figure is that of its worse rail (``VSS``), and its ``VDD`` reads
 0.171%. The slice's analysis ran at its own 47.1 mW from the workload run at
-TT. The top's analysis of run C2 ran at 385.0 mW, with each slice at the
-46.9 mW of that run. Electromigration limits are not stated and were not
-checked.
+TT. The top's analysis ran at 386.9 mW, with each slice at that 47.1 mW.
+Electromigration limits are not stated and were not checked.
 
 Scan
 ----
@@ -871,14 +871,18 @@ rests on one of them:
 * The Liberty views of both levels, and the layout flow's own timing, rest on
   the layout tool's extraction (``L.flow.spef``).
 * The sign-off's slack at each level (slice +62.1 ps setup at SS and +14.4 ps
-  hold at FF, top +26.6 ps and +16.8 ps in run C2) and our flat timing across
-  both levels rest on the sign-off's extraction (``L.*.rcx.spef``). It reads
+  hold at FF, top +0.9 ps and +9.7 ps) and our flat timing across both
+  levels rest on the sign-off's extraction (``L.*.rcx.spef``). It reads
   about 13% less capacitance and 2% more resistance per net (medians), and
   the top's worst path about 9 ps slower (run F5, ``make
   compare_extraction``). Which of the two is nearer the silicon is not known.
 
-The figures that apply to the macro as handed off are the flat ones of run C2,
-on the sign-off's extraction:
+The top's sign-off failed one item of its clock check, which is listed as
+pending. The clock pin of the register ``north_open`` reads 75.9 ps of
+transition at TT, above the limit of 60 ps.
+
+The figures that apply to the macro as handed off are the flat ones, on the
+sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -887,14 +891,14 @@ on the sign-off's extraction:
      - Setup at SS
      - Hold at FF
    * - ``func``
-     - +23.6 ps
-     - +16.5 ps
+     - +1.3 ps
+     - +9.3 ps
    * - ``shift``
-     - +1,865.7 ps
-     - +16.5 ps
+     - +1,765.4 ps
+     - +16.4 ps
 
-On the layout tool's extraction the same flat timing read +35.7 ps of setup
-at SS in run F5, against +23.6 ps on the sign-off's.
+In run F5 the same flat timing read +35.7 ps of setup at SS on the layout
+tool's extraction, against +23.6 ps on the sign-off's.
 
 Estimates and limits of the sign-off
 ------------------------------------
@@ -917,8 +921,7 @@ The block's sign-off does not cover:
 * the real SRAMs, since the kit's SRAM macros have abstract and timing views
   only,
 * electromigration, signal integrity and crosstalk,
-* DRC outside the windows that the sign-off drew (the whole run's 602 of the
-  top's 3,010 windows, and one more draw of 602 that passed), and markers of
-  rules that stock ASAP7 blocks also break, which are not judged,
+* DRC outside the 602 of the top's 3,010 windows that the sign-off drew, and
+  markers of rules that stock ASAP7 blocks also break, which are not judged,
 * antenna rules, which the kit does not have,
 * test patterns and fault coverage.
