@@ -98,6 +98,9 @@ sign-off command's bench runs, and run names refer to the records in
   them already take one delay buffer on their clock, and a second one cost
   hold (run T12). Any change to the top or to the ECO must be judged by the
   sign-off's slack first.
+* CI passed 10 steps of 10 in 1,170 s, rehearsed on a clean clone of commit
+  `e7d42ab` with an empty home and CI=true; later commits change no file that
+  CI reads but the tool notes.
 * The ECO `eco1` is part of the flow: `make signoff` lays out the top from the
   RTL and then applies the ECO to the routed top. No ECO or metal-change
   script was left out of the build.
