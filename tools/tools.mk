@@ -55,6 +55,50 @@ $(EQUIV_DIR)/harq_slice/equivalent: $(EQUIV_DIR)/harq_slice/inputs
 	grep "Verdict" $(@D)/check.log
 	touch $@
 
+# EQUIVALENT MUTANTS
+# A mutant that survives the sign-off's draw, and that no bench can catch because it changes
+# nothing that a reset design can reach, is proved equal to the original module from reset. The
+# patch names the module's source. The original is the reference, and the mutated copy is
+# synthesized as the candidate. Only the checker's verdict of equal passes.
+MUTANT_DIR ?= build/mutants
+MUTANT_LIBRARIES := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,\
+  $(EQUIV_LIBRARIES))
+
+# $(call mutant_check,PATCH,OUT_DIR): the checker's exit code is left in OUT_DIR/exit.
+define mutant_check
+	rm -rf $(2) && mkdir -p $(2)/in/lib $(2)/src
+	source=$$(sed -n 's|^--- a/||p' $(1) | head -1); \
+	module=$$(basename $$source .v); \
+	for library in $(MUTANT_LIBRARIES); do \
+	  name=$$(basename $$library .gz); \
+	  case $$library in *.gz) gzip -dc $$library > $(2)/in/lib/$$name ;; *) cp $$library $(2)/in/lib/$$name ;; esac; \
+	done; \
+	mkdir -p $(2)/src/$$(dirname $$source) && cp $$source $(2)/src/$$source && \
+	patch -d $(2)/src -p1 --quiet --no-backup-if-mismatch < $(1) && \
+	$(SYNTH_TOOL) ref --top $$module $(addprefix --lib $(2)/in/lib/,$(patsubst %.gz,%,$(notdir $(MUTANT_LIBRARIES)))) \
+	  -o $(2)/in/ref.v $$source > $(2)/ref.log 2>&1 && \
+	$(SYNTH_TOOL) --top $$module $(addprefix --lib $(2)/in/lib/,$(patsubst %.gz,%,$(notdir $(MUTANT_LIBRARIES)))) \
+	  --threads $(TOOL_THREADS) --same-polarity -o $(2)/in/net.v $(2)/src/$$source > $(2)/synth.log 2>&1 && \
+	sed "s/@MODULE@/$$module/" tools/eqcheck/mutant.yaml > $(2)/job.yaml || exit 1; \
+	cd $$(realpath $(2)) && { $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; echo $$? > exit; }; \
+	grep "Verdict" check.log || tail -20 check.log
+endef
+
+$(MUTANT_DIR)/%/equivalent: tests/mutants/%.patch $(SLICE_RTL) tools/eqcheck/mutant.yaml tools/tools.mk
+	$(call mutant_check,$<,$(@D))
+	test "$$(cat $(@D)/exit)" = 0
+	touch $@
+
+# The bad case changes what the module does, so the proof must end in the verdict of unequal.
+$(MUTANT_DIR)/case_%/unequal: tests/cases/%.patch $(SLICE_RTL) tools/eqcheck/mutant.yaml tools/tools.mk
+	$(call mutant_check,$<,$(@D))
+	test "$$(cat $(@D)/exit)" = 1
+	touch $@
+
+.PHONY: mutant_proofs
+mutant_proofs: $(patsubst tests/mutants/%.patch,$(MUTANT_DIR)/%/equivalent,$(wildcard tests/mutants/*.patch)) \
+  $(MUTANT_DIR)/case_rebuild_back_rest_mutant/unequal
+
 .PHONY: FORCE
 FORCE:
 
