@@ -64,12 +64,12 @@ views: harq_slice_views harq_top_views handoff_views
 # CONTINUOUS INTEGRATION
 # The bench of the top that is handed off (the ECO eco1's, on its patched RTL) and the slice's bench,
 # each with mutants and coverage, the bench of the top before the ECO, the slice through placement, equivalence
-# of the placed slice against the RTL, the early sign-off of the slice on its placement and of both
+# of the placed slice against the RTL, the proofs of the mutants that no bench can catch, the early sign-off of the slice on its placement and of both
 # tops on their synthesized netlists, and the floorplan targets. The top's bench and mutants take
 # longest, so they run beside the other steps, which follow one another. Each step runs on its own,
 # so one failure does not hide another.
-CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_early_slice ci_early_top ci_early_eco1 ci_floorplan \
-  ci_bad_cases
+CI_STEPS := ci_bench_slice ci_bench_top ci_place ci_equiv ci_mutant_proofs ci_early_slice ci_early_top ci_early_eco1 \
+  ci_floorplan ci_bad_cases
 CI_BESIDE := ci_bench_eco1
 CI_LOGS := build/ci_logs
 .PHONY: ci $(CI_STEPS) $(CI_BESIDE)
@@ -116,6 +116,8 @@ ci_bench_eco1: eco1_source
 ci_place: harq_slice_place
 
 ci_equiv: equiv
+
+ci_mutant_proofs: mutant_proofs
 
 ci_early_slice: $(LAYOUT_DIR)/harq_slice/7_place.def
 	$(SIGNOFF) run signoff/harq_slice.toml --early $(LAYOUT_DIR)/harq_slice/7_place.def

@@ -331,3 +331,13 @@ Table
      - 0
      - 295,026
      - C4_make_signoff
+   * - M2
+     - slice RTL
+     - proof of an equal mutant
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - M2_equal_mutant

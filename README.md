@@ -111,7 +111,9 @@ sign-off command's bench runs, and run names refer to the records in
   estimates in the design note's Cell count section and review row R11), the
   DRC windows that no draw took, SRAM timing on the kit's typical-only SRAM
   view (an estimate), surviving mutants (listed by the sign-off and in
-  `runs/M1_mutant_survivors.rst`), the IR margin at the top, and the top's
+  `runs/M1_mutant_survivors.rst`; the ECO top's survivor `back_first` stuck
+  at 0 in the rebuild write-back's bank request is proved equal to the
+  design from reset by `make mutant_proofs`, run M2), the IR margin at the top, and the top's
   Liberty views, which carry no arcs on the data and AXI ports, so the chip
   times them from the hand-off constraints or flat. The placed count, 373,013,
   is 81% above the requirement's estimate of about 206,000; the design note
@@ -123,11 +125,7 @@ sign-off command's bench runs, and run names refer to the records in
   specification; no bench run measures it). The Murphi model of the slice
   interlock abstracts the walkers' credits and the allocator's timing, and a
   hand-over while the write-back is busy is caught only by its liveness
-  check (Model checking of the slice protocol, What is left out). In the
-  ECO top's mutant sample, `back_first` stuck at 0 in the rebuild
-  write-back's bank request survived, which would lose a split list's
-  remainder: the top bench needs a run that reads a split list back after its
-  write-back.
+  check (Model checking of the slice protocol, What is left out).
 * The Liberty views of both levels are built from the layout tool's
   extraction, while the flat timing and the SPEF handed off are the
   sign-off's (`make compare_extraction` compares the two).
@@ -143,7 +141,7 @@ project's sign-off and is required.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | the benches of the slice and of the top that is handed off (the ECO's, on its patched RTL) with their mutants and coverage, the bench of the top before the ECO, the slice through placement, equivalence of the placed slice against the RTL, the early sign-off of the slice on its placement and of both tops (before and after the ECO) on their synthesized netlists with their own constraints, the floorplan check and the checks' bad cases |
+| `make ci` | the benches of the slice and of the top that is handed off (the ECO's, on its patched RTL) with their mutants and coverage, the bench of the top before the ECO, the slice through placement, equivalence of the placed slice against the RTL, the proofs of the mutants that no bench can catch, the early sign-off of the slice on its placement and of both tops (before and after the ECO) on their synthesized netlists with their own constraints, the floorplan check and the checks' bad cases |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make gds` | both levels from the RTL to GDS, the slice first because the top reads its views |
 | `make eco1_source` | the ECO's patch applied to a copy of the RTL and benches, in `build/eco1/src` |
@@ -151,6 +149,7 @@ project's sign-off and is required.
 | `make views` | the hand-off views of the release in `build/views` (GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | everything to GDS, the ECO included, then `signoff run` on the slice and then on both tops side by side (`harq_top`, the top before the ECO, and `harq_top_eco1`), and the project's own checks on the release; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which hold the figures to it |
 | `make pictures` | the small layout pictures in `runs/` from the release's pictures |
+| `make mutant_proofs` | proofs that the mutants in `tests/mutants` are equal to the design from reset, and the bad case that must be found unequal |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
@@ -174,3 +173,4 @@ changes.
 | `doc/` | the specification (`plan.rst`), the interface, the design review, the model-check note and the integration notes (`integration.rst`) |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/cases/` | bad inputs on which the project's own checks must fail |
+| `tests/mutants/` | surviving mutants that no bench can catch, as patches to the RTL, each proved equal to the design |
