@@ -476,6 +476,31 @@ foreach {side ports} {north {event_ack_ready event_nack_ready event_timeout_read
   }
 }
 
+# A moved register further than own_leaf_distance from its leaf buffer takes
+# a leaf buffer of its own, fed from the level of the tree above that leaf and
+# placed half way between that level's buffer and the register, so that no
+# clock wire is as long as the whole way.
+foreach side {north south} {
+  set flop [$block findInst "${side}_open\$_DFF_P_"]
+  set leaf [[$flop findITerm CLK] getNet]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  lassign [$flop getLocation] x y
+  lassign [$leaf_driver getLocation] lx ly
+  set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+  if {$distance <= $own_leaf_distance} {
+    puts [format "eco1: ${side}_open %.1f um from its leaf buffer" $distance]
+    continue
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  lassign [[[$parent_net getFirstOutput] getInst] getLocation] px py
+  set own [new_net eco1_${side}_open_clock]
+  add_cell $own_leaf_buffer eco1_${side}_open_clock_buffer [list A $parent_net Y $own] \
+    [list [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]]
+  attach [$flop findITerm CLK] $own
+  puts [format "eco1: ${side}_open %.1f um from its leaf buffer, clocked by a leaf buffer of its own on %s" \
+    $distance [$parent_net getName]]
+}
+
 # CONSTRAINTS OF THE ECO
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]

@@ -18,3 +18,9 @@ set eco_hold_margin 5          ;# ps
 set port_gate_cell AND2x2_ASAP7_75t_SL
 set port_gate_inverted_cell OR2x2_ASAP7_75t_SL
 set open_inverter_cell INVx3_ASAP7_75t_SL
+
+# CLOCK OF THE MOVED OPEN REGISTERS
+# A register moved further than this from its leaf buffer gets a leaf buffer of
+# its own, of the tree's leaf kind.
+set own_leaf_distance 40       ;# um
+set own_leaf_buffer BUFx8_ASAP7_75t_L
