@@ -948,7 +948,10 @@ patch ``eco/eco1.patch``, which make applies to a copy under
 (``flow/eco1.tcl``) runs on the rebuilt routed top: it adds the port and its
 pin, the gate, the registers, the port gates and the buffers, places only the
 new cells, repairs the new wires, and routes again only the nets whose pins
-changed. The hold of ``shift`` is then repaired as in the release's flow.
+changed. The open registers move to the middle of their output gates. One
+that lands more than 40 um from its leaf buffer takes a leaf buffer of its
+own from the level of the tree above, half way to it, so that its clock pin
+stays within 60 ps of transition at TT. The hold of ``shift`` is then repaired as in the release's flow.
 ``signoff/harq_top_eco1.toml`` signs the result off with the same limits and
 a ``[frozen]`` table against the release's routed top that keeps placement,
 outline, pins, pin order and clock tree. Its own goals bound what was moved,

@@ -331,6 +331,16 @@ Table
      - 0
      - 295,026
      - C4_make_signoff
+   * - T13
+     - top
+     - ECO with a leaf buffer for ``north_open``, partial sign-off (slack, frozen, clocks)
+     - +1.3 (sign-off)
+     - 0
+     - +7.9
+     - 
+     - 
+     - 295,026
+     - T13_north_open_clock
    * - M2
      - slice RTL
      - proof of an equal mutant
