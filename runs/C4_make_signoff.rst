@@ -123,11 +123,10 @@ Surviving mutants
 The slice keeps its three known survivors (``runs/M1_mutant_survivors.rst``).
 The ECO's top sample left four, two of them in the repaired rebuild walker:
 
-* ``back_first`` stuck at 0 in the write-back's bank request (control). A
-  split list's first part would then be written in the cycle of its
-  remainder's grant, and the remainder not at all. No run of the top bench
-  saw the difference. A better test, one that reads a split list back at the
-  top after its write-back, is open.
+* ``back_first`` stuck at 0 in the write-back's bank request (control). It
+  was first taken for a gap in the top bench. Run M2 proved it equal to the
+  design from reset: ``back_first`` is never high while ``back_rest`` is low,
+  so the request does not change, and no test can catch it.
 * ``back_total[23]`` stuck at 0, a high bit of a list's total size that no
   bench list reaches.
 * The allocator's bank wrap and a reset value of the append engine that is
