@@ -477,9 +477,10 @@ foreach {side ports} {north {event_ack_ready event_nack_ready event_timeout_read
 }
 
 # A moved register further than own_leaf_distance from its leaf buffer takes
-# a leaf buffer of its own, fed from the level of the tree above that leaf and
-# placed half way between that level's buffer and the register, so that no
-# clock wire is as long as the whole way.
+# a buffer of its own on that leaf, half way between the leaf's buffer and the
+# register, so that no clock wire is as long as the whole way. The level above
+# the leaf is left alone, since its non-default rule would route it again
+# wide among the routed nets.
 foreach side {north south} {
   set flop [$block findInst "${side}_open\$_DFF_P_"]
   set leaf [[$flop findITerm CLK] getNet]
@@ -491,14 +492,12 @@ foreach side {north south} {
     puts [format "eco1: ${side}_open %.1f um from its leaf buffer" $distance]
     continue
   }
-  set parent_net [[$leaf_driver findITerm A] getNet]
-  lassign [[[$parent_net getFirstOutput] getInst] getLocation] px py
   set own [new_net eco1_${side}_open_clock]
-  add_cell $own_leaf_buffer eco1_${side}_open_clock_buffer [list A $parent_net Y $own] \
-    [list [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]]
   attach [$flop findITerm CLK] $own
-  puts [format "eco1: ${side}_open %.1f um from its leaf buffer, clocked by a leaf buffer of its own on %s" \
-    $distance [$parent_net getName]]
+  add_cell $own_leaf_buffer eco1_${side}_open_clock_buffer [list A $leaf Y $own] \
+    [list [expr {($lx + $x) / 2}] [expr {($ly + $y) / 2}]]
+  puts [format "eco1: ${side}_open %.1f um from its leaf buffer, clocked through a buffer of its own on %s" \
+    $distance [$leaf getName]]
 }
 
 # CONSTRAINTS OF THE ECO

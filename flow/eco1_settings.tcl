@@ -20,7 +20,8 @@ set port_gate_inverted_cell OR2x2_ASAP7_75t_SL
 set open_inverter_cell INVx3_ASAP7_75t_SL
 
 # CLOCK OF THE MOVED OPEN REGISTERS
-# A register moved further than this from its leaf buffer gets a leaf buffer of
-# its own, of the tree's leaf kind.
+# A register moved further than this from its leaf buffer gets a buffer of its
+# own on that leaf. It is of the fastest flavour, so that the register's clock
+# stays within the port registers' skew of the mean arrival.
 set own_leaf_distance 40       ;# um
-set own_leaf_buffer BUFx8_ASAP7_75t_L
+set own_leaf_buffer BUFx8_ASAP7_75t_SL

@@ -20,7 +20,7 @@ keep = ["placement", "outline", "pins", "pin_order", "clock_tree"]
 except = ["core_clk", "s_axi_araddr[0]", "u_clock_reset.u_forward_gate.u_icg", "u_clock_reset.relock_hold*",
           "u_clock_reset.forward_*", "u_clock_reset.u_forward_lock_sync*", "u_clock_reset.reset_pending*",
           "north_open*", "south_open*", "eco1_north_open_clock_buffer"]
-reason = "core_clk is the new pin of the forwarded clock, which s_axi_araddr[0] now follows on the west edge instead of axi_clk; u_forward_gate is its clock gate at the root of the core tree; the registers are the new ones that open the ports and the gate, synchronize the lock and hold back the PLL reset; eco1_north_open_clock_buffer is the leaf buffer of its own that north_open takes from the tree's level above its old leaf, since it moved to its output gates, over 100 um from that leaf"
+reason = "core_clk is the new pin of the forwarded clock, which s_axi_araddr[0] now follows on the west edge instead of axi_clk; u_forward_gate is its clock gate at the root of the core tree; the registers are the new ones that open the ports and the gate, synchronize the lock and hold back the PLL reset; eco1_north_open_clock_buffer is the clock buffer of its own that north_open takes on its leaf, half way along the wire, since it moved to its output gates, over 100 um from the leaf's buffer"
 
 # ECO TARGETS
 # No cell of the routed top moves, changes size or goes. The bounds on what is added and
