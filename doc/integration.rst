@@ -14,8 +14,8 @@ handed off come from this layout, and the top is the new routed top with the
 ECO ``eco1`` applied to it, which adds ``core_clk`` and changes nothing else in
 the function. The M9 straps over the PLL are now its own (see Supply and IR
 drop). The README names the release commit and its sign-off run. Figures
-below are from run C4, the record run of release 1.2 on commit ``037dba7``,
-unless a row or sentence names another run. What the ports and registers do
+below are from runs C5 and C6, the record runs of release 1.2 on commits
+``def571f`` and ``4fed2c8``, unless a row or sentence names another run. What the ports and registers do
 is specified in the interface specification (*HARQ buffer manager
 interface*).
 These notes give what the chip must provide and respect around the macro.
@@ -355,8 +355,8 @@ TT, ``BUFx4_ASAP7_75t_SL`` scales by 1.33 to SS and 0.81 to FF, and the
 block's tree from the pin to the reference by 1.28 and 0.84. Our stand-in for
 the chip, 22 of those buffers in a chain from the pin to a launch and a
 capture register for each interface, lands 13.1 ps late at SS, 4.3 ps late at
-TT and 1.1 ps early at FF, and meets setup by 12.6 ps (SS, into
-``u_dispatch.older[52]``) and hold by 23.5 ps (FF) with the budgets as outside
+TT and 1.1 ps early at FF, and meets setup by 11.3 ps (SS, into
+``u_dispatch.older[52]``) and hold by 23.8 ps (FF) with the budgets as outside
 delay.
 
 Clock definitions that the chip can use, with ``U`` the block's instance and
@@ -486,7 +486,7 @@ chains carry no data then and the chains that end in the east slices need the
 rest of the period to reach the west pins.
 
 The event inputs are the block's critical paths. The worst setup path of the
-flat timing (+1.3 ps at SS) runs from ``event_timeout_id[2]`` to the dispatch
+flat timing (+0.9 ps at SS) runs from ``event_timeout_id[2]`` to the dispatch
 register ``entry_process[20]``, so the chip must keep within the 765 ps. The
 AXI budgets include the chip's own clock delay from the ``axi_clk`` pin to the
 master's registers.
@@ -871,15 +871,11 @@ rests on one of them:
 * The Liberty views of both levels, and the layout flow's own timing, rest on
   the layout tool's extraction (``L.flow.spef``).
 * The sign-off's slack at each level (slice +62.1 ps setup at SS and +14.4 ps
-  hold at FF, top +0.9 ps and +9.7 ps) and our flat timing across both
+  hold at FF, top +0.6 ps and +10.1 ps) and our flat timing across both
   levels rest on the sign-off's extraction (``L.*.rcx.spef``). It reads
   about 13% less capacitance and 2% more resistance per net (medians), and
   the top's worst path about 9 ps slower (run F5, ``make
   compare_extraction``). Which of the two is nearer the silicon is not known.
-
-The top's sign-off failed one item of its clock check, which is listed as
-pending. The clock pin of the register ``north_open`` reads 75.9 ps of
-transition at TT, above the limit of 60 ps.
 
 The figures that apply to the macro as handed off are the flat ones, on the
 sign-off's extraction:
@@ -891,10 +887,10 @@ sign-off's extraction:
      - Setup at SS
      - Hold at FF
    * - ``func``
-     - +1.3 ps
-     - +9.3 ps
+     - +0.9 ps
+     - +9.6 ps
    * - ``shift``
-     - +1,765.4 ps
+     - +1,765.8 ps
      - +16.4 ps
 
 In run F5 the same flat timing read +35.7 ps of setup at SS on the layout

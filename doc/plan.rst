@@ -276,8 +276,8 @@ Cell count
 
 The requirements estimated about 206,000 cells as placed, 24,000 in each
 slice and 14,000 at the top, with 48 SRAMs and one PLL (*estimate*). The
-placed design of release 1.2 has 373,013 cells, counting the top once and the
-slice eight times, without fillers and taps (run C4, ``make check_slvt``).
+placed design of release 1.2 has 373,014 cells, counting the top once and the
+slice eight times, without fillers and taps (run C6, ``make check_slvt``).
 That is 81% over the estimate. ``NUM_BANKS`` stays at 4 with 1,024 slots, the
 only value that gives 48 SRAMs, so we correct the estimate and keep the
 design. The corrected plan below is derived from the synthesized and routed
@@ -310,16 +310,16 @@ F1 and B2).
    * - Top, placed
      - 14,000
      - 42,400
-     - 21,904 synthesized, 20,451 added by layout and 66 by the ECO that
-       forwards the core clock, 42,421 in all
+     - 21,904 synthesized, 20,451 added by layout and 67 by the ECO that
+       forwards the core clock, 42,422 in all
    * - Total placed, top and 8 slices
      - 206,000
      - 373,000
-     - 42,421 + 8 x 41,324 = 373,013
+     - 42,422 + 8 x 41,324 = 373,014
 
 The parts come from ``make cell_breakdown`` on the netlists of run T12's
 last build, which run C4 rebuilt from the same commit. The top's column is
-the routed top before the ECO.
+the routed top before the ECO, and the ECO's count is run C6's.
 
 .. list-table::
    :header-rows: 1
@@ -949,9 +949,10 @@ patch ``eco/eco1.patch``, which make applies to a copy under
 pin, the gate, the registers, the port gates and the buffers, places only the
 new cells, repairs the new wires, and routes again only the nets whose pins
 changed. The open registers move to the middle of their output gates. One
-that lands more than 40 um from its leaf buffer takes a leaf buffer of its
-own from the level of the tree above, half way to it, so that its clock pin
-stays within 60 ps of transition at TT. The hold of ``shift`` is then repaired as in the release's flow.
+that lands more than 40 um from its leaf buffer takes a clock buffer of its
+own on that leaf, half way along the wire, so that its clock pin stays within
+60 ps of transition at TT. The buffer is of the fastest flavour, since its
+delay counts against the port registers' skew from the mean arrival. The hold of ``shift`` is then repaired as in the release's flow.
 ``signoff/harq_top_eco1.toml`` signs the result off with the same limits and
 a ``[frozen]`` table against the release's routed top that keeps placement,
 outline, pins, pin order and clock tree. Its own goals bound what was moved,

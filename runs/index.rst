@@ -18,7 +18,11 @@ the commit that its record names. B2 holds the bench runs of three RTL
 repairs, T12 the layout of both levels from the repaired RTL with the ECO on
 the new top, and C4 is ``make signoff`` with the record on a clean checkout
 of ``037dba7``, which rebuilt T12's last layouts, with the ECO top's sign-off
-run again on the same build after the kernel killed it. Area is the die. The top's rows up to C1
+run again on the same build after the kernel killed it. T13 gives
+``north_open`` a clock buffer of its own, M2 proves a surviving mutant equal
+to the design, C5 rebuilds every level on a clean checkout of ``def571f`` and
+signs off the slice and the ECO top with the record, and C6 signs off the ECO
+top again on C5's clone after the second way of T13, at ``4fed2c8``. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -351,3 +355,23 @@ Table
      - 
      - 
      - M2_equal_mutant
+   * - C5
+     - both
+     - GDS, sign-off of the slice and the ECO top with the record, views (ECO top: one goal failed)
+     - +1.4 (flat, sign-off extraction)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 295,026
+     - C5_signoff
+   * - C6
+     - top
+     - ECO to GDS, sign-off of the ECO top with the record, views
+     - +0.9 (flat, sign-off extraction)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 295,026
+     - C6_eco1_signoff

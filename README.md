@@ -12,95 +12,101 @@ reference to the L2 buffer manager. The block forwards its core clock on
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**Release 1.2 is not signed off yet at the top that is handed off.** Its
-record run C4 (`runs/C4_make_signoff.rst`), `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `037dba7`, passed at the
-slice and at the top before the ECO. At the ECO's top, which is handed off,
-30 checks passed and one failed: the clock pin of one register that the ECO
-adds reads 75.9 ps of transition at TT against a limit of 60 ps (listed in
-`signoff/pending`). Later commits change only comments, documents, run
-records, the pending list and the pictures' make rule. Release 1.2 repairs
-three defects of release 1.1 found at the ports (run B2): ingress beats taken
-for a full slice could be overtaken by later events, egress stood idle for
-four cycles after a list cut inside a descriptor, and free-return fell to
-0.67 and 0.50 words per cycle. The PLL's supply pins now take dedicated M9
-straps. Both levels were laid out again from the repaired RTL, and the ECO
-`eco1`, which adds `core_clk` and changes nothing else in the function, was
-applied to the new routed top (run T12). Release 1.1, the same ECO on
-release 1.0's routed top, had no whole sign-off.
+**Release 1.2 is signed off at both levels that are handed off: SIGNOFF
+PASS at the slice and at the ECO's top.** The slice passed in run C5
+(`runs/C5_signoff.rst`), a clean checkout of commit `def571f` that rebuilt
+every level and signed off the slice and the ECO's top with the record. The
+ECO's top passed in run C6 (`runs/C6_eco1_signoff.rst`), on C5's clone at
+commit `4fed2c8`, after its one miss in C5, a goal on the nets that the ECO
+routes again, was mended (run T13). The top before the ECO, which the ECO
+starts from, passed in run C4 (`runs/C4_make_signoff.rst`), and its layout
+is byte for byte the same in C5 and C6. Release 1.2 repairs three defects of
+release 1.1 found at the ports (run B2): ingress beats taken for a full slice
+could be overtaken by later events, egress stood idle for four cycles after a
+list cut inside a descriptor, and free-return fell to 0.67 and 0.50 words per
+cycle. The PLL's supply pins now take dedicated M9 straps. Both levels were
+laid out again from the repaired RTL, and the ECO `eco1`, which adds
+`core_clk` and changes nothing else in the function, was applied to the new
+routed top (runs T12 and T13). Release 1.1, the same ECO on release 1.0's
+routed top, had no whole sign-off.
 Release 1.0 is commit `aad70da` (run R1).
 
 ## Targets and results
 
-The figures are those of run C4 on the release, the routed slice under the
-ECO's top, unless a row names another run. Bench figures come from the
+The figures are those of the release, the routed slice under the ECO's top,
+from runs C5 (slice) and C6 (the ECO's top and the own checks on both), unless
+a row names another run. Bench figures come from the
 sign-off command's bench runs, and run names refer to the records in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +62.1 ps, hold +14.4 ps; top with the chip clock window setup +0.9 ps (SS), hold +9.7 ps (FF) (sign-off); the top before the ECO +19.6 ps and +17.5 ps | C4 |
-| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with the sign-off's extraction: setup +1.3 ps (func, SS), hold +9.3 ps (FF), shift setup +1,765.4 ps and hold +16.4 ps | C4, `make check_flat_timing` |
-| Hand-off views time as signed off | a plain timing session reads them alone | 24 figures of both levels, modes and corners within 0.8 ps of the sign-off's | C4, `make check_handoff_timing` |
-| Clock transition | at most 60 ps at TT at every clock pin | within it at the slice and at the top before the ECO; the ECO top reads 75.9 ps at the clock pin of `north_open` (fails, pending) | C4, clocks |
-| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | C4 |
-| Event port budget | 765 ps in and out | in the top's constraints, with 15 ps more either side for the chip clock window; sign-off's constraint checks pass | C4 |
-| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | C4 |
-| Nack to first rebuilt descriptor, counted to the edge after which `egress_valid` is high | at most 12 cycles | 10 cycles | C4, top bench, latency run |
-| Events accepted | 3 per cycle | 3.000 | C4, top bench, burst run |
-| Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | C4, top bench, workload run |
-| Egress after split lists | one descriptor per cycle from two busy slices | 48 beats in 48 cycles from two slices of split lists; at most one idle cycle between one slice's split lists | B2, C4, both benches, split_gap runs |
-| Free-return of short lists | one word per cycle from two busy slices | 180 words in 180 cycles (one-descriptor lists), 120 in 120 (lists split in half) | B2, C4, top bench, free_rate run |
-| Commands for one slice in acceptance order | also at a full slice | a nack and an ack behind two segments taken at a full slice see all five descriptors | B2, C4, top bench, full_order run |
-| Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,874 um2 (188.784 x 131.760 um), top 295,026 um2 (859.032 x 343.440 um) | C4, goals |
+| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +62.1 ps, hold +14.4 ps; top with the chip clock window setup +0.6 ps (SS), hold +10.1 ps (FF) (sign-off); the top before the ECO +19.6 ps and +17.5 ps (C4) | C5, C6 |
+| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with the sign-off's extraction: setup +0.9 ps (func, SS), hold +9.6 ps (FF), shift setup +1,765.8 ps and hold +16.4 ps | C6, `make check_flat_timing` |
+| Hand-off views time as signed off | a plain timing session reads them alone | 24 figures of both levels, modes and corners within 0.7 ps of the sign-off's | C6, `make check_handoff_timing` |
+| Clock transition | at most 60 ps at TT at every clock pin | within it at both levels; the worst pin is the ECO top's `north_open`, at 36.9 ps, through a clock buffer of its own | C5, C6, clocks |
+| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | C5, C6 |
+| Event port budget | 765 ps in and out | in the top's constraints, with 15 ps more either side for the chip clock window; sign-off's constraint checks pass | C6 |
+| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | C5, C6 |
+| Nack to first rebuilt descriptor, counted to the edge after which `egress_valid` is high | at most 12 cycles | 10 cycles | C6, top bench, latency run |
+| Events accepted | 3 per cycle | 3.000 | C6, top bench, burst run |
+| Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | C6, top bench, workload run |
+| Egress after split lists | one descriptor per cycle from two busy slices | 48 beats in 48 cycles from two slices of split lists; at most one idle cycle between one slice's split lists | B2, C6, both benches, split_gap runs |
+| Free-return of short lists | one word per cycle from two busy slices | 180 words in 180 cycles (one-descriptor lists), 120 in 120 (lists split in half) | B2, C6, top bench, free_rate run |
+| Commands for one slice in acceptance order | also at a full slice | a nack and an ack behind two segments taken at a full slice see all five descriptors | B2, C6, top bench, full_order run |
+| Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,874 um2 (188.784 x 131.760 um), top 295,026 um2 (859.032 x 343.440 um) | C5, C6, goals |
 | Top outline | about 2.5:1 | 859.0 x 343.4 um, 2.50:1 | T12, floorplan check |
 | Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | T12, floorplan check |
 | Slice utilization | 53% | 53.7% placed | T12, floorplan check |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | T12, floorplan check |
-| SLVT share | at most 35% | 2.23% of 373,013 cells | C4, `make check_slvt` |
-| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.281%; top 2.14% (VDD) and 2.23% (VSS) at worst, inside the slices, at 386.9 mW (sign-off) | C4 |
-| PLL supply drop | 2% | 0.35% at VDD, 0.72% at VSS | C4, `make check_pll` |
-| PLL supply straps | dedicated straps from M9 | the 15 M9 straps over the PLL, each cut at its middle, feed its bars alone: none passes across the PLL's keep-out, and no other supply shape lies in it | C4, `make check_pll` |
-| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | C4, `make check_pll` |
-| PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | C4, `make check_pll` |
-| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,248 flops, top chains of 4,633 to 4,667 | C4, `make check_scan_shift` |
-| No unknown control output after reset | four-state simulation | none at either level | C4, `make check_four_state` |
-| Coverage | 90% of lines and branches at each level | slice 100% and 99.4%; top 100% and 99.0% | C4 |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 27 and 19 | C4 |
-| Cells as placed | about 206,000 (estimate); corrected plan about 373,000 (top 42,400 and 8 slices of 41,300), 48 SRAMs, 1 PLL | 373,013 (top 42,421 and 8 slices of 41,324), 48 SRAMs, 1 PLL | C4, `make check_slvt` |
-| `core_clk` slew at the pin, 10 fF | at most 60 ps at TT | 26.7 ps (SS 39.5, FF 19.9); high and low 563.9 and 551.4 ps at SS, 574.7 and 571.6 ps at FF | C4, `make clock_report` |
-| Chip clock window | the chip's registers within 15 ps of the mean arrival | stand-in chip registers after 22 x `BUFx4_ASAP7_75t_SL`: offsets +13.1, +4.3, -1.1 ps at SS, TT, FF; worst setup +12.6 ps (SS), hold +23.5 ps (FF) | C4, `make check_chip_clock` |
-| Pin of `core_clk` | M4, west edge beside `axi_clk`, next tracks empty | y 141.900 um, two tracks either side empty | C4, `make check_pin_tracks` |
-| The ECO on the routed top | no cell of the routed top moved, removed or resized; added cells and rerouted nets within the ECO record's estimate | 0 moved, removed, resized; 66 added (goal at most 80), 141 nets rerouted (goal at most 200) | C4, frozen and goals |
+| SLVT share | at most 35% | 2.23% of 373,014 cells | C6, `make check_slvt` |
+| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.281%; top 2.14% (VDD) and 2.23% (VSS) at worst, inside the slices, at 386.9 mW (sign-off) | C5, C6 |
+| PLL supply drop | 2% | 0.35% at VDD, 0.72% at VSS | C6, `make check_pll` |
+| PLL supply straps | dedicated straps from M9 | the 15 M9 straps over the PLL, each cut at its middle, feed its bars alone: none passes across the PLL's keep-out, and no other supply shape lies in it | C6, `make check_pll` |
+| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | C6, `make check_pll` |
+| PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | C6, `make check_pll` |
+| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,248 flops, top chains of 4,633 to 4,667 | C5, C6, `make check_scan_shift` |
+| No unknown control output after reset | four-state simulation | none at either level | C5, C6, `make check_four_state` |
+| Coverage | 90% of lines and branches at each level | slice 100% and 99.4%; top 100% and 99.0% | C5, C6 |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 27 and 19 | C5, C6 |
+| Cells as placed | about 206,000 (estimate); corrected plan about 373,000 (top 42,400 and 8 slices of 41,300), 48 SRAMs, 1 PLL | 373,014 (top 42,422 and 8 slices of 41,324), 48 SRAMs, 1 PLL | C6, `make check_slvt` |
+| `core_clk` slew at the pin, 10 fF | at most 60 ps at TT | 26.7 ps (SS 39.5, FF 19.9); high and low 563.9 and 551.4 ps at SS, 574.7 and 571.6 ps at FF | C6, `make clock_report` |
+| Chip clock window | the chip's registers within 15 ps of the mean arrival | stand-in chip registers after 22 x `BUFx4_ASAP7_75t_SL`: offsets +13.1, +4.3, -1.1 ps at SS, TT, FF; worst setup +11.3 ps (SS), hold +23.8 ps (FF) | C6, `make check_chip_clock` |
+| Pin of `core_clk` | M4, west edge beside `axi_clk`, next tracks empty | y 141.900 um, two tracks either side empty | C6, `make check_pin_tracks` |
+| The ECO on the routed top | no cell of the routed top moved, removed or resized; added cells and rerouted nets within the ECO record's estimate | 0 moved, removed, resized; 67 added (goal at most 80), 181 nets rerouted (goal at most 200) | C6, frozen and goals |
 
 ## Status
 
-* Release 1.2 is open. Its sources stand at `037dba7`, and the layouts,
-  views and figures above are C4's. C4 is `make signoff
-  SIGNOFF_FLAGS=--record` on a clean checkout with the locked limits beside
-  it and an empty home. The slice (28 checks) and the top before the ECO (30)
-  passed in that run. The ECO top's sign-off was killed by the kernel for
-  lack of memory while other runs of ours shared the machine, and was run
-  again alone with `--record` on the same build, followed by the project's own
-  checks (`runs/C4_make_signoff.rst`). It passed 30 checks and failed
-  `clocks`: the clock pin of `north_open`, the register that opens the north
-  port handshakes, reads 75.9 ps of transition at TT (at most 60 ps) in both
-  modes. The ECO moved that register next to its output gates to meet setup,
-  which left a long clock wire from the trunk. The two fixes tried after C4
-  lost setup (run T12), so the item stands in `signoff/pending`.
-  `runs/signoff.csv` holds C4's
-  figures of all three. No release run has been made for release 1.2, and no
+* Release 1.2's sources stand at `4fed2c8`, the ECO's last change; later
+  commits change only run records, documents and `runs/signoff.csv`. The
+  layouts, views and figures above are those of runs C5 and C6, and C4's for
+  the top before the ECO. C5 is a clean checkout of `def571f` with the locked
+  limits beside it and an empty home, which rebuilt every level with the
+  targets of `make signoff` and ran the sign-off with `--record` on the slice
+  (28 checks passed) and then on the ECO's top alone. That top passed 30
+  checks and missed one of its own goals: the ECO routed 228 nets again,
+  against at most 200, because the new clock buffer of `north_open` hung on a
+  level of the clock tree that carries a wide routing rule. The buffer now
+  hangs on the register's own leaf (run T13). C6 rebuilt the ECO on C5's clone
+  at `4fed2c8` and signed its top off with `--record`, 31 checks passed,
+  followed by the project's own checks on both levels. The slice's and the
+  first top's layouts are the same, byte for byte, in C4, C5 and C6.
+  `signoff/pending` is empty. `runs/signoff.csv` holds C5's figures of the
+  slice, C6's of the ECO's top and C4's of the top before the ECO. No release
+  run with the sign-off's release bars has been made for release 1.2, and no
   tag is set.
-* The top that is handed off closes with little margin: func setup +0.9 ps
-  at SS in the sign-off and +1.3 ps in the flat timing across both levels,
-  hold +9.7 ps at FF. The worst paths run from the event inputs into dispatch, about 375 ps from pin
-  to register, less the 15 ps of the chip clock window. The registers behind
-  them already take one delay buffer on their clock, and a second one cost
-  hold (run T12). Any change to the top or to the ECO must be judged by the
-  sign-off's slack first.
-* CI passed 10 steps of 10 in 1,170 s, rehearsed on a clean clone of commit
-  `e7d42ab` with an empty home and CI=true; later commits change no file that
-  CI reads but the tool notes.
+* The top that is handed off closes with little margin: func setup +0.6 ps
+  at SS in the sign-off and +0.9 ps in the flat timing across both levels,
+  hold +10.1 ps at FF. The worst paths run from the event inputs into
+  dispatch, about 375 ps from pin to register, less the 15 ps of the chip
+  clock window. The ECO does not touch them, but each rebuild of the ECO
+  moved their slack by a few tenths of a picosecond (+0.9 ps in C4, +1.3 ps
+  in C5, +0.6 ps in C6). The registers behind them already take one delay
+  buffer on their clock, and a second one cost hold (run T12). Any change to
+  the top or to the ECO must be judged by the sign-off's slack first.
+* CI passed 11 steps of 11 in 1,005 s, rehearsed on a clean clone of commit
+  `00f8983` with an empty home and CI=true; later commits change no file that
+  CI reads.
 * The ECO `eco1` is part of the flow: `make signoff` lays out the top from the
   RTL and then applies the ECO to the routed top. No ECO or metal-change
   script was left out of the build.
@@ -115,7 +121,7 @@ sign-off command's bench runs, and run names refer to the records in
   at 0 in the rebuild write-back's bank request is proved equal to the
   design from reset by `make mutant_proofs`, run M2), the IR margin at the top, and the top's
   Liberty views, which carry no arcs on the data and AXI ports, so the chip
-  times them from the hand-off constraints or flat. The placed count, 373,013,
+  times them from the hand-off constraints or flat. The placed count, 373,014,
   is 81% above the requirement's estimate of about 206,000; the design note
   gives the corrected plan.
 * Weaknesses found in this release and not closed: a slice that sends only
