@@ -51,6 +51,7 @@
       "+test=full",
       "+test=full_order",
       "+test=split_gap",
+      "+test=split_single",
       "+test=free_rate"
     ]
   },

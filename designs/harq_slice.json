@@ -30,6 +30,7 @@
       "+test=append_burst",
       "+test=split",
       "+test=split_gap",
+      "+test=split_single",
       "+test=full",
       "+test=collide",
       "+test=reset",

@@ -70,7 +70,7 @@
       "+test=full",
       "+test=forward",
       "+test=full_order",
-      "+test=split_gap",
+      "+test=split_lists",
       "+test=free_rate"
     ]
   },

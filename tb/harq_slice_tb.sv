@@ -1161,6 +1161,64 @@ module harq_slice_tb;
     check_counters("after split lists");
   endtask
 
+  // SPLIT SINGLE DESCRIPTORS
+  // Lists of one 100-byte descriptor, each nacked with a size of 50 that splits it, are sent
+  // one per cycle with egress always ready. After the first list each list must follow the one
+  // before it with at most one idle cycle.
+  localparam int SPLIT_SINGLE_LISTS = 24;
+  localparam int SPLIT_SINGLE_SIZE = 50;
+
+  task automatic test_split_single();
+    int first;
+    int idle;
+    int lasts;
+    string seen;
+    first = 120;
+    set_pressure(100, 100);
+    for (int i = 0; i < SPLIT_SINGLE_LISTS; i++) begin
+      append(first + i, 100);
+    end
+    drain();
+
+    logged_cycle.delete();
+    logged_last.delete();
+    logged_process.delete();
+    egress_logging = 1'b1;
+    for (int i = 0; i < SPLIT_SINGLE_LISTS; i++) begin
+      nack(first + i, SPLIT_SINGLE_SIZE);
+    end
+    drain();
+    egress_logging = 1'b0;
+
+    // Idle cycles between lists
+    lasts = 0;
+    seen = "";
+    for (int b = 0; b < logged_cycle.size(); b++) begin
+      if (logged_last[b]) begin
+        lasts++;
+      end
+      if (b > 0) begin
+        idle = int'(logged_cycle[b] - logged_cycle[b - 1]) - 1;
+        seen = {seen, $sformatf(" %0d", idle)};
+        if (idle > 1) begin
+          fail($sformatf("split single descriptors: %0d idle egress cycles after the list of process %0d, whose only descriptor size %0d splits, at most 1",
+                         idle, logged_process[b - 1], SPLIT_SINGLE_SIZE));
+        end
+      end
+    end
+    $display("split single descriptors: idle cycles between lists%s, %0d beats", seen, logged_cycle.size());
+    if (logged_cycle.size() != SPLIT_SINGLE_LISTS || lasts != SPLIT_SINGLE_LISTS) begin
+      fail($sformatf("split single descriptors: %0d beats of which %0d last, expected %0d lists of one beat",
+                     logged_cycle.size(), lasts, SPLIT_SINGLE_LISTS));
+    end
+
+    for (int i = 0; i < SPLIT_SINGLE_LISTS; i++) begin
+      ack(first + i);
+    end
+    drain();
+    check_counters("after split single descriptors");
+  endtask
+
   // FULL
   function automatic int bank_of(int slot);
     return (slot >> 8) & 7;
@@ -2045,6 +2103,7 @@ module harq_slice_tb;
       "append_burst": test_append_burst();
       "split": test_split();
       "split_gap": test_split_gap();
+      "split_single": test_split_single();
       "full": test_full();
       "collide": test_collide();
       "reset": test_reset();

@@ -2278,6 +2278,55 @@ module harq_top_tb;
     steps::check_counters(3);
   endtask
 
+  // SPLIT SINGLE DESCRIPTORS
+  // Two slices hold lists of one 100-byte descriptor, each nacked with a size of 50 that splits
+  // it. The nacks go to the two slices in turn, first with egress stopped and then with egress
+  // free, and the two slices must then give one descriptor per cycle at the egress port.
+  localparam int SPLIT_SINGLE_PROCESSES = 64;
+  localparam int SPLIT_SINGLE_SIZE = 50;
+  localparam int SPLIT_SINGLE_STOPPED = 200;
+  // One descriptor per cycle, with a few cycles at the end where the last list of one slice
+  // leaves alone.
+  localparam int SPLIT_SINGLE_TAIL = 4;
+
+  task automatic run_split_single();
+    int cells[2] = '{0, 1};
+    int nacks_before;
+    int beats;
+    longint span;
+
+    for (int p = 0; p < SPLIT_SINGLE_PROCESSES; p++)
+      foreach (cells[i]) steps::send_list(steps::make_process_id(cells[i], p), 1, 100, 100);
+    steps::wait_quiet();
+
+    egress_ready_percent = 0;
+    nacks_before = accept_count[NACK];
+    for (int p = 0; p < SPLIT_SINGLE_PROCESSES; p++)
+      foreach (cells[i]) steps::send_nack(steps::make_process_id(cells[i], p), SPLIT_SINGLE_SIZE);
+    steps::wait_cycles(SPLIT_SINGLE_STOPPED);
+    $display("%0d of %0d nacks taken with egress stopped", accept_count[NACK] - nacks_before,
+             2 * SPLIT_SINGLE_PROCESSES);
+    clear_port_logs();
+    egress_ready_percent = 100;
+    watch_ports(4000);
+    steps::wait_quiet();
+
+    beats = egress_log_cycle.size();
+    span = (beats > 0) ? egress_log_cycle[beats - 1] - egress_log_cycle[0] + 1 : 0;
+    $display("two slices, split single descriptors: %0d beats in %0d cycles", beats, span);
+    if (beats != 2 * SPLIT_SINGLE_PROCESSES)
+      fail($sformatf("two slices: %0d egress beats, expected %0d", beats, 2 * SPLIT_SINGLE_PROCESSES));
+    if (span > 2 * SPLIT_SINGLE_PROCESSES + SPLIT_SINGLE_TAIL)
+      fail($sformatf("two slices: %0d split single descriptors took %0d cycles (%0.2f per cycle); at most %0d",
+                     beats, span, real'(beats) / real'(span > 0 ? span : 1), 2 * SPLIT_SINGLE_PROCESSES + SPLIT_SINGLE_TAIL));
+
+    for (int p = 0; p < SPLIT_SINGLE_PROCESSES; p++)
+      foreach (cells[i]) steps::send_ack(steps::make_process_id(cells[i], p));
+    steps::wait_quiet();
+    steps::check_references_returned();
+    foreach (cells[i]) steps::check_counters(cells[i]);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2343,6 +2392,12 @@ module harq_top_tb;
       "full_order": run_full_order();
       "split_gap": run_split_gap();
       "free_rate": run_free_rate();
+      "split_single": run_split_single();
+      // Both split runs in one simulation, for a bench that has no room for another run
+      "split_lists": begin
+        run_split_gap();
+        run_split_single();
+      end
       "resets": run_resets();
       "relock": run_relock();
       "registers": run_registers();
