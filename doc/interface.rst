@@ -403,8 +403,8 @@ Ordering and collisions
    * - Two walkers, the rebuild's write-back and an append on one bank in
        one cycle
      - One access per bank per cycle, by fixed priority: the rebuild
-       walker's read, the rebuild's write-back of a split list, release,
-       append. The others retry the next cycle. The rebuild walker goes
+       walker's read, the rebuild's write-back of a split list (the first
+       part, then the remainder), release, append. The others retry the next cycle. The rebuild walker goes
        first because a list must leave egress without a gap, while
        free-return words of different lists may interleave.
    * - AXI read and write in the same cycle
@@ -452,10 +452,7 @@ Throughput and latency
 * The north port takes up to three events per cycle, one on each channel,
   while they go to different slices with credits.
 * Egress sustains one descriptor per cycle while two or more slices have
-  work, unless a slice sends lists whose only emitted descriptor is split,
-  each after another list split inside a descriptor. Such lists leave at
-  most one every three cycles, so two slices sending only them give at most
-  0.67 descriptors per cycle.
+  work.
 * A slice walks one descriptor per cycle for free-return, across lists, and
   gives a word for each descriptor that is not a remainder. A list of d
   descriptors of which w are not remainders so gives w words in d cycles.
@@ -475,10 +472,10 @@ Throughput and latency
   free: the first descriptor of a list leaves in the cycle after the last
   descriptor of the list before it. After a list that a new size cuts, at a
   descriptor boundary or inside a descriptor, one idle cycle may pass before
-  the next list. After a list cut inside a descriptor, two pass when the
-  next list is itself cut inside its first descriptor. One more passes when
-  a part of the split descriptor finds its bank taken by the walker's read,
-  or the split list's table write waits for the walker's. Single-descriptor
+  the next list. One more passes when a part of the split descriptor finds
+  its bank taken by the walker's read or by the other part, when the
+  remainder's bank was allocated in the cycle before, or when the split
+  list's table write waits for the walker's. Single-descriptor
   lists whose processes share a process-table SRAM (equal ``process[0]``)
   leave at about one every two cycles.
 

@@ -653,7 +653,8 @@ table entry. We check that the banks and the process table carry this.
      - 1 read per descriptor
      - 1 read at issue, 1 write at the end of a list not split
    * - Rebuild write-back
-     - 2 writes for a split, through a request of its own
+     - 2 writes for a split, a request for each part, in one cycle where
+       their banks differ
      - 1 write for a split list, after the walker's
    * - Release walker
      - 1 read per descriptor
@@ -667,11 +668,14 @@ table entry. We check that the banks and the process table carry this.
      - 1 read at issue, 1 write
 
 Banks
-  The three streams and the write-back need at most four accesses per cycle
-  against four banks. A list is allocated in rotation (each slot in the bank
+  The three streams need one access per cycle each. The write-back needs two
+  for a split list, in one cycle, and takes at most one list every two
+  cycles, so the four banks see at most four accesses per cycle on average
+  and five in the cycle of a write-back. A list is allocated in rotation (each slot in the bank
   after the tail's), so every stream steps to the next bank each cycle. Two
   requests that meet on one bank are served by fixed priority (the rebuild
-  walker's read, the write-back, release, append). The loser retries in the
+  walker's read, the write-back's first part, then its remainder, release,
+  append). The loser retries in the
   next cycle, one bank behind, and the two stay apart while both advance. A
   collision therefore costs one cycle, not a share of the rate. A list whose
   slots fell back to another bank (a full bank) breaks the rotation and can
@@ -682,11 +686,14 @@ Gaps between lists
   of the list before, so a slice gives w words in d cycles for lists of d
   descriptors of which w are not remainders. The rebuild walker takes the next
   nack in the cycle of a whole list's tail. After a list that a new size cuts,
-  at a boundary or inside a descriptor, one idle cycle may pass at egress. Two
-  pass when the next list is itself cut inside its first descriptor, since
-  its split waits for the write-back of the list before, and one more when a
-  part's bank is taken by the walker's read or the write-back's table write
-  waits for the walker's.
+  at a boundary or inside a descriptor, one idle cycle may pass at egress,
+  since the walker hands a split list to the write-back in the cycle after
+  its split descriptor and takes the next nack then. The write-back allocates
+  the remainder in that cycle and writes both parts and the table entry in the
+  next, so it is free again when the next list reaches its split. One more
+  cycle passes when a part's bank is taken by the walker's read or by the
+  other part, when the remainder's bank was allocated in the cycle before, or
+  when the write-back's table write waits for the walker's.
 
 Process table
   The interlock issues at most one command per cycle, so the table sees at

@@ -147,6 +147,10 @@ module harq_slice #(
     wire [10:0]  write_back_slot;
     wire [127:0] write_back_data;
     wire         write_back_grant;
+    wire         write_rest_request;
+    wire [10:0]  write_rest_slot;
+    wire [127:0] write_rest_data;
+    wire         write_rest_grant;
     wire         release_bank_request;
     wire [10:0]  release_bank_slot;
     wire         release_bank_grant;
@@ -170,6 +174,10 @@ module harq_slice #(
         .write_back_slot    (write_back_slot),
         .write_back_data    (write_back_data),
         .write_back_grant   (write_back_grant),
+        .write_rest_request (write_rest_request),
+        .write_rest_slot    (write_rest_slot),
+        .write_rest_data    (write_rest_data),
+        .write_rest_grant   (write_rest_grant),
         .release_request    (release_bank_request),
         .release_slot       (release_bank_slot),
         .release_grant      (release_bank_grant),
@@ -249,6 +257,10 @@ module harq_slice #(
         .write_slot          (write_back_slot),
         .write_data          (write_back_data),
         .write_grant         (write_back_grant),
+        .rest_request        (write_rest_request),
+        .rest_slot           (write_rest_slot),
+        .rest_data           (write_rest_data),
+        .rest_grant          (write_rest_grant),
         .allocate_request    (rebuild_allocate_request),
         .allocate_after_bank (rebuild_allocate_after),
         .allocate_done       (rebuild_allocate_done),

@@ -14,6 +14,11 @@ module slice_banks #(
     input  wire [127:0] write_back_data,
     output wire         write_back_grant,
 
+    input  wire         write_rest_request,
+    input  wire [10:0]  write_rest_slot,
+    input  wire [127:0] write_rest_data,
+    output wire         write_rest_grant,
+
     input  wire         release_request,
     input  wire [10:0]  release_slot,
     output wire         release_grant,
@@ -29,20 +34,26 @@ module slice_banks #(
 
     wire [2:0] rebuild_bank = rebuild_slot[10:8];
     wire [2:0] write_back_bank = write_back_slot[10:8];
+    wire [2:0] write_rest_bank = write_rest_slot[10:8];
     wire [2:0] release_bank = release_slot[10:8];
     wire [2:0] append_bank = append_slot[10:8];
 
     // PRIORITY
     // The rebuild walker always wins, because a gap in its walk stops egress in the middle of a list.
-    // The rebuild's write-back comes next, so that a split list retires soon.
+    // The rebuild's write-back comes next, first part before remainder, so that a split list retires soon.
     wire write_back_lost = rebuild_request & (rebuild_bank == write_back_bank);
+    wire write_rest_lost = rebuild_request & (rebuild_bank == write_rest_bank)
+                         | write_back_request & (write_back_bank == write_rest_bank);
 
     assign write_back_grant = write_back_request & !write_back_lost;
+    assign write_rest_grant = write_rest_request & !write_rest_lost;
     assign release_grant = release_request & !(rebuild_request & (rebuild_bank == release_bank))
-                         & !(write_back_request & (write_back_bank == release_bank));
+                         & !(write_back_request & (write_back_bank == release_bank))
+                         & !(write_rest_request & (write_rest_bank == release_bank));
     assign append_grant = append_request
                         & !(rebuild_request & (rebuild_bank == append_bank))
                         & !(write_back_request & (write_back_bank == append_bank))
+                        & !(write_rest_request & (write_rest_bank == append_bank))
                         & !(release_request & (release_bank == append_bank));
 
     // BANKS
@@ -54,6 +65,7 @@ module slice_banks #(
             localparam [2:0] BANK = g;
             wire rebuild_here = rebuild_request & (rebuild_bank == BANK);
             wire write_back_here = write_back_request & (write_back_bank == BANK);
+            wire write_rest_here = write_rest_request & (write_rest_bank == BANK);
             wire release_here = release_request & (release_bank == BANK);
             wire append_here = append_request & (append_bank == BANK);
 
@@ -63,13 +75,17 @@ module slice_banks #(
 
             // The walker only reads, so the write data follows the write-back and the append alone.
             always @* begin
-                bank_write_data = write_back_here ? write_back_data : append_write_data;
+                bank_write_data = write_back_here ? write_back_data
+                                : (write_rest_here ? write_rest_data : append_write_data);
                 if (rebuild_here) begin
                     bank_write = 1'b0;
                     bank_address = rebuild_slot[7:0];
                 end else if (write_back_here) begin
                     bank_write = 1'b1;
                     bank_address = write_back_slot[7:0];
+                end else if (write_rest_here) begin
+                    bank_write = 1'b1;
+                    bank_address = write_rest_slot[7:0];
                 end else if (release_here) begin
                     bank_write = 1'b0;
                     bank_address = release_slot[7:0];
@@ -81,7 +97,7 @@ module slice_banks #(
 
             sram_256x128 u_bank (
                 .clk        (clk),
-                .enable     (rebuild_here | write_back_here | release_here | append_here),
+                .enable     (rebuild_here | write_back_here | write_rest_here | release_here | append_here),
                 .write      (bank_write),
                 .address    (bank_address),
                 .write_data (bank_write_data),

@@ -18,6 +18,11 @@ module slice_rebuild #(
     output wire [127:0] write_data,
     input  wire         write_grant,
 
+    output wire         rest_request,
+    output wire [10:0]  rest_slot,
+    output wire [127:0] rest_data,
+    input  wire         rest_grant,
+
     output wire         allocate_request,
     output wire [2:0]   allocate_after_bank,
     input  wire         allocate_done,
@@ -114,7 +119,9 @@ module slice_rebuild #(
     // WRITE-BACK
     // A split list leaves the walker for the write-back in the cycle after its split descriptor,
     // so the next list walks while the write-back allocates the remainder, writes both parts
-    // through a bank port of its own and writes the table entry. The write-back keeps copies of
+    // through bank ports of their own and writes the table entry. The parts go in the cycle after
+    // the allocation, together where their banks differ, so the write-back is free again when a
+    // one-descriptor list behind it reaches its split. The write-back keeps copies of
     // the descriptor and the entry because the next list reuses the walker's registers, and it
     // takes the remainder's fields already summed, to keep adders off the bank write data.
     reg          back_allocating;
@@ -148,12 +155,16 @@ module slice_rebuild #(
     wire [127:0] rest_part = {back_rest_address, back_descriptor[77:62], back_rest_offset, back_rest_length,
                               back_descriptor[43:14], 2'd0, 1'b1, back_descriptor[10:0]};
 
-    // The walker's read wins a shared bank, so a part waits for a cycle in which its bank is free.
-    assign write_request = back_first | back_rest;
-    assign write_slot = back_first ? back_split_slot : back_rest_slot;
-    assign write_data = back_first ? first_part : rest_part;
+    // The walker's read wins a shared bank, and the first part wins over the remainder, so a part
+    // waits for a cycle in which its bank is free.
+    assign write_request = back_first;
+    assign write_slot = back_split_slot;
+    assign write_data = first_part;
+    assign rest_request = back_rest;
+    assign rest_slot = back_rest_slot;
+    assign rest_data = rest_part;
 
-    wire         rest_written = back_rest & !back_first & write_grant;
+    wire         rest_written = back_rest & rest_grant;
 
     // TABLE WRITE
     // The walker's own entry goes first. The write-back's entry waits for its allocation, and its
