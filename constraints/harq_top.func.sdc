@@ -30,31 +30,37 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# EVENT PORTS
+# CHIP CLOCK WINDOW
+# This top is laid out for the ECO eco1, which forwards core_clk and times every data port
+# with the chip's edge anywhere from 15 ps early to 15 ps late against the reference. The
+# layout meets that window already: the budget plus 15 ps at most, and -15 ps at least.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
+set window 15
+
+# EVENT PORTS
 set event_inputs [get_ports -filter "direction == input" event_*]
 set event_outputs [get_ports -filter "direction == output" event_*]
-set_input_delay {*}$core_edge -max 765 $event_inputs
-set_input_delay {*}$core_edge -min 0 $event_inputs
-set_output_delay {*}$core_edge -max 765 $event_outputs
-set_output_delay {*}$core_edge -min 0 $event_outputs
+set_input_delay {*}$core_edge -max [expr {765 + $window}] $event_inputs
+set_input_delay {*}$core_edge -min [expr {-$window}] $event_inputs
+set_output_delay {*}$core_edge -max [expr {765 + $window}] $event_outputs
+set_output_delay {*}$core_edge -min [expr {-$window}] $event_outputs
 
 # SEGMENT INGRESS AND EGRESS
 set stream_inputs [get_ports -filter "direction == input" {ingress_* egress_*}]
 set stream_outputs [get_ports -filter "direction == output" {ingress_* egress_*}]
-set_input_delay {*}$core_edge -max 530 $stream_inputs
-set_input_delay {*}$core_edge -min 0 $stream_inputs
-set_output_delay {*}$core_edge -max 530 $stream_outputs
-set_output_delay {*}$core_edge -min 0 $stream_outputs
+set_input_delay {*}$core_edge -max [expr {530 + $window}] $stream_inputs
+set_input_delay {*}$core_edge -min [expr {-$window}] $stream_inputs
+set_output_delay {*}$core_edge -max [expr {530 + $window}] $stream_outputs
+set_output_delay {*}$core_edge -min [expr {-$window}] $stream_outputs
 
 # FREE-RETURN
 set free_inputs [get_ports -filter "direction == input" free_*]
 set free_outputs [get_ports -filter "direction == output" free_*]
-set_input_delay {*}$core_edge -max 590 $free_inputs
-set_input_delay {*}$core_edge -min 0 $free_inputs
-set_output_delay {*}$core_edge -max 590 $free_outputs
-set_output_delay {*}$core_edge -min 0 $free_outputs
+set_input_delay {*}$core_edge -max [expr {590 + $window}] $free_inputs
+set_input_delay {*}$core_edge -min [expr {-$window}] $free_inputs
+set_output_delay {*}$core_edge -max [expr {590 + $window}] $free_outputs
+set_output_delay {*}$core_edge -min [expr {-$window}] $free_outputs
 
 # SCAN PORTS
 # The chains carry no data in functional operation, so the ports keep only a nominal 200 ps

@@ -20,8 +20,11 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 if {![info exists eco_hold_only]} {
   set eco_hold_only 0
 }
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
 if {[info procs repair_routed] ne "" && !$eco_hold_only} {
-  repair_routed 0 $hold_margin $platform/rcx_patterns.rules $bottom_layer $route_top_layer
+  repair_routed $eco_setup_margin $hold_margin $platform/rcx_patterns.rules $bottom_layer $route_top_layer
 } else {
   # Cells that the repair leaves alone stay where they are, and only the nets
   # on new, moved or resized cells are routed again.

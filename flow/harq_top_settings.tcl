@@ -56,6 +56,10 @@ set useful_skew_room 40        ;# ps that its launched paths and its hold must k
 # REPAIR
 set setup_margin 20            ;# ps
 set hold_margin 15             ;# ps
+# The repair on the routed top pads hold on the event inputs, whose registers
+# the useful skew delays, and those paths also decide setup. It keeps this much
+# setup there, since the port gates of the ECO eco1 later lengthen them.
+set eco_setup_margin 30        ;# ps
 
 # SHIFT ECO
 # The shift constraints time the scan enable already. Only hold is repaired,
