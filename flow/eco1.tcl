@@ -133,7 +133,7 @@ proc trunk_clock {inst} {
 # core register next to it, and joins the chain just ahead of it. Behind a
 # useful skew buffer it takes the buffer's input, so that it is clocked with
 # the trunk and not delayed.
-proc add_register {name data neighbour} {
+proc add_register {name data neighbour {master SDFHx1_ASAP7_75t_R}} {
   set flop [find_inst $neighbour]
   set clock [trunk_clock $flop]
   if {$clock eq "NULL"} {
@@ -142,7 +142,7 @@ proc add_register {name data neighbour} {
   set enable [[$flop findITerm SE] getNet]
   set chain [[$flop findITerm SI] getNet]
   set stored [new_net eco1_[regsub -all {[^A-Za-z0-9]+} [lindex [split $name $] 0] _]_n]
-  set inst [add_cell SDFHx1_ASAP7_75t_R $name \
+  set inst [add_cell $master $name \
     [list D $data CLK $clock SE $enable SI $chain QN $stored] [$flop getLocation]]
   attach [$flop findITerm SI] $stored
   return $stored
@@ -296,7 +296,7 @@ proc strip_register {side reset neighbour} {
   set next [new_net eco1_${side}_open_next]
   add_cell AND2x2_ASAP7_75t_R eco1_${side}_open_reset [list A $::forward_open B $reset Y $next] \
     [location_of $neighbour]
-  set open_n [add_register "${side}_open\$_DFF_P_" $next $neighbour]
+  set open_n [add_register "${side}_open\$_DFF_P_" $next $neighbour $::open_register_cell]
   set open [new_net eco1_${side}_open]
   add_cell $::open_inverter_cell eco1_${side}_open_inverter [list A $open_n Y $open] [location_of $neighbour]
   return [list $open $open_n]

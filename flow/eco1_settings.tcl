@@ -18,6 +18,10 @@ set eco_hold_margin 5          ;# ps
 set port_gate_cell AND2x2_ASAP7_75t_SL
 set port_gate_inverted_cell OR2x2_ASAP7_75t_SL
 set open_inverter_cell INVx3_ASAP7_75t_SL
+# The open registers move to their output gates, away from the scan neighbour
+# whose input they still drive, and their output opens the handshake outputs,
+# whose paths to the pins are short. The smallest flop gave 137 ps there.
+set open_register_cell SDFHx4_ASAP7_75t_SL
 
 # CLOCK OF THE MOVED OPEN REGISTERS
 # A register moved further than this from its leaf buffer gets a buffer of its
