@@ -97,7 +97,7 @@ $(MUTANT_DIR)/case_%/unequal: tests/cases/%.patch $(SLICE_RTL) tools/eqcheck/mut
 
 .PHONY: mutant_proofs
 mutant_proofs: $(patsubst tests/mutants/%.patch,$(MUTANT_DIR)/%/equivalent,$(wildcard tests/mutants/*.patch)) \
-  $(MUTANT_DIR)/case_rebuild_back_rest_mutant/unequal
+  $(MUTANT_DIR)/case_rebuild_wait_write_mutant/unequal
 
 .PHONY: FORCE
 FORCE:
