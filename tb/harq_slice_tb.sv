@@ -369,6 +369,7 @@ module harq_slice_tb;
   longint logged_cycle [$];
   bit logged_last [$];
   int logged_process [$];
+  logic [1:0] logged_rv [$];
 
   function automatic void take_egress(logic [136:0] data, logic last);
     int p;
@@ -378,6 +379,7 @@ module harq_slice_tb;
       logged_cycle.push_back(cycle);
       logged_last.push_back(last === 1'b1);
       logged_process.push_back(p);
+      logged_rv.push_back(data[13:12]);
     end
     void'(model.check_egress_slice(data, last));
     if (egress_position == 0) begin
@@ -1064,6 +1066,7 @@ module harq_slice_tb;
     logged_cycle.delete();
     logged_last.delete();
     logged_process.delete();
+    logged_rv.delete();
     egress_logging = 1'b1;
     for (int i = 0; i < lists; i++) begin
       nack(first + i, sizes[i]);
@@ -1123,6 +1126,7 @@ module harq_slice_tb;
     logged_cycle.delete();
     logged_last.delete();
     logged_process.delete();
+    logged_rv.delete();
     egress_logging = 1'b1;
     set_pressure(0, 100);
     for (int i = 0; i < SPLIT_GAP_LISTS; i++) begin
@@ -1183,6 +1187,7 @@ module harq_slice_tb;
     logged_cycle.delete();
     logged_last.delete();
     logged_process.delete();
+    logged_rv.delete();
     egress_logging = 1'b1;
     for (int i = 0; i < SPLIT_SINGLE_LISTS; i++) begin
       nack(first + i, SPLIT_SINGLE_SIZE);
@@ -1217,6 +1222,74 @@ module harq_slice_tb;
     end
     drain();
     check_counters("after split single descriptors");
+
+    split_before_whole();
+  endtask
+
+  // SPLIT BEFORE A WHOLE LIST
+  // A split list and a whole list of one descriptor with another redundancy version are nacked
+  // back to back. The whole list takes the walker in the cycle that hands the split list to the
+  // write-back, and its tail's table write delays the write-back's, which must still write the
+  // split list's own redundancy version. A second nack of each split list shows that version on
+  // its rebuilt descriptors.
+  localparam int SPLIT_WHOLE_PAIRS = 8;
+  localparam int SPLIT_WHOLE_SPLIT = 160;
+  localparam int SPLIT_WHOLE_WHOLE = 180;
+
+  task automatic split_before_whole();
+    int wrong;
+    logic [1:0] expected;
+    for (int i = 0; i < SPLIT_WHOLE_PAIRS; i++) begin
+      append(SPLIT_WHOLE_SPLIT + i, 100);
+      append(SPLIT_WHOLE_WHOLE + i, 100);
+    end
+    drain();
+
+    // whole lists one version ahead
+    for (int i = 0; i < SPLIT_WHOLE_PAIRS; i++) begin
+      nack(SPLIT_WHOLE_WHOLE + i, 0);
+    end
+    drain();
+
+    for (int i = 0; i < SPLIT_WHOLE_PAIRS; i++) begin
+      nack(SPLIT_WHOLE_SPLIT + i, SPLIT_SINGLE_SIZE);
+      nack(SPLIT_WHOLE_WHOLE + i, 0);
+    end
+    drain();
+
+    logged_cycle.delete();
+    logged_last.delete();
+    logged_process.delete();
+    logged_rv.delete();
+    egress_logging = 1'b1;
+    for (int i = 0; i < SPLIT_WHOLE_PAIRS; i++) begin
+      nack(SPLIT_WHOLE_SPLIT + i, 0);
+    end
+    drain();
+    egress_logging = 1'b0;
+
+    wrong = 0;
+    for (int b = 0; b < logged_cycle.size(); b++) begin
+      expected = model.rv_of(logged_process[b]);
+      if (logged_rv[b] !== expected) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("split list of process %0d, nacked again after a whole list behind it: rebuilt descriptor with rv %0d, expected %0d",
+                         logged_process[b], logged_rv[b], expected));
+        end
+      end
+    end
+    $display("split lists before whole lists: %0d rebuilt descriptors, %0d with a wrong rv", logged_cycle.size(), wrong);
+    if (logged_cycle.size() != 2 * SPLIT_WHOLE_PAIRS) begin
+      fail($sformatf("split lists nacked again: %0d egress beats, expected %0d", logged_cycle.size(), 2 * SPLIT_WHOLE_PAIRS));
+    end
+
+    for (int i = 0; i < SPLIT_WHOLE_PAIRS; i++) begin
+      ack(SPLIT_WHOLE_SPLIT + i);
+      ack(SPLIT_WHOLE_WHOLE + i);
+    end
+    drain();
+    check_counters("after split lists before whole lists");
   endtask
 
   // FULL

@@ -2325,6 +2325,77 @@ module harq_top_tb;
     steps::wait_quiet();
     steps::check_references_returned();
     foreach (cells[i]) steps::check_counters(cells[i]);
+
+    split_before_whole();
+  endtask
+
+  // SPLIT BEFORE A WHOLE LIST
+  // Each slice takes, back to back, a split list and a whole list of one descriptor with another
+  // redundancy version. The whole list takes the walker in the cycle that hands the split list to
+  // the write-back, and its tail's table write delays the write-back's, which must still write
+  // the split list's own redundancy version. A second nack of each split list shows that version
+  // on its rebuilt descriptors.
+  localparam int SPLIT_WHOLE_PAIRS = 16;
+  localparam int SPLIT_WHOLE_SPLIT = 200;
+  localparam int SPLIT_WHOLE_WHOLE = 300;
+
+  task automatic split_before_whole();
+    int cells[2] = '{2, 3};
+    int beats;
+    int wrong;
+    logic [11:0] id;
+    logic [1:0] expected;
+
+    for (int p = 0; p < SPLIT_WHOLE_PAIRS; p++)
+      foreach (cells[i]) begin
+        steps::send_list(steps::make_process_id(cells[i], SPLIT_WHOLE_SPLIT + p), 1, 100, 100);
+        steps::send_list(steps::make_process_id(cells[i], SPLIT_WHOLE_WHOLE + p), 1, 100, 100);
+      end
+    steps::wait_quiet();
+
+    // whole lists one version ahead
+    for (int p = 0; p < SPLIT_WHOLE_PAIRS; p++)
+      foreach (cells[i]) steps::send_nack(steps::make_process_id(cells[i], SPLIT_WHOLE_WHOLE + p), 0);
+    steps::wait_quiet();
+
+    for (int p = 0; p < SPLIT_WHOLE_PAIRS; p++)
+      foreach (cells[i]) begin
+        steps::send_nack(steps::make_process_id(cells[i], SPLIT_WHOLE_SPLIT + p), SPLIT_SINGLE_SIZE);
+        steps::send_nack(steps::make_process_id(cells[i], SPLIT_WHOLE_WHOLE + p), 0);
+      end
+    steps::wait_quiet();
+
+    clear_port_logs();
+    for (int p = 0; p < SPLIT_WHOLE_PAIRS; p++)
+      foreach (cells[i]) steps::send_nack(steps::make_process_id(cells[i], SPLIT_WHOLE_SPLIT + p), 0);
+    watch_ports(2000);
+    steps::wait_quiet();
+
+    beats = 0;
+    wrong = 0;
+    foreach (egress_log_data[b]) begin
+      id = egress_log_data[b][139:128];
+      expected = model.slices[id[11:9]].rv_of(id[8:0]);
+      beats++;
+      if (egress_log_data[b][13:12] !== expected) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("split list %h, nacked again after a whole list behind it: rebuilt descriptor with rv %0d, expected %0d",
+                         id, egress_log_data[b][13:12], expected));
+      end
+    end
+    $display("split lists before whole lists: %0d rebuilt descriptors, %0d with a wrong rv", beats, wrong);
+    if (beats != 2 * 2 * SPLIT_WHOLE_PAIRS)
+      fail($sformatf("split lists nacked again: %0d egress beats, expected %0d", beats, 2 * 2 * SPLIT_WHOLE_PAIRS));
+
+    for (int p = 0; p < SPLIT_WHOLE_PAIRS; p++)
+      foreach (cells[i]) begin
+        steps::send_ack(steps::make_process_id(cells[i], SPLIT_WHOLE_SPLIT + p));
+        steps::send_ack(steps::make_process_id(cells[i], SPLIT_WHOLE_WHOLE + p));
+      end
+    steps::wait_quiet();
+    steps::check_references_returned();
+    foreach (cells[i]) steps::check_counters(cells[i]);
   endtask
 
   // MAIN
