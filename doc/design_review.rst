@@ -34,7 +34,8 @@ are named by their plusargs.
        process[0]. The access budget is derived in the plan.
      - ``harq_slice_tb +test=append_burst``, and for the walkers in the
        same budget ``harq_slice_tb +test=split_gap``,
-       ``harq_top_tb +test=split_gap`` and ``harq_top_tb +test=free_rate``
+       ``harq_slice_tb +test=split_single``, ``harq_top_tb +test=split_gap``,
+       ``harq_top_tb +test=split_single`` and ``harq_top_tb +test=free_rate``
    * - R3
      - A list of three 1,000-byte descriptors is split by a nack of size
        1,500, then acked. The release returns the split descriptor's

@@ -927,7 +927,9 @@ block's at the others. We therefore time every data port in the ECO's
 constraints with the chip's edge anywhere from 15 ps early to 15 ps late
 against the reference: ``-max`` of the budget plus 15 ps and ``-min`` of
 -15 ps, inputs and outputs, at every corner. This is tighter than the locked
-limits, which stay as they are. The chip sizes its tree at TT.
+limits, which stay as they are. The chip sizes its tree at TT. The top that
+the ECO starts from is laid out and signed off with the same window in its own
+constraints, so that the ECO's port gates start from paths that meet it.
 
 A stand-in for the chip checks that these figures serve. On the hand-off views
 alone, a chip register for each interface direction is clocked from the pin
