@@ -284,6 +284,40 @@ odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $core_clk_pin_layer] \
   0 [expr {$pin_y - $pin_half_height}] [expr {2 * $pin_half_width}] [expr {$pin_y + $pin_half_height}]
 $bpin setPlacementStatus PLACED
 
+# The routed top may hold wires on the tracks either side of the new pin.
+# Those nets are routed again, and obstructions keep the tracks empty along
+# the pin's edge.
+set pin_layer [[ord::get_db_tech] findLayer $core_clk_pin_layer]
+set pin_pitch [$pin_layer getPitch]
+set clear_reach [expr {$core_clk_clear_tracks * $pin_pitch}]
+set clear_length [expr {round($core_clk_clear_length * $dbu)}]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $net eq $pin_net} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [$shape getTechLayer] eq $pin_layer && [$shape xMin] < $clear_length
+        && abs([$shape yMin] + [$shape yMax] - 2 * $pin_y) <= 2 * $clear_reach} {
+      puts "eco1: [$net getName] leaves the tracks beside core_clk"
+      touch $net
+      break
+    }
+  }
+}
+# Each obstruction covers the centre lines of the two tracks on its side, and
+# counts as a wire of the layer's width, so that the router holds it to the
+# spacing of such a wire from the pin.
+set centre_reach 4
+foreach {y0 y1} [list [expr {$pin_y - $clear_reach - $centre_reach}] [expr {$pin_y - $pin_pitch + $centre_reach}] \
+                      [expr {$pin_y + $pin_pitch - $centre_reach}] [expr {$pin_y + $clear_reach + $centre_reach}]] {
+  set obstruction [odb::dbObstruction_create $block $pin_layer 0 $y0 $clear_length $y1]
+  $obstruction setEffectiveWidth [$pin_layer getWidth]
+}
+
 set driven [new_net eco1_core_clk_driven]
 add_cell $core_clk_root_buffer eco1_core_clk_root_buffer [list A $gated Y $driven] \
   [location_of u_clock_reset.u_core_clock_mux.u_output]

@@ -5,6 +5,8 @@ set core_clk_pin_y 141.900     ;# um
 set core_clk_pin_buffer_x 2.0  ;# um
 set core_clk_root_buffer BUFx8_ASAP7_75t_L
 set core_clk_pin_buffer BUFx4_ASAP7_75t_L
+set core_clk_clear_tracks 2    ;# tracks kept empty on either side of the pin
+set core_clk_clear_length 0.5  ;# um from the edge
 
 # REPAIR
 # The chip's window takes 15 ps of hold from the ports. What is left is kept
