@@ -2330,7 +2330,7 @@ module harq_top_tb;
   endtask
 
   // SPLIT BEFORE A WHOLE LIST
-  // Each slice takes, back to back, a split list and a whole list of one descriptor with another
+  // Every slice takes, back to back, a split list and a whole list of one descriptor with another
   // redundancy version. The whole list takes the walker in the cycle that hands the split list to
   // the write-back, and its tail's table write delays the write-back's, which must still write
   // the split list's own redundancy version. A second nack of each split list shows that version
@@ -2340,7 +2340,7 @@ module harq_top_tb;
   localparam int SPLIT_WHOLE_WHOLE = 300;
 
   task automatic split_before_whole();
-    int cells[2] = '{2, 3};
+    int cells[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int beats;
     int wrong;
     logic [11:0] id;
@@ -2385,8 +2385,9 @@ module harq_top_tb;
       end
     end
     $display("split lists before whole lists: %0d rebuilt descriptors, %0d with a wrong rv", beats, wrong);
-    if (beats != 2 * 2 * SPLIT_WHOLE_PAIRS)
-      fail($sformatf("split lists nacked again: %0d egress beats, expected %0d", beats, 2 * 2 * SPLIT_WHOLE_PAIRS));
+    if (beats != 2 * $size(cells) * SPLIT_WHOLE_PAIRS)
+      fail($sformatf("split lists nacked again: %0d egress beats, expected %0d", beats,
+                     2 * $size(cells) * SPLIT_WHOLE_PAIRS));
 
     for (int p = 0; p < SPLIT_WHOLE_PAIRS; p++)
       foreach (cells[i]) begin
