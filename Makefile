@@ -190,23 +190,19 @@ own_check_cases:
 # Every level from its sources to GDS, the top before the ECO and the ECO eco1 on it included, the
 # slice first because the tops read its views, then the command on each level and the
 # project's own checks on the release, whose flat timing then reads the sign-off's extraction.
-# The two tops' sign-offs run side by side with a fixed share of the cores each.
+# The levels are signed off one after the other: each top's run takes up to 30 GB, and two side
+# by side ran out of the machine's 47 GB.
 # SIGNOFF_FLAGS passes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SLICE_JOBS ?= 14
-SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_JOBS ?= 14
 SIGNOFF_LOGS := build/signoff_logs
 .PHONY: signoff
 signoff: harq_slice_final harq_slice_gds harq_top_final harq_top_gds eco1_synth eco1_final eco1_gds views pll_views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(SIGNOFF) run signoff/harq_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SLICE_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/harq_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/harq_top.log 2>&1 & \
-	released=$$!; \
-	$(SIGNOFF) run signoff/harq_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/harq_top_eco1.log 2>&1 & \
-	eco=$$!; \
-	wait $$released || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/harq_top.log $(SIGNOFF_LOGS)/harq_top_eco1.log; \
+	for level in harq_slice harq_top harq_top_eco1; do \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_LOGS)/$$level.log; \
+	done; \
 	$(MAKE) --no-print-directory own_checks FLAT_SPEF_DIR=$(RELEASE_SIGNOFF) || status=1; \
 	exit $$status

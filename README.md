@@ -12,23 +12,19 @@ reference to the L2 buffer manager. The block forwards its core clock on
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**Release 1.2 is signed off at both levels that are handed off: SIGNOFF
-PASS at the slice and at the ECO's top.** The slice passed in run C5
-(`runs/C5_signoff.rst`), a clean checkout of commit `def571f` that rebuilt
-every level and signed off the slice and the ECO's top with the record. The
-ECO's top passed in run C6 (`runs/C6_eco1_signoff.rst`), on C5's clone at
-commit `4fed2c8`, after its one miss in C5, a goal on the nets that the ECO
-routes again, was mended (run T13). The top before the ECO, which the ECO
-starts from, passed in run C4 (`runs/C4_make_signoff.rst`), and its layout
-is byte for byte the same in C5 and C6. Release 1.2 repairs three defects of
-release 1.1 found at the ports (run B2): ingress beats taken for a full slice
-could be overtaken by later events, egress stood idle for four cycles after a
-list cut inside a descriptor, and free-return fell to 0.67 and 0.50 words per
-cycle. The PLL's supply pins now take dedicated M9 straps. Both levels were
-laid out again from the repaired RTL, and the ECO `eco1`, which adds
-`core_clk` and changes nothing else in the function, was applied to the new
-routed top (runs T12 and T13). Release 1.1, the same ECO on release 1.0's
-routed top, had no whole sign-off.
+**Release 1.3 is signed off at every level: SIGNOFF PASS at the slice, at the
+top before the ECO and at the ECO's top that is handed off, and the project's
+own checks pass.** Run C7 (`runs/C7_make_signoff.rst`) is `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `c8e4949`. It rebuilt
+every level and passed the slice and the top before the ECO. The kernel
+killed the ECO top's sign-off for lack of memory, beside the other top's, and
+the own checks then found a routed wire on a track beside `core_clk`. Run C8
+signs off the ECO's top alone, with the record, at commit `73e9160`, which
+mends the ECO for that wire and extends one bench run, and runs the own checks
+on both levels. Its build holds the slice and the top before the ECO byte for
+byte as C7 built them. Release 1.3 repairs the egress rate after lists whose
+only emitted descriptor is split: two such slices now give one descriptor per
+cycle. Release 1.2 is commit `4fed2c8` (runs C4 to C6).
 Release 1.0 is commit `aad70da` (run R1).
 
 ## Targets and results
@@ -50,9 +46,9 @@ sign-off command's bench runs, and run names refer to the records in
 | Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | C5, C6 |
 | Nack to first rebuilt descriptor, counted to the edge after which `egress_valid` is high | at most 12 cycles | 10 cycles | C6, top bench, latency run |
 | Events accepted | 3 per cycle | 3.000 | C6, top bench, burst run |
-| Rebuilt descriptors and freed references | 1 per cycle each | 1.000 and 1.000 | C6, top bench, workload run |
-| Egress after split lists | one descriptor per cycle from two busy slices | 48 beats in 48 cycles from two slices of split lists; at most one idle cycle between one slice's split lists | B2, C6, both benches, split_gap runs |
-| Free-return of short lists | one word per cycle from two busy slices | 180 words in 180 cycles (one-descriptor lists), 120 in 120 (lists split in half) | B2, C6, top bench, free_rate run |
+| Rebuilt descriptors and freed references | 1 per cycle each; free-return while remainders do not outnumber the other descriptors (interface specification, Throughput and latency) | 1.000 and 1.000 | C7, top bench, workload run |
+| Egress after split lists | one descriptor per cycle from two busy slices; one idle cycle at most after a split list, one more where a part's bank or the table write meets the walker's or the remainder's bank was allocated the cycle before (interface specification, Throughput and latency) | two slices: 48 beats in 48 cycles (lists cut in their second descriptor), 128 in 128 (one-descriptor lists, each split); one slice: at most one idle cycle after a split list, one after each one-descriptor list | C7, both benches, split_gap and split_single runs |
+| Free-return of short lists | one word per cycle from two busy slices, while remainders do not outnumber the other descriptors (interface specification, Throughput and latency) | 180 words in 180 cycles (one-descriptor lists), 120 in 120 (lists split in half) | C7, top bench, free_rate run |
 | Commands for one slice in acceptance order | also at a full slice | a nack and an ack behind two segments taken at a full slice see all five descriptors | B2, C6, top bench, full_order run |
 | Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,874 um2 (188.784 x 131.760 um), top 295,026 um2 (859.032 x 343.440 um) | C5, C6, goals |
 | Top outline | about 2.5:1 | 859.0 x 343.4 um, 2.50:1 | T12, floorplan check |
@@ -153,7 +149,7 @@ project's sign-off and is required.
 | `make eco1_source` | the ECO's patch applied to a copy of the RTL and benches, in `build/eco1/src` |
 | `make eco1_gds` | the ECO `eco1` on the routed top, to GDS and pictures, in `build/eco1/layout` |
 | `make views` | the hand-off views of the release in `build/views` (GDS, LEF, Liberty, netlist, SPEF per corner, SDC per mode) |
-| `make signoff` | everything to GDS, the ECO included, then `signoff run` on the slice and then on both tops side by side (`harq_top`, the top before the ECO, and `harq_top_eco1`), and the project's own checks on the release; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which hold the figures to it |
+| `make signoff` | everything to GDS, the ECO included, then `signoff run` on the slice, the top before the ECO (`harq_top`) and the ECO's top (`harq_top_eco1`), one after the other, and the project's own checks on the release; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which hold the figures to it |
 | `make pictures` | the small layout pictures in `runs/` from the release's pictures |
 | `make mutant_proofs` | proofs that the mutants in `tests/mutants` are equal to the design from reset, and the bad case that must be found unequal |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
