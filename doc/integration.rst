@@ -6,16 +6,15 @@ in ASAP7. It contains the eight hardened ``harq_slice`` partitions
 (``u_slice0`` to ``u_slice7``) with their 48 SRAMs, and the ``core_pll``. It
 runs on its own PLL at 850 MHz from a 100 MHz reference, and forwards its core
 clock on ``core_clk`` for the chip's side of the data ports. The views to
-integrate are those of release 1.2. It repairs three defects of release 1.1 at
-the ports, where taken ingress beats could be overtaken at a full slice,
-egress stood idle after a split list, and free-return fell below one word per
-cycle. Both levels were laid out anew from the repaired RTL. The slices
-handed off come from this layout, and the top is the new routed top with the
-ECO ``eco1`` applied to it, which adds ``core_clk`` and changes nothing else in
-the function. The M9 straps over the PLL are now its own (see Supply and IR
-drop). The README names the release commit and its sign-off run. Figures
-below are from runs C5 and C6, the record runs of release 1.2 on commits
-``def571f`` and ``4fed2c8``, unless a row or sentence names another run. What the ports and registers do
+integrate are those of release 1.3. Both levels are laid out from the RTL,
+and the top handed off is the routed top with the ECO ``eco1`` applied to it,
+which adds ``core_clk`` and changes nothing else in the function. The M9
+straps over the PLL are its own (see Supply and IR drop). The README names the
+release commit and its sign-off run. Figures below are from run C7, ``make
+signoff`` with the record on a clean checkout of commit ``c8e4949``, and from
+run C8, the sign-off of the ECO's top at commit ``73e9160``, unless a row or
+sentence names another run. C7's ECO layout differs from the release's only
+in the route of ``axi_rst_n`` near the ``core_clk`` pin. What the ports and registers do
 is specified in the interface specification (*HARQ buffer manager
 interface*).
 These notes give what the chip must provide and respect around the macro.
@@ -296,7 +295,7 @@ stays off the block's tree.
 
 The data ports count from the reference, the mean arrival of ``clk_core``
 over the block's registers, which the hand-off constraints name as a register
-clock pin (``u_free_arbiter.g_spine[6].second[56]$_DFFE_PP_/CLK``). The chip's
+clock pin (``u_egress_arbiter.g_spine[3].second[100]$_DFFE_PP_/CLK``). The chip's
 tree from ``core_clk`` to its registers on these ports must add the
 difference between the two arrivals. From the PLL output ``u_pll/clk_out``,
 timed on the hand-off views alone with the sign-off's extraction and 10 fF at
@@ -310,17 +309,17 @@ the pin (``make check_chip_clock``, mean of early and late):
      - Reference
      - Insertion the chip adds
    * - SS
-     - 154.7 ps
-     - 601.4 ps
-     - 446.7 ps
+     - 154.6 ps
+     - 570.6 ps
+     - 416.0 ps
    * - TT
-     - 108.6 ps
-     - 457.4 ps
-     - 348.8 ps
+     - 109.0 ps
+     - 435.1 ps
+     - 326.1 ps
    * - FF
-     - 82.6 ps
-     - 377.0 ps
-     - 294.4 ps
+     - 83.1 ps
+     - 359.6 ps
+     - 276.5 ps
 
 At the pin, with 10 fF, the slew and the high and low times are as follows
 (``make clock_report``, on the layout tool's extraction):
@@ -333,17 +332,17 @@ At the pin, with 10 fF, the slew and the high and low times are as follows
      - High
      - Low
    * - SS
-     - 39.5 ps
-     - 563.9 ps
-     - 551.4 ps
+     - 40.0 ps
+     - 563.8 ps
+     - 551.3 ps
    * - TT
-     - 26.7 ps
-     - 570.6 ps
+     - 27.2 ps
+     - 570.7 ps
      - 564.8 ps
    * - FF
-     - 19.9 ps
+     - 20.3 ps
      - 574.7 ps
-     - 571.6 ps
+     - 571.5 ps
 
 A chip tree does not track the block's tree exactly across corners, so the
 block leaves the chip a window. From release 1.1 the constraints time every
@@ -352,12 +351,13 @@ the reference: each input and output has ``-max`` of its budget plus 15 ps and
 ``-min`` of -15 ps, at every corner. The chip should size its tree at TT,
 with buffers whose delay scales across corners as the block's tree does. From
 TT, ``BUFx4_ASAP7_75t_SL`` scales by 1.33 to SS and 0.81 to FF, and the
-block's tree from the pin to the reference by 1.28 and 0.84. Our stand-in for
-the chip, 22 of those buffers in a chain from the pin to a launch and a
-capture register for each interface, lands 13.1 ps late at SS, 4.3 ps late at
-TT and 1.1 ps early at FF, and meets setup by 11.3 ps (SS, into
-``u_dispatch.older[52]``) and hold by 23.8 ps (FF) with the budgets as outside
-delay.
+block's tree from the pin to the reference by 1.28 and 0.85. Our stand-in for
+the chip, 20 of those buffers in a chain from the pin to a launch and a
+capture register for each interface, lands 3.0 ps late at SS, 4.5 ps early at
+TT and 9.4 ps early at FF, and meets setup by 1.1 ps (SS, at
+``event_ack_ready``) and hold by 11.3 ps (FF) with the budgets as outside
+delay (run C7, on the ECO layout before ``axi_rst_n`` was routed off the
+tracks beside ``core_clk``).
 
 Clock definitions that the chip can use, with ``U`` the block's instance and
 the TT figures (the table above gives SS and FF):
@@ -870,8 +870,8 @@ rests on one of them:
 
 * The Liberty views of both levels, and the layout flow's own timing, rest on
   the layout tool's extraction (``L.flow.spef``).
-* The sign-off's slack at each level (slice +62.1 ps setup at SS and +14.4 ps
-  hold at FF, top +0.6 ps and +10.1 ps) and our flat timing across both
+* The sign-off's slack at each level (slice +69.0 ps setup at SS and +16.0 ps
+  hold at FF, the ECO top not yet signed off at the release commit) and our flat timing across both
   levels rest on the sign-off's extraction (``L.*.rcx.spef``). It reads
   about 13% less capacitance and 2% more resistance per net (medians), and
   the top's worst path about 9 ps slower (run F5, ``make

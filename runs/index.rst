@@ -22,7 +22,10 @@ run again on the same build after the kernel killed it. T13 gives
 ``north_open`` a clock buffer of its own, M2 proves a surviving mutant equal
 to the design, C5 rebuilds every level on a clean checkout of ``def571f`` and
 signs off the slice and the ECO top with the record, and C6 signs off the ECO
-top again on C5's clone after the second way of T13, at ``4fed2c8``. Area is the die. The top's rows up to C1
+top again on C5's clone after the second way of T13, at ``4fed2c8``. T14 lays
+both levels and the ECO out again after the write-back repair of ``cd5f632``,
+M3 proves the equal mutant of the repaired RTL, and C7 is ``make signoff``
+with the record on a clean checkout of ``c8e4949``, release 1.3. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -375,3 +378,23 @@ Table
      - 0
      - 295,026
      - C6_eco1_signoff
+   * - T14
+     - both
+     - new layout of both levels and the ECO after the write-back repair, partial sign-off of the ECO top (slack, frozen, clocks, goals)
+     - +10.5 (sign-off)
+     - 0
+     - +7.6
+     - 
+     - 
+     - 
+     - T14_top_after_write_back_repair
+   * - M3
+     - slice RTL
+     - proof of an equal mutant after the write-back repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - M3_equal_mutant

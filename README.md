@@ -12,97 +12,90 @@ reference to the L2 buffer manager. The block forwards its core clock on
 
 ![harq_top after routing: eight slices in two rows around the spine, the PLL at its west end](runs/harq_top_layout.png)
 
-**Release 1.3 is signed off at every level: SIGNOFF PASS at the slice, at the
-top before the ECO and at the ECO's top that is handed off, and the project's
-own checks pass.** Run C7 (`runs/C7_make_signoff.rst`) is `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit `c8e4949`. It rebuilt
-every level and passed the slice and the top before the ECO. The kernel
-killed the ECO top's sign-off for lack of memory, beside the other top's, and
-the own checks then found a routed wire on a track beside `core_clk`. Run C8
-signs off the ECO's top alone, with the record, at commit `73e9160`, which
-mends the ECO for that wire and extends one bench run, and runs the own checks
-on both levels. Its build holds the slice and the top before the ECO byte for
-byte as C7 built them. Release 1.3 repairs the egress rate after lists whose
-only emitted descriptor is split: two such slices now give one descriptor per
-cycle. Release 1.2 is commit `4fed2c8` (runs C4 to C6).
+**Release 1.3 is signed off at the slice and at the top before the ECO. The
+ECO's top that is handed off is not yet signed off at the release commit.**
+Run C7 (`runs/C7_make_signoff.rst`) is `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of commit `c8e4949`. It rebuilt every level and passed
+the slice and the top before the ECO. The kernel killed the ECO top's
+sign-off for lack of memory, beside the other top's, and the own checks then
+found a routed wire on a track beside `core_clk`, which commit `b72e4a6`
+removes. Run C8, the ECO top's sign-off alone at commit `73e9160`, had not
+ended when this was written. A partial sign-off of the ECO top before the
+track fix passed slack (+10.5 ps setup, +7.6 ps hold), clocks, frozen layout
+and the ECO's goals (run T14). Release 1.3 repairs the egress rate after
+lists whose only emitted descriptor is split: two such slices now give one
+descriptor per cycle. Release 1.2 is commit `4fed2c8` (runs C4 to C6).
 Release 1.0 is commit `aad70da` (run R1).
 
 ## Targets and results
 
-The figures are those of the release, the routed slice under the ECO's top,
-from runs C5 (slice) and C6 (the ECO's top and the own checks on both), unless
-a row names another run. Bench figures come from the
+The figures are those of release 1.3, the routed slice under the ECO's top,
+from run C7 (the slice, the top before the ECO, the benches and the own checks
+that ran whole) and run C8 (the ECO's top), unless a row names another run. Bench figures come from the
 sign-off command's bench runs, and run names refer to the records in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +62.1 ps, hold +14.4 ps; top with the chip clock window setup +0.6 ps (SS), hold +10.1 ps (FF) (sign-off); the top before the ECO +19.6 ps and +17.5 ps (C4) | C5, C6 |
-| Both modes at both corners, across the levels | no negative slack | flat timing of both routed netlists with the sign-off's extraction: setup +0.9 ps (func, SS), hold +9.6 ps (FF), shift setup +1,765.8 ps and hold +16.4 ps | C6, `make check_flat_timing` |
-| Hand-off views time as signed off | a plain timing session reads them alone | 24 figures of both levels, modes and corners within 0.7 ps of the sign-off's | C6, `make check_handoff_timing` |
-| Clock transition | at most 60 ps at TT at every clock pin | within it at both levels; the worst pin is the ECO top's `north_open`, at 36.9 ps, through a clock buffer of its own | C5, C6, clocks |
-| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | C5, C6 |
-| Event port budget | 765 ps in and out | in the top's constraints, with 15 ps more either side for the chip clock window; sign-off's constraint checks pass | C6 |
-| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | C5, C6 |
-| Nack to first rebuilt descriptor, counted to the edge after which `egress_valid` is high | at most 12 cycles | 10 cycles | C6, top bench, latency run |
-| Events accepted | 3 per cycle | 3.000 | C6, top bench, burst run |
+| Core clock 850 MHz at SS, 0.63 V, 100 C | 1.17647 ns | slice setup +69.0 ps, hold +16.0 ps; top with the chip clock window not signed off at the release commit; +10.5 ps (SS) and +7.6 ps (FF) in T14's partial sign-off before the track fix (sign-off); the top before the ECO +14.9 ps and +9.5 ps | C7, T14 |
+| Both modes at both corners, across the levels | no negative slack | not measured at the release commit (the flat timing needs the ECO top's sign-off) | |
+| Hand-off views time as signed off | a plain timing session reads them alone | not measured at the release commit (needs the ECO top's sign-off) | |
+| Clock transition | at most 60 ps at TT at every clock pin | within it at the slice and the top before the ECO; the ECO top passed clocks in T14's partial sign-off | C7, T14, clocks |
+| Setup and hold uncertainty | 35 ps and 8 ps | in both levels' constraints; sign-off's constraint checks pass | C7, T14 |
+| Event port budget | 765 ps in and out | in the top's constraints, with 15 ps more either side for the chip clock window, before and after the ECO; sign-off's constraint checks pass | C7, T14 |
+| Ingress and egress, free-return, AXI | 530, 590, 940 ps | as above | C7, T14 |
+| Nack to first rebuilt descriptor, counted to the edge after which `egress_valid` is high | at most 12 cycles | 10 cycles | C7, top bench, latency run |
+| Events accepted | 3 per cycle | 3.000 | C7, top bench, burst run |
 | Rebuilt descriptors and freed references | 1 per cycle each; free-return while remainders do not outnumber the other descriptors (interface specification, Throughput and latency) | 1.000 and 1.000 | C7, top bench, workload run |
 | Egress after split lists | one descriptor per cycle from two busy slices; one idle cycle at most after a split list, one more where a part's bank or the table write meets the walker's or the remainder's bank was allocated the cycle before (interface specification, Throughput and latency) | two slices: 48 beats in 48 cycles (lists cut in their second descriptor), 128 in 128 (one-descriptor lists, each split); one slice: at most one idle cycle after a split list, one after each one-descriptor list | C7, both benches, split_gap and split_single runs |
 | Free-return of short lists | one word per cycle from two busy slices, while remainders do not outnumber the other descriptors (interface specification, Throughput and latency) | 180 words in 180 cycles (one-descriptor lists), 120 in 120 (lists split in half) | C7, top bench, free_rate run |
-| Commands for one slice in acceptance order | also at a full slice | a nack and an ack behind two segments taken at a full slice see all five descriptors | B2, C6, top bench, full_order run |
-| Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,874 um2 (188.784 x 131.760 um), top 295,026 um2 (859.032 x 343.440 um) | C5, C6, goals |
+| Commands for one slice in acceptance order | also at a full slice | a nack and an ack behind two segments taken at a full slice see all five descriptors | C7, top bench, full_order run |
+| Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,874 um2 (188.784 x 131.760 um), top 295,026 um2 (859.032 x 343.440 um) | C7, goals |
 | Top outline | about 2.5:1 | 859.0 x 343.4 um, 2.50:1 | T12, floorplan check |
 | Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | T12, floorplan check |
 | Slice utilization | 53% | 53.7% placed | T12, floorplan check |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | T12, floorplan check |
-| SLVT share | at most 35% | 2.23% of 373,014 cells | C6, `make check_slvt` |
-| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.281%; top 2.14% (VDD) and 2.23% (VSS) at worst, inside the slices, at 386.9 mW (sign-off) | C5, C6 |
-| PLL supply drop | 2% | 0.35% at VDD, 0.72% at VSS | C6, `make check_pll` |
-| PLL supply straps | dedicated straps from M9 | the 15 M9 straps over the PLL, each cut at its middle, feed its bars alone: none passes across the PLL's keep-out, and no other supply shape lies in it | C6, `make check_pll` |
-| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | C6, `make check_pll` |
-| PLL clock load | at most 20 fF at 30 ps | 1.35 fF, 0.44 ps (SS) | C6, `make check_pll` |
-| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,248 flops, top chains of 4,633 to 4,667 | C5, C6, `make check_scan_shift` |
-| No unknown control output after reset | four-state simulation | none at either level | C5, C6, `make check_four_state` |
-| Coverage | 90% of lines and branches at each level | slice 100% and 99.4%; top 100% and 99.0% | C5, C6 |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top 27 and 19 | C5, C6 |
-| Cells as placed | about 206,000 (estimate); corrected plan about 373,000 (top 42,400 and 8 slices of 41,300), 48 SRAMs, 1 PLL | 373,014 (top 42,422 and 8 slices of 41,324), 48 SRAMs, 1 PLL | C6, `make check_slvt` |
-| `core_clk` slew at the pin, 10 fF | at most 60 ps at TT | 26.7 ps (SS 39.5, FF 19.9); high and low 563.9 and 551.4 ps at SS, 574.7 and 571.6 ps at FF | C6, `make clock_report` |
-| Chip clock window | the chip's registers within 15 ps of the mean arrival | stand-in chip registers after 22 x `BUFx4_ASAP7_75t_SL`: offsets +13.1, +4.3, -1.1 ps at SS, TT, FF; worst setup +11.3 ps (SS), hold +23.8 ps (FF) | C6, `make check_chip_clock` |
-| Pin of `core_clk` | M4, west edge beside `axi_clk`, next tracks empty | y 141.900 um, two tracks either side empty | C6, `make check_pin_tracks` |
-| The ECO on the routed top | no cell of the routed top moved, removed or resized; added cells and rerouted nets within the ECO record's estimate | 0 moved, removed, resized; 67 added (goal at most 80), 181 nets rerouted (goal at most 200) | C6, frozen and goals |
+| SLVT share | at most 35% | 2.39% of 365,339 cells | C7, `make check_slvt` |
+| Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.237%; top before the ECO 2.226% at 386.7 mW; ECO top not measured at the release commit (sign-off) | C7, T14 |
+| PLL supply drop | 2% | 0.35% at VDD, 0.72% at VSS | C7, `make check_pll` |
+| PLL supply straps | dedicated straps from M9 | the 15 M9 straps over the PLL, each cut at its middle, feed its bars alone: none passes across the PLL's keep-out, and no other supply shape lies in it | C7, `make check_pll` |
+| PLL keep-out | no cell or signal wire within 8 um, M1 to M7 | none on the routed top | C7, `make check_pll` |
+| PLL clock load | at most 20 fF at 30 ps | 1.34 fF, 0.43 ps (SS) | C7, `make check_pll` |
+| Full scan | 2 chains a slice, 16 at the top | shifted through every chain of the routed netlists: slice chains of 4,248 flops, top chains of 4,600 to 4,700 | C7, `make check_scan_shift` |
+| No unknown control output after reset | four-state simulation | none at either level | C7, `make check_four_state` |
+| Coverage | 90% of lines and branches at each level | slice 100% and 99.4%; top before the ECO 99.8% and 98.3%; ECO top not measured at the release commit | C7, T14 |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 27 and 20; top before the ECO 27 and 18; ECO top not measured at the release commit | C7, T14 |
+| Cells as placed | about 206,000 (estimate); corrected plan about 373,000 (top 42,400 and 8 slices of 41,300), 48 SRAMs, 1 PLL | 365,339 (top 41,435 and 8 slices of 40,488), 48 SRAMs, 1 PLL | C7, `make check_slvt` |
+| `core_clk` slew at the pin, 10 fF | at most 60 ps at TT | 27.2 ps (SS 40.0, FF 20.3); high and low 563.8 and 551.3 ps at SS, 574.7 and 571.5 ps at FF | C7, `make clock_report` |
+| Chip clock window | the chip's registers within 15 ps of the mean arrival | stand-in chip registers after 20 x `BUFx4_ASAP7_75t_SL`: offsets +3.0, -4.5, -9.4 ps at SS, TT, FF; worst setup +1.1 ps (SS, `event_ack_ready`), hold +11.3 ps (FF) | C7, `make check_chip_clock` |
+| Pin of `core_clk` | M4, west edge beside `axi_clk`, next tracks empty | y 141.900 um, two tracks either side empty | `make check_pin_tracks` on the release build |
+| The ECO on the routed top | no cell of the routed top moved, removed or resized; added cells and rerouted nets within the ECO record's estimate | 61 cells added, 0 moved, removed or resized, 105 nets routed again, counted on the DEFs of the release build; the sign-off's goals not run at the release commit | T14, DEF count |
 
 ## Status
 
-* Release 1.2's sources stand at `4fed2c8`, the ECO's last change; later
-  commits change only run records, documents and `runs/signoff.csv`. The
-  layouts, views and figures above are those of runs C5 and C6, and C4's for
-  the top before the ECO. C5 is a clean checkout of `def571f` with the locked
-  limits beside it and an empty home, which rebuilt every level with the
-  targets of `make signoff` and ran the sign-off with `--record` on the slice
-  (28 checks passed) and then on the ECO's top alone. That top passed 30
-  checks and missed one of its own goals: the ECO routed 228 nets again,
-  against at most 200, because the new clock buffer of `north_open` hung on a
-  level of the clock tree that carries a wide routing rule. The buffer now
-  hangs on the register's own leaf (run T13). C6 rebuilt the ECO on C5's clone
-  at `4fed2c8` and signed its top off with `--record`, 31 checks passed,
-  followed by the project's own checks on both levels. The slice's and the
-  first top's layouts are the same, byte for byte, in C4, C5 and C6.
-  `signoff/pending` is empty. `runs/signoff.csv` holds C5's figures of the
-  slice, C6's of the ECO's top and C4's of the top before the ECO. No release
-  run with the sign-off's release bars has been made for release 1.2, and no
-  tag is set.
-* The top that is handed off closes with little margin: func setup +0.6 ps
-  at SS in the sign-off and +0.9 ps in the flat timing across both levels,
-  hold +10.1 ps at FF. The worst paths run from the event inputs into
-  dispatch, about 375 ps from pin to register, less the 15 ps of the chip
-  clock window. The ECO does not touch them, but each rebuild of the ECO
-  moved their slack by a few tenths of a picosecond (+0.9 ps in C4, +1.3 ps
-  in C5, +0.6 ps in C6). The registers behind them already take one delay
-  buffer on their clock, and a second one cost hold (run T12). Any change to
-  the top or to the ECO must be judged by the sign-off's slack first.
-* CI passed 11 steps of 11 in 1,005 s, rehearsed on a clean clone of commit
-  `00f8983` with an empty home and CI=true; later commits change no file that
-  CI reads.
+* Release 1.3's sources stand at `73e9160`; later commits change only the
+  order of `make signoff`'s runs, run records, documents and
+  `runs/signoff.csv`. No single `make signoff` run signs off release 1.3 at
+  every level. C7, on a clean checkout of `c8e4949`, signed off the slice and
+  the top before the ECO; its ECO top's run was killed for lack of memory,
+  and its own checks found a wire beside `core_clk` that `b72e4a6` removes. C8
+  is the ECO top's sign-off of `73e9160` alone, in the development build, whose
+  slice and first top are C7's byte for byte; it had not ended when this was
+  written (`runs/C7_make_signoff.rst`).
+  `make signoff` now runs the levels one after the other (`0d6d733`), which
+  takes about three and a half hours and has not been run whole.
+  `runs/signoff.csv` holds C7's figures of the slice and the top before the
+  ECO, and C6's rows of the ECO top of release 1.2, which C7 did not replace. `signoff/pending` is empty. No release run with the
+  sign-off's release bars has been made, and no tag is set.
+* The ECO top's setup margin is not known at the release commit; T14's partial sign-off read +10.5 ps before the track fix, which changed one net's route. The chip clock stand-in meets
+  setup at `event_ack_ready` by only +1.1 ps at SS (C7). The top before the
+  ECO is laid out against the chip clock window and keeps 30 ps of setup in
+  its last repair (run T14); each rebuild of the top moves its worst paths,
+  which run from the event inputs into dispatch, by several picoseconds.
+* CI passed 11 steps of 11 in 1,152 s, rehearsed on a clean clone of commit
+  `c8e4949` with an empty home and CI=true. The later commits change the top
+  bench (`73e9160`, whose benches of both tops passed on their own) and files
+  that CI does not read; CI was not rehearsed on them.
 * The ECO `eco1` is part of the flow: `make signoff` lays out the top from the
   RTL and then applies the ECO to the routed top. No ECO or metal-change
   script was left out of the build.
@@ -113,21 +106,22 @@ sign-off command's bench runs, and run names refer to the records in
   estimates in the design note's Cell count section and review row R11), the
   DRC windows that no draw took, SRAM timing on the kit's typical-only SRAM
   view (an estimate), surviving mutants (listed by the sign-off and in
-  `runs/M1_mutant_survivors.rst`; the ECO top's survivor `back_first` stuck
-  at 0 in the rebuild write-back's bank request is proved equal to the
-  design from reset by `make mutant_proofs`, run M2), the IR margin at the top, and the top's
-  Liberty views, which carry no arcs on the data and AXI ports, so the chip
-  times them from the hand-off constraints or flat. The placed count, 373,014,
-  is 81% above the requirement's estimate of about 206,000; the design note
-  gives the corrected plan.
-* Weaknesses found in this release and not closed: a slice that sends only
-  one-descriptor lists each cut inside that descriptor, after another such
-  list, leaves at most one every three cycles, so two slices give 0.67
-  descriptors per cycle (derived from the RTL and stated in the interface
-  specification; no bench run measures it). The Murphi model of the slice
-  interlock abstracts the walkers' credits and the allocator's timing, and a
-  hand-over while the write-back is busy is caught only by its liveness
-  check (Model checking of the slice protocol, What is left out).
+  `runs/M1_mutant_survivors.rst`; the survivor 111, the wait queue's entries
+  without reset, is proved equal to the design from reset by `make
+  mutant_proofs`, run M3), the IR margin at the top, and the top's Liberty
+  views, which carry no arcs on the data and AXI ports, so the chip times them
+  from the hand-off constraints or flat. The placed count, 365,339, is 77%
+  above the requirement's estimate of about 206,000; the design note gives the
+  corrected plan.
+* Weaknesses not closed: the slice survivors 3 and 17 take bit 2 of a bank
+  number, which is 0 with four banks; they are equal at the slice's ports by
+  reasoning, not by a proof, since the bank module alone takes any slot. The
+  split_single phase that catches survivor 106 needs the whole nack to wait
+  while the split list is handed over; no bench observes that the hazard
+  occurred. The Murphi model of the slice interlock abstracts the walkers'
+  credits and the allocator's timing, and a hand-over while the write-back is
+  busy is caught only by its liveness check (Model checking of the slice
+  protocol, What is left out).
 * The Liberty views of both levels are built from the layout tool's
   extraction, while the flat timing and the SPEF handed off are the
   sign-off's (`make compare_extraction` compares the two).
