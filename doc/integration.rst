@@ -486,7 +486,7 @@ chains carry no data then and the chains that end in the east slices need the
 rest of the period to reach the west pins.
 
 The event inputs are the block's critical paths. The worst setup path of the
-flat timing (+0.9 ps at SS) runs from ``event_timeout_id[2]`` to the dispatch
+flat timing of release 1.2 (run C6, +0.9 ps at SS) runs from ``event_timeout_id[2]`` to the dispatch
 register ``entry_process[20]``, so the chip must keep within the 765 ps. The
 AXI budgets include the chip's own clock delay from the ``axi_clk`` pin to the
 master's registers.
@@ -541,7 +541,7 @@ spine pipeline. We split the period between the levels as follows (the plan,
 Every slice input and output has 588 ps (maximum) and 0 (minimum) in
 ``func``, from ``clk_core`` at the mean arrival at the slice's port
 registers, and 5,000 ps against ``scan_clk`` in ``shift``. The flat timing
-measures what the split left:
+measures what the split left (run C6, release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -878,7 +878,7 @@ rests on one of them:
   compare_extraction``). Which of the two is nearer the silicon is not known.
 
 The figures that apply to the macro as handed off are the flat ones, on the
-sign-off's extraction:
+sign-off's extraction (run C6, release 1.2; not yet measured on release 1.3):
 
 .. list-table::
    :header-rows: 1
