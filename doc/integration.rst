@@ -720,7 +720,9 @@ and the bumps is the chip's and is not part of these figures.
 
 The slice figure is that of its worse rail (``VSS``), and its ``VDD`` reads
 0.171%. The slice's analysis ran at its own 47.1 mW from the workload run at
-TT. The top's analysis ran at 386.9 mW, with each slice at that 47.1 mW.
+TT. The top's analysis ran at 386.9 mW, with each slice at that 47.1 mW. These figures are those of release 1.2 (runs C5 and C6). In run C7 the
+slice's worse rail read 0.237% at 47.2 mW, and the top before the ECO 2.226%
+at 386.7 mW.
 Electromigration limits are not stated and were not checked.
 
 Scan
