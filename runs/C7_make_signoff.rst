@@ -80,3 +80,9 @@ the slice's and the first top's DEFs are byte for byte those of C7, and the
 ECO, its GDS and the views were rebuilt from the commit's files. A first try
 at 20:37 was killed by the kernel at about 20:55 for lack of memory, while a
 bench run of the top compiled beside it. The second try started at 21:22.
+
+Figures of C8 that were in when this record was written: func setup +10.5 ps
+at SS and hold +7.6 ps at FF, shift setup +1,625.1 ps and hold +8.5 ps;
+mutants 27 of 30 and 19 of 20 in control logic (survivors 0, 26, 32 and 111;
+106 is caught); DRC clean on the drawn windows; frozen layout, crossings, LVS,
+power, electrical and parasitics pass.
