@@ -86,3 +86,7 @@ at SS and hold +7.6 ps at FF, shift setup +1,625.1 ps and hold +8.5 ps;
 mutants 27 of 30 and 19 of 20 in control logic (survivors 0, 26, 32 and 111;
 106 is caught); DRC clean on the drawn windows; frozen layout, crossings, LVS,
 power, electrical and parasitics pass.
+Later in C8, IR drop, clocks, SDC, constrained and macros passed too. When
+this record was last written, at 22:58 UTC, the routing check and the goals
+had not ended, so C8 has no verdict here, and ``runs/signoff.csv`` still
+holds C6's rows of the ECO top.
