@@ -38,16 +38,16 @@ harq_top_eco1,bench_egress_per_cycle,1
 harq_top_eco1,bench_events_per_cycle,3
 harq_top_eco1,bench_free_per_cycle,1
 harq_top_eco1,bench_nack_latency_cycles,10
-harq_top_eco1,cell_area_um2,5402.55
+harq_top_eco1,cell_area_um2,5306.27
 harq_top_eco1,core_area_um2,292433
 harq_top_eco1,die_area_um2,295026
 harq_top_eco1,excepted_endpoints,84
 harq_top_eco1,exceptions,9
-harq_top_eco1,hold_slack_ns,0.010066
+harq_top_eco1,hold_slack_ns,0.007593
 harq_top_eco1,max_delays_ns,3.176
 harq_top_eco1,period_ns,10
-harq_top_eco1,power_mw,386.863
-harq_top_eco1,setup_slack_ns,0.000566
+harq_top_eco1,power_mw,386.731
+harq_top_eco1,setup_slack_ns,0.010479
 harq_top_eco1,synth_cells,21961
 harq_top_eco1,timed_endpoints,35596
-harq_top_eco1,wire_length_um,796874
+harq_top_eco1,wire_length_um,788016
