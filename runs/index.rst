@@ -25,7 +25,11 @@ signs off the slice and the ECO top with the record, and C6 signs off the ECO
 top again on C5's clone after the second way of T13, at ``4fed2c8``. T14 lays
 both levels and the ECO out again after the write-back repair of ``cd5f632``,
 M3 proves the equal mutant of the repaired RTL, and C7 is ``make signoff``
-with the record on a clean checkout of ``c8e4949``, release 1.3. Area is the die. The top's rows up to C1
+with the record on a clean checkout of ``c8e4949``, whose ECO top's sign-off
+the kernel killed. C8 signs off the ECO top of ``73e9160`` alone in a
+development build and had not ended at a stop. C9 is ``make signoff`` with
+the record on a clean checkout of ``3c35297``, release 1.3, and signed off
+every level. Area is the die. The top's rows up to C1
 give 293,232 um2, which its outline of 853.848 by 343.440 um does not give;
 C2's row gives 293,246 um2, the DEF's outline as the sign-off reads it.
 
@@ -398,3 +402,33 @@ Table
      - 
      - 
      - M3_equal_mutant
+   * - C7
+     - both
+     - GDS, sign-off of the slice and the top before the ECO with the record, views (ECO top's sign-off killed, pin track check failed)
+     - +14.9 (top before the ECO, sign-off)
+     - 0
+     - +9.5
+     - 
+     - 
+     - 295,026
+     - C7_make_signoff
+   * - C8
+     - top
+     - sign-off of the ECO top alone, not ended (routing and goals missing)
+     - +10.5 (sign-off)
+     - 0
+     - +7.6
+     - 
+     - 
+     - 295,026
+     - C7_make_signoff
+   * - C9
+     - both
+     - GDS, sign-off of all three levels with the record, views, own checks
+     - +5.5 (flat, sign-off extraction)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 295,026
+     - C9_make_signoff
