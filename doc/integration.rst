@@ -10,11 +10,9 @@ integrate are those of release 1.3. Both levels are laid out from the RTL,
 and the top handed off is the routed top with the ECO ``eco1`` applied to it,
 which adds ``core_clk`` and changes nothing else in the function. The M9
 straps over the PLL are its own (see Supply and IR drop). The README names the
-release commit and its sign-off run. Figures below are from run C7, ``make
-signoff`` with the record on a clean checkout of commit ``c8e4949``, and from
-run C8, the sign-off of the ECO's top at commit ``73e9160``, unless a row or
-sentence names another run. C7's ECO layout differs from the release's only
-in the route of ``axi_rst_n`` near the ``core_clk`` pin. What the ports and registers do
+release commit and its sign-off run. Figures below are from run C9, ``make
+signoff`` with the record on a clean checkout of commit ``3c35297``, unless a
+row or sentence names another run. What the ports and registers do
 is specified in the interface specification (*HARQ buffer manager
 interface*).
 These notes give what the chip must provide and respect around the macro.
@@ -356,8 +354,7 @@ the chip, 20 of those buffers in a chain from the pin to a launch and a
 capture register for each interface, lands 3.0 ps late at SS, 4.5 ps early at
 TT and 9.4 ps early at FF, and meets setup by 1.1 ps (SS, at
 ``event_ack_ready``) and hold by 11.3 ps (FF) with the budgets as outside
-delay (run C7, on the ECO layout before ``axi_rst_n`` was routed off the
-tracks beside ``core_clk``).
+delay (run C9).
 
 Clock definitions that the chip can use, with ``U`` the block's instance and
 the TT figures (the table above gives SS and FF):
@@ -485,9 +482,11 @@ replaces it. The scan ports keep a nominal 200 ps in ``func``, because the
 chains carry no data then and the chains that end in the east slices need the
 rest of the period to reach the west pins.
 
-The event inputs are the block's critical paths. The worst setup path of the
-flat timing of release 1.2 (run C6, +0.9 ps at SS) runs from ``event_timeout_id[2]`` to the dispatch
-register ``entry_process[20]``, so the chip must keep within the 765 ps. The
+The event ports are the block's critical paths. In the flat timing of run
+C9 the worst setup path (+5.5 ps at SS) runs from the north reset
+synchronizer through the ready gate to the output ``event_ack_ready``, and the
+worst input path (+9.8 ps) from ``event_timeout_valid`` to the dispatch
+register ``older[51]``, so the chip must keep within the 765 ps. The
 AXI budgets include the chip's own clock delay from the ``axi_clk`` pin to the
 master's registers.
 
@@ -541,7 +540,7 @@ spine pipeline. We split the period between the levels as follows (the plan,
 Every slice input and output has 588 ps (maximum) and 0 (minimum) in
 ``func``, from ``clk_core`` at the mean arrival at the slice's port
 registers, and 5,000 ps against ``scan_clk`` in ``shift``. The flat timing
-measures what the split left (run C6, release 1.2):
+measures what the split left (run C9):
 
 .. list-table::
    :header-rows: 1
@@ -550,11 +549,11 @@ measures what the split left (run C6, release 1.2):
      - Setup at SS
      - Hold at FF
    * - Top into slices
-     - +158.3 ps
-     - +28.1 ps
+     - +164.4 ps
+     - +43.6 ps
    * - Slices out to the top
-     - +101.7 ps
-     - +50.6 ps
+     - +109.9 ps
+     - +45.4 ps
 
 Resets
 ------
@@ -695,16 +694,16 @@ and the bumps is the chip's and is not part of these figures.
      - Left to the chip
    * - ``VDD``
      - 3%
-     - 2.135% (limit 2.5%)
-     - 0.281% (limit 0.5%)
-     - 2.416%
-     - 0.584% (4.1 mV)
+     - 2.136% (limit 2.5%)
+     - 0.237% (limit 0.5%)
+     - 2.373%
+     - 0.627% (4.4 mV)
    * - ``VSS``
      - 3%
-     - 2.225% (limit 2.5%)
-     - 0.281% (limit 0.5%)
-     - 2.506%
-     - 0.494% (3.5 mV)
+     - 2.226% (limit 2.5%)
+     - 0.153% (limit 0.5%)
+     - 2.379%
+     - 0.621% (4.3 mV)
    * - ``VDD`` at the PLL pins
      - 2%
      - 0.35%
@@ -718,11 +717,10 @@ and the bumps is the chip's and is not part of these figures.
      - 0.72%
      - 1.28%
 
-The slice figure is that of its worse rail (``VSS``), and its ``VDD`` reads
-0.171%. The slice's analysis ran at its own 47.1 mW from the workload run at
-TT. The top's analysis ran at 386.9 mW, with each slice at that 47.1 mW. These figures are those of release 1.2 (runs C5 and C6). In run C7 the
-slice's worse rail read 0.237% at 47.2 mW, and the top before the ECO 2.226%
-at 386.7 mW.
+The slice's analysis ran at its own 47.2 mW from the workload run at TT. The
+top's analysis of the ECO's top ran at 386.7 mW, with each slice at that
+47.2 mW; the top before the ECO reads the same drops. The PLL rows are the
+own check's (``make check_pll``).
 Electromigration limits are not stated and were not checked.
 
 Scan
@@ -792,7 +790,7 @@ handed off.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels of release 1.2 into
+``make views`` writes the views of both levels of release 1.3 into
 ``build/views/``, the slice's from the routed slice and the top's from the
 ECO's routed database. The chip needs those of ``harq_top``. The slice views
 are handed off as well, because flat timing across the macro reads them. In
@@ -873,14 +871,14 @@ rests on one of them:
 * The Liberty views of both levels, and the layout flow's own timing, rest on
   the layout tool's extraction (``L.flow.spef``).
 * The sign-off's slack at each level (slice +69.0 ps setup at SS and +16.0 ps
-  hold at FF, the ECO top not yet signed off at the release commit) and our flat timing across both
+  hold at FF, the ECO's top +10.5 ps and +7.6 ps) and our flat timing across both
   levels rest on the sign-off's extraction (``L.*.rcx.spef``). It reads
   about 13% less capacitance and 2% more resistance per net (medians), and
   the top's worst path about 9 ps slower (run F5, ``make
   compare_extraction``). Which of the two is nearer the silicon is not known.
 
 The figures that apply to the macro as handed off are the flat ones, on the
-sign-off's extraction (run C6, release 1.2; not yet measured on release 1.3):
+sign-off's extraction (run C9):
 
 .. list-table::
    :header-rows: 1
@@ -889,11 +887,11 @@ sign-off's extraction (run C6, release 1.2; not yet measured on release 1.3):
      - Setup at SS
      - Hold at FF
    * - ``func``
-     - +0.9 ps
-     - +9.6 ps
+     - +5.5 ps
+     - +8.5 ps
    * - ``shift``
-     - +1,765.8 ps
-     - +16.4 ps
+     - +1,529.9 ps
+     - +8.5 ps
 
 In run F5 the same flat timing read +35.7 ps of setup at SS on the layout
 tool's extraction, against +23.6 ps on the sign-off's.
