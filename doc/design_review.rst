@@ -304,7 +304,7 @@ way before the ECO was written, and the rows below keep the result.
      - The ECO's whole sign-off (``harq_top_eco1``, both modes, every
        corner), flat timing on the release (``make check_flat_timing``), and
        the stand-in chip check (``make check_chip_clock``) at SS, TT and FF
-       with the chain's arrival inside the window. Runs E1, E2, C4 and C6.
+       with the chain's arrival inside the window. Runs E1, E2, C4, C6 and C9.
    * - E2
      - The budgets count from the mean arrival over all of ``clk_core``'s
        registers, and a port register may sit up to 30 ps from it. A chip
@@ -316,7 +316,7 @@ way before the ECO was written, and the rows below keep the result.
        constraints' reference pin. The integration notes give the pin's
        offset from it at each corner.
      - The stand-in chip check, timed against that reference pin from the
-       hand-off views alone. Runs E1, E2, C4 and C6.
+       hand-off views alone. Runs E1, E2, C4, C6 and C9.
    * - E3
      - A clock forwarded without a gate carries the block's mode changes
        into chip logic that is not in reset. The PLL reset cuts
@@ -345,7 +345,7 @@ way before the ECO was written, and the rows below keep the result.
        the clock tree of the routed top, with exceptions only for the new pin,
        the gate and the new registers, each with its reason.
      - The sign-off's frozen check on ``harq_top_eco1``, with goals on its
-       figures. Runs E1, E2, C4 and C6.
+       figures. Runs E1, E2, C4, C6 and C9.
    * - E5
      - Nothing in the sign-off relates ``core_clk`` to the data ports, and
        the top's Liberty has no arc for it.
@@ -355,7 +355,7 @@ way before the ECO was written, and the rows below keep the result.
        with its latency at each corner.
      - ``make check_chip_clock`` and its bad case, ``make
        check_chip_clock_case`` (a chain two buffers longer, outside the
-       window). Runs E1, E2, C4 and C6.
+       window). Runs E1, E2, C4, C6 and C9.
    * - E6
      - The pin sits beside the asynchronous reset and reference pins, and
        crosstalk is outside the sign-off. The clock mux ahead of the gate is
@@ -368,4 +368,4 @@ way before the ECO was written, and the rows below keep the result.
        two tracks either side of the pin along its wire (and rejects
        ``axi_clk``, whose neighbour is two tracks away), the frozen check
        (pins and pin order), and the clock report's slew at the pin (at most
-       60 ps at TT, ``make clock_report``). Runs E1, E2, C4 and C6.
+       60 ps at TT, ``make clock_report``). Runs E1, E2, C4, C6 and C9.
