@@ -157,6 +157,27 @@ sign-off's extraction, passed every check:
 * Pin tracks: ``core_clk`` on M4 at y 141.900 um, the two tracks either side
   empty.
 
+Bad cases
+---------
+
+``make own_check_cases`` on C9's build afterwards, from 02:55 to 03:01 UTC,
+ended with exit status 0: every own check rejected its bad input.
+
+.. code-block:: text
+
+   SLVT SHARE FAIL
+   FAIL flat timing func ss
+   FAIL unannotated nets, first: axi_rst_n ...
+   FAIL slew at core_clk above 60 ps
+   FAIL keep_out / straps / clk_out ss / clk_out ff  (damaged layout)
+   FAIL drop VDD 54.58 mV (7.80%) / drop VSS 60.95 mV (8.71%)  (far feed points)
+   PASS the scan shift check rejected the swap, cut and reset cases of harq_slice
+   PASS the scan shift check rejected the swap case of harq_top
+   PASS the four-state check rejected a register without reset
+   FAIL harq_slice func ss hold: -103.9 ps against the sign-off's 43.5 ps
+   FAIL chip clock ss / tt / ff: chain outside the window
+   FAIL axi_clk has neighbours on its cleared tracks: pin axi_rst_n, wire of axi_rst_n
+
 Against earlier runs
 --------------------
 
@@ -171,7 +192,5 @@ Not run here
 
 * The sign-off's release bars (``SIGNOFF_FLAGS=--release``): no release run
   of 1.3 was made.
-* ``make own_check_cases``: the own checks' bad cases were not run on this
-  build.
 * A CI rehearsal on this commit: CI ran on ``3c35297`` when it landed and
   passed in 1,104 s.

@@ -75,8 +75,8 @@ sign-off command's bench runs, and run names refer to the records in
   min, with the levels one after the other (`runs/C9_make_signoff.rst`).
   `runs/signoff.csv` holds C9's figures. `signoff/pending` is empty. No
   release run with the sign-off's release bars has been made for 1.3, and no
-  tag is set. The own checks' bad cases (`make own_check_cases`) were not run
-  on C9's build.
+  tag is set. On C9's build, `make own_check_cases` saw every own check
+  reject its bad input.
 * Margins are thin: the ECO top meets setup by +10.5 ps at SS in sign-off and
   by +5.5 ps in the flat timing, whose worst path runs from the north reset
   synchronizer to the output `event_ack_ready`; hold by +7.6 ps (sign-off)
