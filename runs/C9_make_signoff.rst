@@ -192,5 +192,7 @@ Not run here
 
 * The sign-off's release bars (``SIGNOFF_FLAGS=--release``): no release run
   of 1.3 was made.
-* A CI rehearsal on this commit: CI ran on ``3c35297`` when it landed and
-  passed in 1,104 s.
+
+CI ran on ``3c35297`` when it landed and passed in 1,104 s. A rehearsal on a
+clean clone of ``fb991f8``, which adds C9's records, with an empty home and
+CI=true, passed 11 steps of 11 in 1,133 s (03:04 to 03:23 UTC).

@@ -85,7 +85,9 @@ sign-off command's bench runs, and run names refer to the records in
   against the chip clock window and keeps 30 ps of setup in its last repair
   (run T14); each rebuild of the top moves its worst paths, which run between
   the event ports and dispatch, by several picoseconds.
-* CI ran on `3c35297` when it landed and passed in 1,104 s.
+* CI ran on `3c35297` when it landed and passed in 1,104 s. Rehearsed on a
+  clean clone of `fb991f8` (C9's records), with an empty home and CI=true, it
+  passed 11 steps of 11 in 1,133 s.
 * The ECO `eco1` is part of the flow: `make signoff` lays out the top from the
   RTL and then applies the ECO to the routed top. No ECO or metal-change
   script was left out of the build.
