@@ -39,79 +39,79 @@ west edge.
      - in, out
      - M5
      - 2
-     - x 433.5 to 433.6
+     - x 458.6 to 459.9
    * - North
      - ``event_ack_id[11:0]``
      - in
      - M5
      - 12
-     - x 438.6 to 441.7
+     - x 460.6 to 465.4
    * - North
      - ``event_nack_valid``, ``event_nack_ready``
      - in, out
      - M5
      - 2
-     - x 433.5 to 433.8
+     - x 457.9 to 458.1
    * - North
      - ``event_nack_id[11:0]``
      - in
      - M5
      - 12
-     - x 438.0 to 446.4
+     - x 460.3 to 463.9
    * - North
      - ``event_nack_size[17:0]``
      - in
      - M5
      - 18
-     - x 441.9 to 447.4
+     - x 464.0 to 466.8
    * - North
      - ``event_timeout_valid``, ``event_timeout_ready``
      - in, out
      - M5
      - 2
-     - x 433.7 to 434.2
+     - x 457.7 to 457.8
    * - North
      - ``event_timeout_id[11:0]``
      - in
      - M5
      - 12
-     - x 438.4 to 444.1
+     - x 455.1 to 457.0
    * - North
      - ``ingress_valid``, ``ingress_ready``
      - in, out
      - M5
      - 2
-     - x 429.0 to 429.1
+     - x 451.3 to 451.5
    * - North
      - ``ingress_data[139:0]``
      - in
      - M5
      - 140
-     - x 421.8 to 466.1
+     - x 421.8 to 463.6
    * - South
      - ``egress_valid``, ``egress_last``, ``egress_ready``
      - out, out, in
      - M5
      - 3
-     - x 453.1 to 467.7
+     - x 445.1 to 445.5
    * - South
      - ``egress_data[139:0]``
      - out
      - M5
      - 140
-     - x 461.4 to 487.1
+     - x 421.8 to 455.7
    * - South
      - ``free_valid``, ``free_ready``
      - out, in
      - M5
      - 2
-     - x 453.0 to 455.5
+     - x 445.4 to 452.2
    * - South
      - ``free_data[63:0]``
      - out
      - M5
      - 64
-     - x 456.6 to 491.1
+     - x 452.7 to 501.4
    * - West
      - ``scan_out[15:0]``
      - out
@@ -165,13 +165,13 @@ west edge.
      - in
      - M4
      - 12
-     - y 206.7 to 207.8
+     - y 207.0 to 208.2
    * - West
      - ``s_axi_wdata[31:0]``
      - in
      - M4
      - 32
-     - y 207.9 to 208.6, and 338.8 to 341.4 for the unread bits
+     - y 206.8 to 208.6, and 338.8 to 341.4 for the unread bits
    * - West
      - ``s_axi_wstrb[3:0]``
      - in
@@ -186,7 +186,7 @@ west edge.
      - in and out
      - M4
      - 10
-     - y 204.1 to 209.0
+     - y 203.9 to 209.0
    * - West
      - ``s_axi_bresp[1:0]``, ``s_axi_rresp[1:0]``
      - out
@@ -203,9 +203,9 @@ west edge.
 That makes 202 pins on the north edge, 209 on the south edge and 146 on the
 west edge.
 
-* The north pins sit west of and over the middle channel of each slice row
-  (x 457.1 to 468.7), near the die centre (x 429.5), and the south pins over
-  and east of it. The event ports leave only 376 ps from pin to register (see
+* The north pins (x 421.8 to 466.8) and the south pins (x 421.8 to 501.4)
+  stand around the middle channel of each slice row (x 457.1 to 468.7), near
+  the die centre (x 429.5). The event ports leave only 376 ps from pin to register (see
   Port budgets), so the chip must bring the event channels to the north edge
   without a register of its own on them.
 * On the west edge the clocks, resets and test ports stand below the PLL and
@@ -362,12 +362,12 @@ the TT figures (the table above gives SS and FF):
 .. code-block:: tcl
 
    create_clock -name core_clk -period 1176.47 [get_pins U/core_clk]
-   set_clock_latency -source 108.6 [get_clocks core_clk]
+   set_clock_latency -source 109.0 [get_clocks core_clk]
    set_propagated_clock [get_clocks core_clk]
 
    # the block's side of the data ports, at the reference
    create_clock -name core_clk_block -period 1176.47
-   set_clock_latency -source 457.4 [get_clocks core_clk_block]
+   set_clock_latency -source 435.1 [get_clocks core_clk_block]
 
 The chip's registers on the data ports, clocked by ``core_clk`` through its
 tree, must arrive within 15 ps of ``core_clk_block``. The block's data inputs
@@ -740,25 +740,19 @@ simulation of the routed netlists passed through every chain:
      - Flops each
      - At ``scan_out``
    * - 0
-     - 4,667
-     - inverted
-   * - 1, 2, 5, 6, 7
-     - 4,663
-     - inverted
-   * - 3
-     - 4,664
+     - 4,700
      - as shifted in
-   * - 4
-     - 4,662
+   * - 1 to 7
+     - 4,696
      - as shifted in
    * - 8, 11, 15
-     - 4,634
-     - as shifted in
-   * - 9, 10, 12, 13, 14
-     - 4,633
+     - 4,601
      - inverted
+   * - 9, 10, 12, 13, 14
+     - 4,600
+     - as shifted in
 
-One load of the longest chain takes 4,667 cycles, 46.7 us at 100 MHz. A
+One load of the longest chain takes 4,700 cycles, 47.0 us at 100 MHz. A
 lock-up latch sits where a chain leaves a slice for the top, and where it
 passes between the reference and core clock trees.
 
@@ -779,8 +773,8 @@ The ``shift`` constraints assume this tester timing:
 
 These times count from the scan clock at the block's registers, which the
 hand-off constraints name as a register clock pin. That arrival is about
-703 ps after the ``scan_clk`` pin at SS and 422 ps at FF (``make
-clock_report``), and a tester that refers to the pin must shift its times by
+659 ps after the ``scan_clk`` pin at SS and 398 ps at FF (``make
+clock_report``, the mean over the top's registers), and a tester that refers to the pin must shift its times by
 it.
 
 The reset synchronizer flops and the clock divider are not on the chains, and
