@@ -178,6 +178,20 @@ ended with exit status 0: every own check rejected its bad input.
    FAIL chip clock ss / tt / ff: chain outside the window
    FAIL axi_clk has neighbours on its cleared tracks: pin axi_rst_n, wire of axi_rst_n
 
+Floorplan check
+---------------
+
+``make harq_slice_check_floorplan`` and ``make harq_top_check_floorplan`` on
+C9's placed levels afterwards both passed:
+
+.. code-block:: text
+
+   harq_slice: utilization 53.8% of the core, target 53.0%; pin channels widest 11.95 um;
+               signals on M2-M6; 2 chains of 4248 4248 flops
+   harq_top:   channels widest 11.66 um; strips north 11.88 um, south 11.88 um;
+               lane 11.82 um east of the PLL ring; outline 859.0 x 343.4 um, 2.50:1;
+               no cell or wire below M8 in the PLL or its ring; signals on M2-M7
+
 Against earlier runs
 --------------------
 

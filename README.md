@@ -45,10 +45,10 @@ sign-off command's bench runs, and run names refer to the records in
 | Free-return of short lists | one word per cycle from two busy slices, while remainders do not outnumber the other descriptors (interface specification, Throughput and latency) | 180 words in 180 cycles (one-descriptor lists), 120 in 120 (lists split in half) | C9, top bench, free_rate run |
 | Commands for one slice in acceptance order | also at a full slice | a nack and an ack behind two segments taken at a full slice see all five descriptors | C9, top bench, full_order run |
 | Outline | slice at most 24,950 um2, top at most 296,200 um2 | slice 24,874 um2 (188.784 x 131.760 um), top 295,026 um2 (859.032 x 343.440 um) | C9, goals |
-| Top outline | about 2.5:1 | 859.0 x 343.4 um, 2.50:1 | T12, floorplan check |
-| Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | T12, floorplan check |
-| Slice utilization | 53% | 53.7% placed | T12, floorplan check |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | T12, floorplan check |
+| Top outline | about 2.5:1 | 859.0 x 343.4 um, 2.50:1 | C9, floorplan check |
+| Plain channels | at most 12 um | channels 11.66, strips 11.88, lane 11.82 um | C9, floorplan check |
+| Slice utilization | 53% | 53.8% placed | C9, floorplan check |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice M2 to M6, top M2 to M7 | C9, floorplan check |
 | SLVT share | at most 35% | 2.39% of 365,339 cells | C9, `make check_slvt` |
 | Static IR drop | 0.5% in a slice, 2.5% at the top | slice 0.237%; ECO top 2.136% (`VDD`) and 2.226% (`VSS`) at 386.7 mW, as before the ECO | C9 |
 | PLL supply drop | 2% | 0.35% at VDD, 0.72% at VSS | C9, `make check_pll` |
